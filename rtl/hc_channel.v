@@ -1,0 +1,457 @@
+// Channel link and queues
+
+module hc_channel (
+    input  wire         clk,
+    input  wire         rst_n,
+    input  wire         scan_en,
+
+    // command from the request crossbar
+    input  wire         queue_valid,
+    output reg          queue_ready,
+    input  wire         queue_write,
+    input  wire [32:0]  queue_addr,
+    input  wire [1:0]   queue_len,
+    input  wire [9:0]   queue_tag,
+
+    // beats from the write-data crossbar
+    output wire         wcredit_ready,
+    input  wire         wcredit_take,
+    input  wire         beat_valid,
+    input  wire [127:0] beat_data,
+    input  wire [15:0]  beat_strb,
+    input  wire         beat_last,
+    input  wire [9:0]   beat_tag,
+
+    // read return to the response crossbar
+    input  wire [55:0]  rob_head,
+    output reg          bid_valid,
+    output reg  [2:0]   bid_port,
+    output reg          bid_head,
+    output reg  [6:0]   return_slot,
+    output reg  [127:0] return_data,
+    output reg  [1:0]   return_resp,
+    input  wire         bid_taken,
+
+    // write acknowledgements
+    output reg          ack_valid,
+    output reg  [9:0]   ack_tag,
+    output reg  [1:0]   ack_resp,
+
+    // channel link
+    output reg          ch_cmd_valid,
+    output reg          ch_cmd_write,
+    output reg  [32:0]  ch_cmd_addr,
+    output reg  [1:0]   ch_cmd_len,
+    output reg  [9:0]   ch_cmd_tag,
+    input  wire         ch_cmd_credit,
+    output reg          ch_wvalid,
+    output reg  [127:0] ch_wdata,
+    output reg  [15:0]  ch_wstrb,
+    output reg          ch_wlast,
+    output reg  [9:0]   ch_wtag,
+    input  wire         ch_wcredit,
+    input  wire         ch_rvalid,
+    input  wire [127:0] ch_rdata,
+    input  wire [1:0]   ch_rresp,
+    input  wire [9:0]   ch_rtag,
+    output reg          ch_rcredit,
+    input  wire         ch_bvalid,
+    input  wire [1:0]   ch_bresp,
+    input  wire [9:0]   ch_btag
+);
+
+    // capture credit pulses
+    reg cmd_credit_in;
+    reg wcredit_in;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            cmd_credit_in <= 1'b0;
+            wcredit_in <= 1'b0;
+        end else begin
+            cmd_credit_in <= ch_cmd_credit;
+            wcredit_in <= ch_wcredit;
+        end
+    end
+
+    // track the ingress queue
+    // A queue holding 64 words drops queue_ready, so a write never lands on the
+    // word that is being fetched.
+    reg  [6:0]  queue_count;
+    reg  [5:0]  write_pointer;
+    reg  [5:0]  read_pointer;
+    reg         head_valid;
+    reg  [7:0]  cmd_credits;
+    wire [63:0] head_word;
+
+    wire credit_available = |cmd_credits;
+
+    // send the fetched head, or bypass the queue while it is empty
+    wire queue_empty = (queue_count == 7'd0) & ~head_valid;
+    wire accept = queue_valid & queue_ready;
+    wire send_head = head_valid & credit_available;
+    wire send_bypass = accept & queue_empty & credit_available;
+    wire send = send_head | send_bypass;
+    wire store = accept & ~send_bypass;
+    wire fetch = (queue_count != 7'd0) & (~head_valid | send_head);
+
+    wire [6:0] queue_count_next = queue_count + {6'd0, store} - {6'd0, fetch};
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            queue_count <= 7'd0;
+            write_pointer <= 6'd0;
+            read_pointer <= 6'd0;
+            head_valid <= 1'b0;
+            queue_ready <= 1'b0;
+            cmd_credits <= 8'd0;
+        end else begin
+            queue_count <= queue_count_next;
+            queue_ready <= ~queue_count_next[6];
+            cmd_credits <= cmd_credits + {7'd0, cmd_credit_in} - {7'd0, send};
+            if (store) begin
+                write_pointer <= write_pointer + 6'd1;
+            end
+            if (fetch) begin
+                read_pointer <= read_pointer + 6'd1;
+            end
+            if (fetch) begin
+                head_valid <= 1'b1;
+            end else if (send_head) begin
+                head_valid <= 1'b0;
+            end
+        end
+    end
+
+    // gate the queue clocks
+    wire queue_write_clk;
+    wire queue_read_clk;
+
+    hc_clock_gate u_write_gate (
+        .clk         (clk),
+        .enable      (store),
+        .test_enable (scan_en),
+        .gated_clk   (queue_write_clk)
+    );
+
+    hc_clock_gate u_read_gate (
+        .clk         (clk),
+        .enable      (fetch),
+        .test_enable (scan_en),
+        .gated_clk   (queue_read_clk)
+    );
+
+    // store commands in the queue macro
+    hc_sram_64x64 u_queue_ram (
+        .read_clk      (queue_read_clk),
+        .read_enable   (fetch),
+        .read_address  (read_pointer),
+        .read_data     (head_word),
+        .write_clk     (queue_write_clk),
+        .write_enable  (store),
+        .write_address (write_pointer),
+        .write_data    ({18'd0, queue_write, queue_addr, queue_len, queue_tag})
+    );
+
+    // load the command link register
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            ch_cmd_valid <= 1'b0;
+            ch_cmd_write <= 1'b0;
+            ch_cmd_addr <= 33'd0;
+            ch_cmd_len <= 2'd0;
+            ch_cmd_tag <= 10'd0;
+        end else begin
+            ch_cmd_valid <= send;
+            if (send_head) begin
+                ch_cmd_write <= head_word[45];
+                ch_cmd_addr <= head_word[44:12];
+                ch_cmd_len <= head_word[11:10];
+                ch_cmd_tag <= head_word[9:0];
+            end else if (send_bypass) begin
+                ch_cmd_write <= queue_write;
+                ch_cmd_addr <= queue_addr;
+                ch_cmd_len <= queue_len;
+                ch_cmd_tag <= queue_tag;
+            end
+        end
+    end
+
+    // count write credits
+    reg [7:0] wcredits;
+
+    assign wcredit_ready = |wcredits;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            wcredits <= 8'd0;
+        end else begin
+            wcredits <= wcredits + {7'd0, wcredit_in} - {7'd0, wcredit_take};
+        end
+    end
+
+    // load the write link register
+    // The beat fields load every cycle and need no reset, because the crossbar
+    // drives zeros whenever no port owns the link.
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            ch_wvalid <= 1'b0;
+        end else begin
+            ch_wvalid <= beat_valid;
+        end
+        ch_wdata <= beat_data;
+        ch_wstrb <= beat_strb;
+        ch_wlast <= beat_last;
+        ch_wtag <= beat_tag;
+    end
+
+    // capture write acknowledgements
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            ack_valid <= 1'b0;
+        end else begin
+            ack_valid <= ch_bvalid;
+        end
+        ack_tag <= ch_btag;
+        ack_resp <= ch_bresp;
+    end
+
+    // capture read beats
+    reg         link_valid;
+    reg [127:0] link_data;
+    reg [1:0]   link_resp;
+    reg [9:0]   link_tag;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            link_valid <= 1'b0;
+        end else begin
+            link_valid <= ch_rvalid;
+        end
+        link_data <= ch_rdata;
+        link_resp <= ch_rresp;
+        link_tag <= ch_rtag;
+    end
+
+    // copy the reorder heads
+    reg [55:0] head_copy;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            head_copy <= 56'd0;
+        end else begin
+            head_copy <= rob_head;
+        end
+    end
+
+    // hold the return buffer entries
+    reg [3:0]   entry_valid;
+    reg [3:0]   entry_pending;
+    reg [511:0] entry_data;
+    reg [7:0]   entry_resp;
+    reg [11:0]  entry_port;
+    reg [27:0]  entry_slot;
+    reg [15:0]  entry_older;
+
+    // pick the free entry for the incoming beat
+    reg [3:0] allocate;
+    reg [3:0] bid_entry;
+
+    always @(*) begin : pick_free
+        integer i;
+        allocate = 4'd0;
+        for (i = 3; i >= 0; i = i - 1) begin
+            if (!entry_valid[i] && !bid_entry[i]) begin
+                allocate = 4'd1 << i;
+            end
+        end
+        if (!link_valid) begin
+            allocate = 4'd0;
+        end
+    end
+
+    // flag beats for their port's head slot
+    reg [4:0]  candidate;
+    reg [4:0]  candidate_head;
+    reg [14:0] candidate_port;
+    reg [34:0] candidate_slot;
+
+    always @(*) begin : flag_head
+        integer i;
+        for (i = 0; i < 4; i = i + 1) begin
+            candidate[i] = entry_valid[i] & ~entry_pending[i];
+            candidate_port[i*3 +: 3] = entry_port[i*3 +: 3];
+            candidate_slot[i*7 +: 7] = entry_slot[i*7 +: 7];
+        end
+        candidate[4] = link_valid;
+        candidate_port[12 +: 3] = link_tag[9:7];
+        candidate_slot[28 +: 7] = link_tag[6:0];
+        for (i = 0; i < 5; i = i + 1) begin
+            candidate_head[i] = candidate_slot[i*7 +: 7] == head_copy[candidate_port[i*3 +: 3]*7 +: 7];
+        end
+    end
+
+    // choose the bid, head slot first and then oldest
+    reg [24:0] older;
+    reg [4:0]  older_any;
+    reg [4:0]  older_head;
+    reg [4:0]  choice;
+    reg        head_present;
+
+    always @(*) begin : choose_bid
+        integer i;
+        integer j;
+        for (i = 0; i < 5; i = i + 1) begin
+            for (j = 0; j < 5; j = j + 1) begin
+                if (i == 4 || j == i) begin
+                    older[i*5 + j] = 1'b0;
+                end else if (j == 4) begin
+                    older[i*5 + j] = 1'b1;
+                end else begin
+                    older[i*5 + j] = entry_older[i*4 + j];
+                end
+            end
+        end
+        head_present = |(candidate & candidate_head);
+        for (i = 0; i < 5; i = i + 1) begin
+            older_any[i] = 1'b0;
+            older_head[i] = 1'b0;
+            for (j = 0; j < 5; j = j + 1) begin
+                if (candidate[j] && older[j*5 + i]) begin
+                    older_any[i] = 1'b1;
+                    older_head[i] = older_head[i] | candidate_head[j];
+                end
+            end
+            if (head_present) begin
+                choice[i] = candidate[i] & candidate_head[i] & ~older_head[i];
+            end else begin
+                choice[i] = candidate[i] & ~older_any[i];
+            end
+        end
+    end
+
+    wire [3:0] choice_entry = choice[3:0] | (choice[4] ? allocate : 4'd0);
+
+    // register the bid and delay its entry select
+    reg [3:0] return_entry;
+    reg [3:0] result_entry;
+    reg       return_head;
+    reg       result_head;
+    reg [2:0] choice_port;
+    reg       choice_head;
+
+    always @(*) begin : bid_fields
+        integer i;
+        choice_port = 3'd0;
+        choice_head = 1'b0;
+        for (i = 0; i < 5; i = i + 1) begin
+            if (choice[i]) begin
+                choice_port = choice_port | candidate_port[i*3 +: 3];
+                choice_head = choice_head | candidate_head[i];
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            bid_valid <= 1'b0;
+            bid_port <= 3'd0;
+            bid_head <= 1'b0;
+            bid_entry <= 4'd0;
+            return_entry <= 4'd0;
+            result_entry <= 4'd0;
+            return_head <= 1'b0;
+            result_head <= 1'b0;
+        end else begin
+            bid_valid <= |choice;
+            bid_port <= choice_port;
+            bid_head <= choice_head;
+            bid_entry <= choice_entry;
+            return_entry <= bid_entry;
+            result_entry <= return_entry;
+            return_head <= bid_head;
+            result_head <= return_head;
+        end
+    end
+
+    // drive the bid's beat one cycle after the bid
+    always @(*) begin : return_mux
+        integer i;
+        return_data = 128'd0;
+        return_resp = 2'd0;
+        return_slot = 7'd0;
+        for (i = 0; i < 4; i = i + 1) begin
+            if (return_entry[i]) begin
+                return_data = return_data | entry_data[i*128 +: 128];
+                return_resp = return_resp | entry_resp[i*2 +: 2];
+                return_slot = return_slot | entry_slot[i*7 +: 7];
+            end
+        end
+    end
+
+    // update entries
+    // A head-slot bid always wins, so its entry is freed as it bids. The beat is
+    // still read from the entry in the next cycle, which is why allocation skips
+    // bid_entry, and its credit cannot bring a new beat in before then.
+    wire [3:0] head_release = choice_head ? choice_entry : 4'd0;
+    wire [3:0] taken_release = (bid_taken && !result_head) ? result_entry : 4'd0;
+    wire [3:0] release_entry = head_release | taken_release;
+    wire [3:0] pending_set = choice_head ? 4'd0 : choice_entry;
+    wire [3:0] pending_clear = result_head ? 4'd0 : result_entry;
+
+    always @(posedge clk) begin : entry_state
+        integer i;
+        integer j;
+        if (!rst_n) begin
+            entry_valid <= 4'd0;
+            entry_pending <= 4'd0;
+            entry_older <= 16'd0;
+        end else begin
+            entry_valid <= (entry_valid | allocate) & ~release_entry;
+            entry_pending <= (entry_pending & ~pending_clear) | pending_set;
+            for (i = 0; i < 4; i = i + 1) begin
+                if (allocate[i]) begin
+                    for (j = 0; j < 4; j = j + 1) begin
+                        entry_older[i*4 + j] <= 1'b0;
+                        entry_older[j*4 + i] <= (j != i);
+                    end
+                end
+            end
+        end
+    end
+
+    always @(posedge clk) begin : entry_fields
+        integer i;
+        for (i = 0; i < 4; i = i + 1) begin
+            if (allocate[i]) begin
+                entry_data[i*128 +: 128] <= link_data;
+                entry_resp[i*2 +: 2] <= link_resp;
+                entry_port[i*3 +: 3] <= link_tag[9:7];
+                entry_slot[i*7 +: 7] <= link_tag[6:0];
+            end
+        end
+    end
+
+    // return credits, four after reset and one per freed entry
+    // The first pulse leaves 9 cycles after reset, so a controller that leaves
+    // reset up to 3 cycles later still counts all four.
+    reg  [3:0] startup_count;
+    reg  [2:0] credits_owed;
+    wire [2:0] credits_due = credits_owed + (startup_count == 4'd8 ? 3'd4 : 3'd0) + {2'd0, |head_release} + {2'd0, |taken_release};
+    wire       credit_pulse = |credits_due;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            startup_count <= 4'd0;
+            credits_owed <= 3'd0;
+            ch_rcredit <= 1'b0;
+        end else begin
+            if (startup_count != 4'd9) begin
+                startup_count <= startup_count + 4'd1;
+            end
+            credits_owed <= credits_due - {2'd0, credit_pulse};
+            ch_rcredit <= credit_pulse;
+        end
+    end
+
+endmodule

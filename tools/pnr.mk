@@ -1,0 +1,92 @@
+# Place and route of hagfish_chr with laypnr
+
+PROJECT_ROOT  ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_HOME     ?= /opt/orfs/flow
+PNR_NUM_CORES ?= 8
+PNR_WORK      ?= $(PROJECT_ROOT)/build/hagfish_chr/pnr
+PNR_NETLIST   ?= $(PROJECT_ROOT)/build/hagfish_chr/synth/hagfish_chr.v
+PNR_SDC       ?= $(PROJECT_ROOT)/constraints/func.sdc
+PNR_CONFIG    ?= $(PROJECT_ROOT)/flow/config.mk
+PNR_HOOKS      = $(PROJECT_ROOT)/flow
+
+PNR_RESULTS = $(PNR_WORK)/results/asap7/hagfish_chr/base
+
+# Every stage goes through the stock flow with laypnr in place of openroad. The flow's own
+# dependencies would run synthesis again on each call, so the stages are chained here by
+# their databases and each one is called by its do- target.
+PNR_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(PNR_CONFIG) \
+	WORK_HOME=$(PNR_WORK) \
+	FLOW_VARIANT=base \
+	OPENROAD_EXE=$(shell command -v laypnr) \
+	SYNTH_NETLIST_FILES=$(PNR_NETLIST) \
+	SDC_FILE=$(PNR_SDC) \
+	FUNCTIONAL_SDC=$(PNR_SDC) \
+	NUM_CORES=$(PNR_NUM_CORES)
+
+.PHONY: pnr-synth pnr-floorplan pnr-place pnr-cts pnr-grt pnr-def pnr-check pnr-timing pnr-picture pnr-clean
+pnr-synth:     $(PNR_RESULTS)/1_synth.odb
+pnr-floorplan: $(PNR_RESULTS)/2_floorplan.odb
+pnr-place:     $(PNR_RESULTS)/3_place.odb
+pnr-cts:       $(PNR_RESULTS)/4_cts.odb
+pnr-grt:       $(PNR_RESULTS)/5_1_grt.odb
+pnr-def:       $(PNR_RESULTS)/3_place.def
+
+$(PNR_RESULTS)/1_synth.odb: $(PNR_NETLIST) $(PNR_SDC) $(PNR_CONFIG)
+	mkdir -p $(PNR_RESULTS)
+	cp $(PNR_NETLIST) $(PNR_RESULTS)/1_2_yosys.v
+	cp $(PNR_SDC) $(PNR_RESULTS)/1_2_yosys.sdc
+	$(PNR_FLOW) do-1_synth
+
+$(PNR_RESULTS)/2_1_floorplan.odb: $(PNR_RESULTS)/1_synth.odb $(PNR_HOOKS)/floorplan.tcl $(PNR_HOOKS)/scan_swap.tcl
+	$(PNR_FLOW) do-2_1_floorplan
+
+$(PNR_RESULTS)/2_2_floorplan_macro.odb: $(PNR_RESULTS)/2_1_floorplan.odb
+	$(PNR_FLOW) do-2_2_floorplan_macro
+
+$(PNR_RESULTS)/2_3_floorplan_tapcell.odb: $(PNR_RESULTS)/2_2_floorplan_macro.odb
+	$(PNR_FLOW) do-2_3_floorplan_tapcell
+
+$(PNR_RESULTS)/2_floorplan.odb: $(PNR_RESULTS)/2_3_floorplan_tapcell.odb $(PNR_HOOKS)/pdn.tcl
+	$(PNR_FLOW) do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
+
+$(PNR_RESULTS)/3_2_place_iop.odb: $(PNR_RESULTS)/2_floorplan.odb
+	$(PNR_FLOW) do-3_1_place_gp_skip_io do-3_2_place_iop
+
+$(PNR_RESULTS)/3_3_place_gp.odb: $(PNR_RESULTS)/3_2_place_iop.odb $(PNR_HOOKS)/scan_stitch.tcl
+	$(PNR_FLOW) do-3_3_place_gp
+
+$(PNR_RESULTS)/3_4_place_resized.odb: $(PNR_RESULTS)/3_3_place_gp.odb
+	$(PNR_FLOW) do-3_4_place_resized
+
+$(PNR_RESULTS)/3_place.odb: $(PNR_RESULTS)/3_4_place_resized.odb
+	$(PNR_FLOW) do-3_5_place_dp do-3_place do-3_place.sdc
+
+$(PNR_RESULTS)/4_cts.odb: $(PNR_RESULTS)/3_place.odb $(PNR_HOOKS)/post_cts.tcl
+	$(PNR_FLOW) do-cts
+
+$(PNR_RESULTS)/5_1_grt.odb: $(PNR_RESULTS)/4_cts.odb
+	$(PNR_FLOW) do-5_1_grt
+
+# OpenROAD cannot read the router's database, so the placed design also goes out as DEF.
+$(PNR_RESULTS)/%.def: $(PNR_RESULTS)/%.odb
+	printf 'read_db %s\nwrite_def %s\n' $< $@ > $(PNR_RESULTS)/write_$*_def.tcl
+	laypnr -no_init -exit $(PNR_RESULTS)/write_$*_def.tcl
+
+# Check the placed design against the floorplan and scan targets
+pnr-check: $(PNR_RESULTS)/3_place.def
+	DEF_FILE=$< FLOW_HOME=$(FLOW_HOME) openroad -no_init -exit $(PROJECT_ROOT)/scripts/check_floorplan.tcl
+
+# Report setup timing of the placed design at the slow corner
+pnr-timing: $(PNR_RESULTS)/3_place.odb
+	$(PNR_FLOW) run RUN_SCRIPT=$(PNR_HOOKS)/report_slow.tcl TIMING_STAGE=3_place \
+	  TIMING_SDC=$(PNR_SDC) RUN_LOG_NAME_STEM=3_timing_slow
+
+pnr-picture: $(PROJECT_ROOT)/doc/placed.png
+
+$(PROJECT_ROOT)/doc/placed.png: $(PNR_RESULTS)/3_place.def
+	DEF_FILE=$< IMAGE_FILE=$@ FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit $(PNR_HOOKS)/picture.tcl
+
+pnr-clean:
+	rm -rf $(PNR_WORK)

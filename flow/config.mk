@@ -1,0 +1,52 @@
+# Layout settings for hagfish_chr
+
+FLOW_TCL_DIR := $(patsubst %/,%,$(dir $(abspath $(DESIGN_CONFIG))))
+MACRO_NAMES   = fakeregfile_128x64 fakeregfile_64x64
+
+export DESIGN_NAME     = hagfish_chr
+export DESIGN_NICKNAME = hagfish_chr
+export PLATFORM        = asap7
+
+# Libraries
+# LVT comes first, so flops and clock buffers are LVT. RVT is read for the clock gate that the
+# RTL instantiates, and SLVT is left to timing repair.
+export ASAP7_USE_VT     = LVT RVT SLVT
+export CORNER           = WC
+export CORNERS          = slow fast
+export ADDITIONAL_LEFS  = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS  = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+export SLOW_LIB_FILES   = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES   = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export GDS_ALLOW_EMPTY  = fake.*
+
+# Floorplan
+# CORE_UTILIZATION only seeds the first outline. The floorplan script replaces it with one
+# sized from the netlist and the scan flops that replace its flip-flops.
+export CORE_UTILIZATION   = 47
+export CORE_ASPECT_RATIO  = 0.5
+export CORE_MARGIN        = 2.16
+export FOOTPRINT_TCL      = $(FLOW_TCL_DIR)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_TCL_DIR)/scan_swap.tcl
+export MACRO_ROWS_HALO_X  = 1.08
+export MACRO_ROWS_HALO_Y  = 1.08
+export PDN_TCL            = $(FLOW_TCL_DIR)/pdn.tcl
+
+# Placement
+# Port registers sit under their pins, so ports get no buffers of their own.
+export DONT_BUFFER_PORTS      = 1
+export PLACE_DENSITY          = 0.58
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL  = $(FLOW_TCL_DIR)/scan_stitch.tcl
+export SCAN_CHAINS            = 16
+
+# Clock tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_TCL_DIR)/post_cts.tcl
+export FUNCTIONAL_SDC        ?= $(abspath $(FLOW_TCL_DIR)/../constraints/func.sdc)
+
+# Routing
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER     = M7
+export HOLD_SLACK_MARGIN     = 10

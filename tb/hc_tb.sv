@@ -1,0 +1,2030 @@
+// Router testbench
+
+`timescale 1ns/1ps
+
+`include "hc_model.sv"
+`include "hc_controller.sv"
+`include "hc_master.sv"
+
+module hc_tb;
+
+  // Clocks, resets and test pins
+  real period_ns = 0.937;
+  logic clk_mc = 0;
+  logic pclk = 0;
+  logic scan_clk = 0;
+  logic mc_rst_n = 0;
+  logic presetn = 0;
+  logic test_mode = 0;
+  logic scan_en = 0;
+  logic [15:0] scan_in = 16'd0;
+  wire [15:0] scan_out;
+
+  // APB
+  logic apb_psel = 0;
+  logic apb_penable = 0;
+  logic apb_pwrite = 0;
+  logic [11:0] apb_paddr = 12'd0;
+  logic [31:0] apb_pwdata = 32'd0;
+  wire [31:0] apb_prdata;
+  wire apb_pready;
+  wire apb_pslverr;
+
+  // AXI ports
+  logic axi_awvalid [8];
+  wire axi_awready [8];
+  logic [5:0] axi_awid [8];
+  logic [39:0] axi_awaddr [8];
+  logic [7:0] axi_awlen [8];
+  logic [2:0] axi_awsize [8];
+  logic [1:0] axi_awburst [8];
+  logic axi_wvalid [8];
+  wire axi_wready [8];
+  logic [127:0] axi_wdata [8];
+  logic [15:0] axi_wstrb [8];
+  logic axi_wlast [8];
+  wire axi_bvalid [8];
+  logic axi_bready [8];
+  wire [5:0] axi_bid [8];
+  wire [1:0] axi_bresp [8];
+  logic axi_arvalid [8];
+  wire axi_arready [8];
+  logic [5:0] axi_arid [8];
+  logic [39:0] axi_araddr [8];
+  logic [7:0] axi_arlen [8];
+  logic [2:0] axi_arsize [8];
+  logic [1:0] axi_arburst [8];
+  wire axi_rvalid [8];
+  logic axi_rready [8];
+  wire [5:0] axi_rid [8];
+  wire [127:0] axi_rdata [8];
+  wire [1:0] axi_rresp [8];
+  wire axi_rlast [8];
+
+  // Channel links
+  wire ch_cmd_valid [8];
+  wire ch_cmd_write [8];
+  wire [32:0] ch_cmd_addr [8];
+  wire [1:0] ch_cmd_len [8];
+  wire [9:0] ch_cmd_tag [8];
+  logic ch_cmd_credit [8];
+  wire ch_wvalid [8];
+  wire [127:0] ch_wdata [8];
+  wire [15:0] ch_wstrb [8];
+  wire ch_wlast [8];
+  wire [9:0] ch_wtag [8];
+  logic ch_wcredit [8];
+  logic ch_rvalid [8];
+  logic [127:0] ch_rdata [8];
+  logic [1:0] ch_rresp [8];
+  logic [9:0] ch_rtag [8];
+  wire ch_rcredit [8];
+  logic ch_bvalid [8];
+  logic [1:0] ch_bresp [8];
+  logic [9:0] ch_btag [8];
+
+  // Design
+  hagfish_chr dut (
+    .axi0_awvalid(axi_awvalid[0]),
+    .axi0_awready(axi_awready[0]),
+    .axi0_awid(axi_awid[0]),
+    .axi0_awaddr(axi_awaddr[0]),
+    .axi0_awlen(axi_awlen[0]),
+    .axi0_awsize(axi_awsize[0]),
+    .axi0_awburst(axi_awburst[0]),
+    .axi0_wvalid(axi_wvalid[0]),
+    .axi0_wready(axi_wready[0]),
+    .axi0_wdata(axi_wdata[0]),
+    .axi0_wstrb(axi_wstrb[0]),
+    .axi0_wlast(axi_wlast[0]),
+    .axi0_bvalid(axi_bvalid[0]),
+    .axi0_bready(axi_bready[0]),
+    .axi0_bid(axi_bid[0]),
+    .axi0_bresp(axi_bresp[0]),
+    .axi0_arvalid(axi_arvalid[0]),
+    .axi0_arready(axi_arready[0]),
+    .axi0_arid(axi_arid[0]),
+    .axi0_araddr(axi_araddr[0]),
+    .axi0_arlen(axi_arlen[0]),
+    .axi0_arsize(axi_arsize[0]),
+    .axi0_arburst(axi_arburst[0]),
+    .axi0_rvalid(axi_rvalid[0]),
+    .axi0_rready(axi_rready[0]),
+    .axi0_rid(axi_rid[0]),
+    .axi0_rdata(axi_rdata[0]),
+    .axi0_rresp(axi_rresp[0]),
+    .axi0_rlast(axi_rlast[0]),
+    .axi1_awvalid(axi_awvalid[1]),
+    .axi1_awready(axi_awready[1]),
+    .axi1_awid(axi_awid[1]),
+    .axi1_awaddr(axi_awaddr[1]),
+    .axi1_awlen(axi_awlen[1]),
+    .axi1_awsize(axi_awsize[1]),
+    .axi1_awburst(axi_awburst[1]),
+    .axi1_wvalid(axi_wvalid[1]),
+    .axi1_wready(axi_wready[1]),
+    .axi1_wdata(axi_wdata[1]),
+    .axi1_wstrb(axi_wstrb[1]),
+    .axi1_wlast(axi_wlast[1]),
+    .axi1_bvalid(axi_bvalid[1]),
+    .axi1_bready(axi_bready[1]),
+    .axi1_bid(axi_bid[1]),
+    .axi1_bresp(axi_bresp[1]),
+    .axi1_arvalid(axi_arvalid[1]),
+    .axi1_arready(axi_arready[1]),
+    .axi1_arid(axi_arid[1]),
+    .axi1_araddr(axi_araddr[1]),
+    .axi1_arlen(axi_arlen[1]),
+    .axi1_arsize(axi_arsize[1]),
+    .axi1_arburst(axi_arburst[1]),
+    .axi1_rvalid(axi_rvalid[1]),
+    .axi1_rready(axi_rready[1]),
+    .axi1_rid(axi_rid[1]),
+    .axi1_rdata(axi_rdata[1]),
+    .axi1_rresp(axi_rresp[1]),
+    .axi1_rlast(axi_rlast[1]),
+    .axi2_awvalid(axi_awvalid[2]),
+    .axi2_awready(axi_awready[2]),
+    .axi2_awid(axi_awid[2]),
+    .axi2_awaddr(axi_awaddr[2]),
+    .axi2_awlen(axi_awlen[2]),
+    .axi2_awsize(axi_awsize[2]),
+    .axi2_awburst(axi_awburst[2]),
+    .axi2_wvalid(axi_wvalid[2]),
+    .axi2_wready(axi_wready[2]),
+    .axi2_wdata(axi_wdata[2]),
+    .axi2_wstrb(axi_wstrb[2]),
+    .axi2_wlast(axi_wlast[2]),
+    .axi2_bvalid(axi_bvalid[2]),
+    .axi2_bready(axi_bready[2]),
+    .axi2_bid(axi_bid[2]),
+    .axi2_bresp(axi_bresp[2]),
+    .axi2_arvalid(axi_arvalid[2]),
+    .axi2_arready(axi_arready[2]),
+    .axi2_arid(axi_arid[2]),
+    .axi2_araddr(axi_araddr[2]),
+    .axi2_arlen(axi_arlen[2]),
+    .axi2_arsize(axi_arsize[2]),
+    .axi2_arburst(axi_arburst[2]),
+    .axi2_rvalid(axi_rvalid[2]),
+    .axi2_rready(axi_rready[2]),
+    .axi2_rid(axi_rid[2]),
+    .axi2_rdata(axi_rdata[2]),
+    .axi2_rresp(axi_rresp[2]),
+    .axi2_rlast(axi_rlast[2]),
+    .axi3_awvalid(axi_awvalid[3]),
+    .axi3_awready(axi_awready[3]),
+    .axi3_awid(axi_awid[3]),
+    .axi3_awaddr(axi_awaddr[3]),
+    .axi3_awlen(axi_awlen[3]),
+    .axi3_awsize(axi_awsize[3]),
+    .axi3_awburst(axi_awburst[3]),
+    .axi3_wvalid(axi_wvalid[3]),
+    .axi3_wready(axi_wready[3]),
+    .axi3_wdata(axi_wdata[3]),
+    .axi3_wstrb(axi_wstrb[3]),
+    .axi3_wlast(axi_wlast[3]),
+    .axi3_bvalid(axi_bvalid[3]),
+    .axi3_bready(axi_bready[3]),
+    .axi3_bid(axi_bid[3]),
+    .axi3_bresp(axi_bresp[3]),
+    .axi3_arvalid(axi_arvalid[3]),
+    .axi3_arready(axi_arready[3]),
+    .axi3_arid(axi_arid[3]),
+    .axi3_araddr(axi_araddr[3]),
+    .axi3_arlen(axi_arlen[3]),
+    .axi3_arsize(axi_arsize[3]),
+    .axi3_arburst(axi_arburst[3]),
+    .axi3_rvalid(axi_rvalid[3]),
+    .axi3_rready(axi_rready[3]),
+    .axi3_rid(axi_rid[3]),
+    .axi3_rdata(axi_rdata[3]),
+    .axi3_rresp(axi_rresp[3]),
+    .axi3_rlast(axi_rlast[3]),
+    .axi4_awvalid(axi_awvalid[4]),
+    .axi4_awready(axi_awready[4]),
+    .axi4_awid(axi_awid[4]),
+    .axi4_awaddr(axi_awaddr[4]),
+    .axi4_awlen(axi_awlen[4]),
+    .axi4_awsize(axi_awsize[4]),
+    .axi4_awburst(axi_awburst[4]),
+    .axi4_wvalid(axi_wvalid[4]),
+    .axi4_wready(axi_wready[4]),
+    .axi4_wdata(axi_wdata[4]),
+    .axi4_wstrb(axi_wstrb[4]),
+    .axi4_wlast(axi_wlast[4]),
+    .axi4_bvalid(axi_bvalid[4]),
+    .axi4_bready(axi_bready[4]),
+    .axi4_bid(axi_bid[4]),
+    .axi4_bresp(axi_bresp[4]),
+    .axi4_arvalid(axi_arvalid[4]),
+    .axi4_arready(axi_arready[4]),
+    .axi4_arid(axi_arid[4]),
+    .axi4_araddr(axi_araddr[4]),
+    .axi4_arlen(axi_arlen[4]),
+    .axi4_arsize(axi_arsize[4]),
+    .axi4_arburst(axi_arburst[4]),
+    .axi4_rvalid(axi_rvalid[4]),
+    .axi4_rready(axi_rready[4]),
+    .axi4_rid(axi_rid[4]),
+    .axi4_rdata(axi_rdata[4]),
+    .axi4_rresp(axi_rresp[4]),
+    .axi4_rlast(axi_rlast[4]),
+    .axi5_awvalid(axi_awvalid[5]),
+    .axi5_awready(axi_awready[5]),
+    .axi5_awid(axi_awid[5]),
+    .axi5_awaddr(axi_awaddr[5]),
+    .axi5_awlen(axi_awlen[5]),
+    .axi5_awsize(axi_awsize[5]),
+    .axi5_awburst(axi_awburst[5]),
+    .axi5_wvalid(axi_wvalid[5]),
+    .axi5_wready(axi_wready[5]),
+    .axi5_wdata(axi_wdata[5]),
+    .axi5_wstrb(axi_wstrb[5]),
+    .axi5_wlast(axi_wlast[5]),
+    .axi5_bvalid(axi_bvalid[5]),
+    .axi5_bready(axi_bready[5]),
+    .axi5_bid(axi_bid[5]),
+    .axi5_bresp(axi_bresp[5]),
+    .axi5_arvalid(axi_arvalid[5]),
+    .axi5_arready(axi_arready[5]),
+    .axi5_arid(axi_arid[5]),
+    .axi5_araddr(axi_araddr[5]),
+    .axi5_arlen(axi_arlen[5]),
+    .axi5_arsize(axi_arsize[5]),
+    .axi5_arburst(axi_arburst[5]),
+    .axi5_rvalid(axi_rvalid[5]),
+    .axi5_rready(axi_rready[5]),
+    .axi5_rid(axi_rid[5]),
+    .axi5_rdata(axi_rdata[5]),
+    .axi5_rresp(axi_rresp[5]),
+    .axi5_rlast(axi_rlast[5]),
+    .axi6_awvalid(axi_awvalid[6]),
+    .axi6_awready(axi_awready[6]),
+    .axi6_awid(axi_awid[6]),
+    .axi6_awaddr(axi_awaddr[6]),
+    .axi6_awlen(axi_awlen[6]),
+    .axi6_awsize(axi_awsize[6]),
+    .axi6_awburst(axi_awburst[6]),
+    .axi6_wvalid(axi_wvalid[6]),
+    .axi6_wready(axi_wready[6]),
+    .axi6_wdata(axi_wdata[6]),
+    .axi6_wstrb(axi_wstrb[6]),
+    .axi6_wlast(axi_wlast[6]),
+    .axi6_bvalid(axi_bvalid[6]),
+    .axi6_bready(axi_bready[6]),
+    .axi6_bid(axi_bid[6]),
+    .axi6_bresp(axi_bresp[6]),
+    .axi6_arvalid(axi_arvalid[6]),
+    .axi6_arready(axi_arready[6]),
+    .axi6_arid(axi_arid[6]),
+    .axi6_araddr(axi_araddr[6]),
+    .axi6_arlen(axi_arlen[6]),
+    .axi6_arsize(axi_arsize[6]),
+    .axi6_arburst(axi_arburst[6]),
+    .axi6_rvalid(axi_rvalid[6]),
+    .axi6_rready(axi_rready[6]),
+    .axi6_rid(axi_rid[6]),
+    .axi6_rdata(axi_rdata[6]),
+    .axi6_rresp(axi_rresp[6]),
+    .axi6_rlast(axi_rlast[6]),
+    .axi7_awvalid(axi_awvalid[7]),
+    .axi7_awready(axi_awready[7]),
+    .axi7_awid(axi_awid[7]),
+    .axi7_awaddr(axi_awaddr[7]),
+    .axi7_awlen(axi_awlen[7]),
+    .axi7_awsize(axi_awsize[7]),
+    .axi7_awburst(axi_awburst[7]),
+    .axi7_wvalid(axi_wvalid[7]),
+    .axi7_wready(axi_wready[7]),
+    .axi7_wdata(axi_wdata[7]),
+    .axi7_wstrb(axi_wstrb[7]),
+    .axi7_wlast(axi_wlast[7]),
+    .axi7_bvalid(axi_bvalid[7]),
+    .axi7_bready(axi_bready[7]),
+    .axi7_bid(axi_bid[7]),
+    .axi7_bresp(axi_bresp[7]),
+    .axi7_arvalid(axi_arvalid[7]),
+    .axi7_arready(axi_arready[7]),
+    .axi7_arid(axi_arid[7]),
+    .axi7_araddr(axi_araddr[7]),
+    .axi7_arlen(axi_arlen[7]),
+    .axi7_arsize(axi_arsize[7]),
+    .axi7_arburst(axi_arburst[7]),
+    .axi7_rvalid(axi_rvalid[7]),
+    .axi7_rready(axi_rready[7]),
+    .axi7_rid(axi_rid[7]),
+    .axi7_rdata(axi_rdata[7]),
+    .axi7_rresp(axi_rresp[7]),
+    .axi7_rlast(axi_rlast[7]),
+    .ch0_cmd_valid(ch_cmd_valid[0]),
+    .ch0_cmd_write(ch_cmd_write[0]),
+    .ch0_cmd_addr(ch_cmd_addr[0]),
+    .ch0_cmd_len(ch_cmd_len[0]),
+    .ch0_cmd_tag(ch_cmd_tag[0]),
+    .ch0_cmd_credit(ch_cmd_credit[0]),
+    .ch0_wvalid(ch_wvalid[0]),
+    .ch0_wdata(ch_wdata[0]),
+    .ch0_wstrb(ch_wstrb[0]),
+    .ch0_wlast(ch_wlast[0]),
+    .ch0_wtag(ch_wtag[0]),
+    .ch0_wcredit(ch_wcredit[0]),
+    .ch0_rvalid(ch_rvalid[0]),
+    .ch0_rdata(ch_rdata[0]),
+    .ch0_rresp(ch_rresp[0]),
+    .ch0_rtag(ch_rtag[0]),
+    .ch0_rcredit(ch_rcredit[0]),
+    .ch0_bvalid(ch_bvalid[0]),
+    .ch0_bresp(ch_bresp[0]),
+    .ch0_btag(ch_btag[0]),
+    .ch1_cmd_valid(ch_cmd_valid[1]),
+    .ch1_cmd_write(ch_cmd_write[1]),
+    .ch1_cmd_addr(ch_cmd_addr[1]),
+    .ch1_cmd_len(ch_cmd_len[1]),
+    .ch1_cmd_tag(ch_cmd_tag[1]),
+    .ch1_cmd_credit(ch_cmd_credit[1]),
+    .ch1_wvalid(ch_wvalid[1]),
+    .ch1_wdata(ch_wdata[1]),
+    .ch1_wstrb(ch_wstrb[1]),
+    .ch1_wlast(ch_wlast[1]),
+    .ch1_wtag(ch_wtag[1]),
+    .ch1_wcredit(ch_wcredit[1]),
+    .ch1_rvalid(ch_rvalid[1]),
+    .ch1_rdata(ch_rdata[1]),
+    .ch1_rresp(ch_rresp[1]),
+    .ch1_rtag(ch_rtag[1]),
+    .ch1_rcredit(ch_rcredit[1]),
+    .ch1_bvalid(ch_bvalid[1]),
+    .ch1_bresp(ch_bresp[1]),
+    .ch1_btag(ch_btag[1]),
+    .ch2_cmd_valid(ch_cmd_valid[2]),
+    .ch2_cmd_write(ch_cmd_write[2]),
+    .ch2_cmd_addr(ch_cmd_addr[2]),
+    .ch2_cmd_len(ch_cmd_len[2]),
+    .ch2_cmd_tag(ch_cmd_tag[2]),
+    .ch2_cmd_credit(ch_cmd_credit[2]),
+    .ch2_wvalid(ch_wvalid[2]),
+    .ch2_wdata(ch_wdata[2]),
+    .ch2_wstrb(ch_wstrb[2]),
+    .ch2_wlast(ch_wlast[2]),
+    .ch2_wtag(ch_wtag[2]),
+    .ch2_wcredit(ch_wcredit[2]),
+    .ch2_rvalid(ch_rvalid[2]),
+    .ch2_rdata(ch_rdata[2]),
+    .ch2_rresp(ch_rresp[2]),
+    .ch2_rtag(ch_rtag[2]),
+    .ch2_rcredit(ch_rcredit[2]),
+    .ch2_bvalid(ch_bvalid[2]),
+    .ch2_bresp(ch_bresp[2]),
+    .ch2_btag(ch_btag[2]),
+    .ch3_cmd_valid(ch_cmd_valid[3]),
+    .ch3_cmd_write(ch_cmd_write[3]),
+    .ch3_cmd_addr(ch_cmd_addr[3]),
+    .ch3_cmd_len(ch_cmd_len[3]),
+    .ch3_cmd_tag(ch_cmd_tag[3]),
+    .ch3_cmd_credit(ch_cmd_credit[3]),
+    .ch3_wvalid(ch_wvalid[3]),
+    .ch3_wdata(ch_wdata[3]),
+    .ch3_wstrb(ch_wstrb[3]),
+    .ch3_wlast(ch_wlast[3]),
+    .ch3_wtag(ch_wtag[3]),
+    .ch3_wcredit(ch_wcredit[3]),
+    .ch3_rvalid(ch_rvalid[3]),
+    .ch3_rdata(ch_rdata[3]),
+    .ch3_rresp(ch_rresp[3]),
+    .ch3_rtag(ch_rtag[3]),
+    .ch3_rcredit(ch_rcredit[3]),
+    .ch3_bvalid(ch_bvalid[3]),
+    .ch3_bresp(ch_bresp[3]),
+    .ch3_btag(ch_btag[3]),
+    .ch4_cmd_valid(ch_cmd_valid[4]),
+    .ch4_cmd_write(ch_cmd_write[4]),
+    .ch4_cmd_addr(ch_cmd_addr[4]),
+    .ch4_cmd_len(ch_cmd_len[4]),
+    .ch4_cmd_tag(ch_cmd_tag[4]),
+    .ch4_cmd_credit(ch_cmd_credit[4]),
+    .ch4_wvalid(ch_wvalid[4]),
+    .ch4_wdata(ch_wdata[4]),
+    .ch4_wstrb(ch_wstrb[4]),
+    .ch4_wlast(ch_wlast[4]),
+    .ch4_wtag(ch_wtag[4]),
+    .ch4_wcredit(ch_wcredit[4]),
+    .ch4_rvalid(ch_rvalid[4]),
+    .ch4_rdata(ch_rdata[4]),
+    .ch4_rresp(ch_rresp[4]),
+    .ch4_rtag(ch_rtag[4]),
+    .ch4_rcredit(ch_rcredit[4]),
+    .ch4_bvalid(ch_bvalid[4]),
+    .ch4_bresp(ch_bresp[4]),
+    .ch4_btag(ch_btag[4]),
+    .ch5_cmd_valid(ch_cmd_valid[5]),
+    .ch5_cmd_write(ch_cmd_write[5]),
+    .ch5_cmd_addr(ch_cmd_addr[5]),
+    .ch5_cmd_len(ch_cmd_len[5]),
+    .ch5_cmd_tag(ch_cmd_tag[5]),
+    .ch5_cmd_credit(ch_cmd_credit[5]),
+    .ch5_wvalid(ch_wvalid[5]),
+    .ch5_wdata(ch_wdata[5]),
+    .ch5_wstrb(ch_wstrb[5]),
+    .ch5_wlast(ch_wlast[5]),
+    .ch5_wtag(ch_wtag[5]),
+    .ch5_wcredit(ch_wcredit[5]),
+    .ch5_rvalid(ch_rvalid[5]),
+    .ch5_rdata(ch_rdata[5]),
+    .ch5_rresp(ch_rresp[5]),
+    .ch5_rtag(ch_rtag[5]),
+    .ch5_rcredit(ch_rcredit[5]),
+    .ch5_bvalid(ch_bvalid[5]),
+    .ch5_bresp(ch_bresp[5]),
+    .ch5_btag(ch_btag[5]),
+    .ch6_cmd_valid(ch_cmd_valid[6]),
+    .ch6_cmd_write(ch_cmd_write[6]),
+    .ch6_cmd_addr(ch_cmd_addr[6]),
+    .ch6_cmd_len(ch_cmd_len[6]),
+    .ch6_cmd_tag(ch_cmd_tag[6]),
+    .ch6_cmd_credit(ch_cmd_credit[6]),
+    .ch6_wvalid(ch_wvalid[6]),
+    .ch6_wdata(ch_wdata[6]),
+    .ch6_wstrb(ch_wstrb[6]),
+    .ch6_wlast(ch_wlast[6]),
+    .ch6_wtag(ch_wtag[6]),
+    .ch6_wcredit(ch_wcredit[6]),
+    .ch6_rvalid(ch_rvalid[6]),
+    .ch6_rdata(ch_rdata[6]),
+    .ch6_rresp(ch_rresp[6]),
+    .ch6_rtag(ch_rtag[6]),
+    .ch6_rcredit(ch_rcredit[6]),
+    .ch6_bvalid(ch_bvalid[6]),
+    .ch6_bresp(ch_bresp[6]),
+    .ch6_btag(ch_btag[6]),
+    .ch7_cmd_valid(ch_cmd_valid[7]),
+    .ch7_cmd_write(ch_cmd_write[7]),
+    .ch7_cmd_addr(ch_cmd_addr[7]),
+    .ch7_cmd_len(ch_cmd_len[7]),
+    .ch7_cmd_tag(ch_cmd_tag[7]),
+    .ch7_cmd_credit(ch_cmd_credit[7]),
+    .ch7_wvalid(ch_wvalid[7]),
+    .ch7_wdata(ch_wdata[7]),
+    .ch7_wstrb(ch_wstrb[7]),
+    .ch7_wlast(ch_wlast[7]),
+    .ch7_wtag(ch_wtag[7]),
+    .ch7_wcredit(ch_wcredit[7]),
+    .ch7_rvalid(ch_rvalid[7]),
+    .ch7_rdata(ch_rdata[7]),
+    .ch7_rresp(ch_rresp[7]),
+    .ch7_rtag(ch_rtag[7]),
+    .ch7_rcredit(ch_rcredit[7]),
+    .ch7_bvalid(ch_bvalid[7]),
+    .ch7_bresp(ch_bresp[7]),
+    .ch7_btag(ch_btag[7]),
+    .apb_psel(apb_psel),
+    .apb_penable(apb_penable),
+    .apb_pwrite(apb_pwrite),
+    .apb_paddr(apb_paddr),
+    .apb_pwdata(apb_pwdata),
+    .apb_prdata(apb_prdata),
+    .apb_pready(apb_pready),
+    .apb_pslverr(apb_pslverr),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .clk_mc(clk_mc),
+    .pclk(pclk),
+    .scan_clk(scan_clk),
+    .mc_rst_n(mc_rst_n),
+    .presetn(presetn)
+  );
+
+  localparam bit [11:0] CTRL = 12'h000;
+  localparam bit [11:0] STATUS = 12'h004;
+  localparam bit [11:0] GRANULE = 12'h008;
+  localparam bit [11:0] MASK0 = 12'h00C;
+  localparam int RESET_CYCLES = 43;
+  localparam bit [11:0] spare_offsets [4] = '{12'h018, 12'h009, 12'h100, 12'hFFC};
+
+  // Bench state
+  hc_model model;
+  hc_random random;
+  hc_controller controller [8];
+  hc_master master [8];
+  string test = "workload";
+  int seed = 1;
+  int sweep_step = 1;
+  bit running;
+  int cycle;
+  int pclk_cycle;
+  int watchdog_cycles = 60000;
+
+  // Reset sequencing
+  bit mc_reset_start;
+  bit mc_reset_active;
+  int mc_reset_length;
+  int controller_offset;
+  int reset_fall;
+  int reset_rise;
+  int live_cycle = 1 << 30;
+  int presetn_fall;
+  int presetn_rise = -100;
+  int apb_live = 1 << 30;
+
+  // Configuration seen by the bench
+  bit [2:0] shadow_granule;
+  bit [31:0] shadow_mask [3];
+  hc_map staged_map;
+  hc_map upcoming;
+  bit apply_pending;
+  bit apply_interrupted;
+  int apply_start_cycle;
+  int apply_done_cycle;
+  int loaded_expected;
+
+  // Traffic
+  bit traffic_on;
+  bit traffic_ports [8];
+  int traffic_percent = 100;
+  int traffic_read_percent = 50;
+  int traffic_slack = 1000;
+  int traffic_depth = 2;
+  int traffic_lengths;
+  int traffic_ids = 8;
+  int traffic_pool_percent;
+  int traffic_strobe_percent;
+  int traffic_unsupported_percent;
+  int traffic_error_percent;
+  int traffic_span_bits = 18;
+
+  // Throughput window
+  int window_start = 1 << 30;
+  int window_end = 1 << 30;
+  longint window_beats;
+  longint window_reads;
+  longint window_stalls [4];
+  longint window_starved;
+
+  // Response stability
+  bit r_waiting [8];
+  bit [5:0] r_id [8];
+  hc_beat r_data [8];
+  bit [1:0] r_resp [8];
+  bit r_last [8];
+  bit b_waiting [8];
+  bit [5:0] b_id [8];
+  bit [1:0] b_resp [8];
+
+  // Clocks
+  initial begin
+    real high;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    high = $floor(period_ns * 500.0) / 1000.0;
+    forever begin
+      #(period_ns - high) clk_mc = 1;
+      #(high) clk_mc = 0;
+    end
+  end
+
+  initial begin
+    int phase;
+    phase = 1;
+    void'($value$plusargs("seed=%d", phase));
+    #(0.3 + (phase % 40) * 0.117);
+    forever #5 pclk = ~pclk;
+  end
+
+  // Run the cycle engine on the falling edge of clk_mc
+  always @(negedge clk_mc)
+    if (running)
+      step();
+
+  always @(negedge pclk)
+    if (running)
+      apb_step();
+
+  function automatic void step();
+    cycle++;
+    model.cycle = cycle;
+    if (cycle > watchdog_cycles) begin
+      model.fail("watchdog", $sformatf("test %s still running after %0d cycles", test, cycle));
+      conclude(0);
+    end
+    reset_step();
+    for (int c = 0; c < 8; c++)
+      link_drive(c);
+    if (traffic_on && !mc_reset_active)
+      generate_traffic();
+    axi_step();
+    for (int c = 0; c < 8; c++)
+      link_observe(c);
+    check_outputs();
+    if (cycle >= window_start && cycle < window_end)
+      count_window();
+  endfunction
+
+  function automatic void reset_step();
+    if (mc_reset_start && !mc_reset_active) begin
+      mc_reset_start = 0;
+      mc_reset_active = 1;
+      mc_rst_n = 0;
+      reset_fall = cycle;
+      reset_rise = cycle + mc_reset_length;
+      model.clock_reset(apply_pending, staged_map);
+      model.memory = new();
+      for (int c = 0; c < 8; c++) begin
+        model.copy_memory(controller[c].memory);
+        controller[c].enter_reset();
+      end
+      for (int p = 0; p < 8; p++) begin
+        master[p].clear();
+        r_waiting[p] = 0;
+        b_waiting[p] = 0;
+      end
+      if (live_cycle > cycle)
+        live_cycle = cycle + 3;
+    end
+    if (mc_reset_active && cycle == reset_rise) begin
+      mc_rst_n = 1;
+      mc_reset_active = 0;
+    end
+    for (int c = 0; c < 8; c++)
+      if (controller[c].in_reset && cycle > reset_fall && cycle >= reset_rise + controller_offset)
+        controller[c].leave_reset(cycle, reset_rise);
+  endfunction
+
+  // Drive the controller outputs
+  function automatic void link_drive(int c);
+    hc_controller link;
+    link = controller[c];
+    link.drive(cycle, 1);
+    ch_cmd_credit[c] = link.cmd_credit;
+    ch_wcredit[c] = link.wcredit;
+    ch_rvalid[c] = link.rvalid;
+    ch_bvalid[c] = link.bvalid;
+    if (link.rvalid) begin
+      ch_rdata[c] = link.rdata;
+      ch_rresp[c] = link.rresp;
+      ch_rtag[c] = link.rtag;
+    end
+    if (link.bvalid) begin
+      ch_bresp[c] = link.bresp;
+      ch_btag[c] = link.btag;
+    end
+  endfunction
+
+  // Pass the block outputs to the controller
+  function automatic void link_observe(int c);
+    hc_controller link;
+    link = controller[c];
+    if (!(link.in_reset && mc_reset_active && cycle < reset_fall + 3))
+      link.observe(cycle, ch_cmd_valid[c] === 1'b1, ch_cmd_write[c], ch_cmd_addr[c], ch_cmd_len[c], ch_cmd_tag[c],
+                   ch_wvalid[c] === 1'b1, ch_wdata[c], ch_wstrb[c], ch_wlast[c], ch_wtag[c], ch_rcredit[c] === 1'b1);
+    link.perform(cycle);
+    model.command_credit[c] = !link.in_reset && link.command_credits_settled() >= 1;
+    model.write_credit[c] = !link.in_reset && link.write_credits_settled() >= 1;
+  endfunction
+
+  // Run the AXI masters
+  function automatic void axi_step();
+    for (int p = 0; p < 8; p++) begin
+      hc_master port;
+      bit ready;
+      port = master[p];
+      if (mc_reset_active) begin
+        axi_awvalid[p] = 0;
+        axi_wvalid[p] = 0;
+        axi_arvalid[p] = 0;
+        axi_rready[p] = 0;
+        axi_bready[p] = 0;
+        continue;
+      end
+
+      // present the write address
+      if (port.aw_current == null && port.aw_queue.size() > 0)
+        if (port.aw_queue[0].issue_cycle <= cycle && (!port.aw_queue[0].w_early || port.aw_queue[0].w_count == port.aw_queue[0].length)) begin
+          port.aw_current = port.aw_queue.pop_front();
+          port.aw_current.address_sent = 1;
+        end
+      axi_awvalid[p] = port.aw_current != null;
+      if (port.aw_current != null) begin
+        axi_awid[p] = port.aw_current.id;
+        axi_awaddr[p] = port.aw_current.address;
+        axi_awlen[p] = port.aw_current.length - 1;
+        axi_awsize[p] = port.aw_current.size;
+        axi_awburst[p] = port.aw_current.kind;
+        if (axi_awready[p] === 1'b1) begin
+          model.accept_address(port.aw_current);
+          port.aw_current = null;
+        end
+      end
+
+      // present write data
+      if (!port.w_presented && port.w_queue.size() > 0)
+        if ((port.w_queue[0].w_early || port.w_queue[0].address_sent) && cycle >= port.w_queue[0].w_issue_cycle && cycle > port.w_last_cycle + port.w_gap)
+          port.w_presented = 1;
+      axi_wvalid[p] = port.w_presented;
+      if (port.w_presented) begin
+        hc_burst burst;
+        burst = port.w_queue[0];
+        axi_wdata[p] = burst.data[port.w_beat];
+        axi_wstrb[p] = burst.strobe[port.w_beat];
+        axi_wlast[p] = port.w_beat == burst.length - 1;
+        if (axi_wready[p] === 1'b1) begin
+          model.accept_w(burst, port.w_beat);
+          port.w_beat++;
+          port.w_presented = 0;
+          port.w_last_cycle = cycle;
+          if (port.w_beat == burst.length) begin
+            void'(port.w_queue.pop_front());
+            port.w_beat = 0;
+          end
+        end
+      end
+
+      // present the read address
+      if (port.ar_current == null && port.ar_queue.size() > 0 && port.ar_queue[0].issue_cycle <= cycle) begin
+        port.ar_current = port.ar_queue.pop_front();
+        port.ar_current.address_sent = 1;
+      end
+      axi_arvalid[p] = port.ar_current != null;
+      if (port.ar_current != null) begin
+        axi_arid[p] = port.ar_current.id;
+        axi_araddr[p] = port.ar_current.address;
+        axi_arlen[p] = port.ar_current.length - 1;
+        axi_arsize[p] = port.ar_current.size;
+        axi_arburst[p] = port.ar_current.kind;
+        if (axi_arready[p] === 1'b1) begin
+          model.accept_address(port.ar_current);
+          port.ar_current = null;
+        end
+      end
+
+      // take read data
+      ready = cycle >= port.rready_low_until && random.chance(port.rready_percent);
+      axi_rready[p] = ready;
+      if (!ready)
+        model.ports[p].rready_low_cycle = cycle;
+      if (axi_rvalid[p] === 1'b1 && ready)
+        model.accept_r(p, axi_rid[p], axi_rdata[p], axi_rresp[p], axi_rlast[p]);
+
+      // take the write response
+      ready = cycle >= port.bready_low_until && random.chance(port.bready_percent);
+      axi_bready[p] = ready;
+      if (axi_bvalid[p] === 1'b1 && ready)
+        model.accept_b(p, axi_bid[p], axi_bresp[p]);
+    end
+  endfunction
+
+  // Check the block outputs
+  function automatic void check_outputs();
+    bit settling;
+    bit in_reset;
+    settling = mc_reset_active || cycle <= reset_rise + 3;
+    in_reset = cycle >= reset_fall + 3 && cycle <= reset_rise + 2;
+    for (int p = 0; p < 8; p++) begin
+      if (cycle >= live_cycle) begin
+        if ($isunknown({axi_awready[p], axi_wready[p], axi_arready[p], axi_bvalid[p], axi_rvalid[p]}))
+          model.fail("x_output", $sformatf("port %0d awready %b wready %b arready %b bvalid %b rvalid %b", p, axi_awready[p], axi_wready[p], axi_arready[p], axi_bvalid[p], axi_rvalid[p]));
+        if (axi_bvalid[p] === 1'b1 && $isunknown({axi_bid[p], axi_bresp[p]}))
+          model.fail("x_output", $sformatf("port %0d bid or bresp unknown", p));
+        if (axi_rvalid[p] === 1'b1 && $isunknown({axi_rid[p], axi_rresp[p], axi_rlast[p], axi_rdata[p]}))
+          model.fail("x_output", $sformatf("port %0d R beat unknown", p));
+      end
+      if (in_reset && {axi_awready[p], axi_wready[p], axi_arready[p], axi_bvalid[p], axi_rvalid[p]} !== 5'd0)
+        model.fail("reset_outputs", $sformatf("port %0d ready or valid high in reset", p));
+      if (!settling && r_waiting[p] && (axi_rvalid[p] !== 1'b1 || axi_rid[p] !== r_id[p] || axi_rdata[p] !== r_data[p] || axi_rresp[p] !== r_resp[p] || axi_rlast[p] !== r_last[p]))
+        model.fail("axi_r_stable", $sformatf("port %0d R beat changed or dropped before rready", p));
+      if (!settling && b_waiting[p] && (axi_bvalid[p] !== 1'b1 || axi_bid[p] !== b_id[p] || axi_bresp[p] !== b_resp[p]))
+        model.fail("axi_b_stable", $sformatf("port %0d B changed or dropped before bready", p));
+      r_waiting[p] = axi_rvalid[p] === 1'b1 && axi_rready[p] !== 1'b1;
+      r_id[p] = axi_rid[p];
+      r_data[p] = axi_rdata[p];
+      r_resp[p] = axi_rresp[p];
+      r_last[p] = axi_rlast[p];
+      b_waiting[p] = axi_bvalid[p] === 1'b1 && axi_bready[p] !== 1'b1;
+      b_id[p] = axi_bid[p];
+      b_resp[p] = axi_bresp[p];
+    end
+    for (int c = 0; c < 8; c++) begin
+      if (cycle >= live_cycle) begin
+        if ($isunknown({ch_cmd_valid[c], ch_wvalid[c], ch_rcredit[c]}))
+          model.fail("x_output", $sformatf("channel %0d cmd_valid %b wvalid %b rcredit %b", c, ch_cmd_valid[c], ch_wvalid[c], ch_rcredit[c]));
+        if (ch_cmd_valid[c] === 1'b1 && $isunknown({ch_cmd_write[c], ch_cmd_addr[c], ch_cmd_len[c], ch_cmd_tag[c]}))
+          model.fail("x_output", $sformatf("channel %0d command fields unknown", c));
+        if (ch_wvalid[c] === 1'b1 && $isunknown({ch_wdata[c], ch_wstrb[c], ch_wlast[c], ch_wtag[c]}))
+          model.fail("x_output", $sformatf("channel %0d write beat unknown", c));
+      end
+      if (in_reset && {ch_cmd_valid[c], ch_wvalid[c], ch_rcredit[c]} !== 3'd0)
+        model.fail("reset_outputs", $sformatf("channel %0d valid or rcredit high in reset", c));
+    end
+    if (cycle >= live_cycle && $isunknown(scan_out))
+      model.fail("x_output", "scan_out unknown");
+  endfunction
+
+  // Count beats in the throughput window
+  function automatic void count_window();
+    for (int c = 0; c < 8; c++) begin
+      window_beats += (ch_wvalid[c] === 1'b1) + (ch_rvalid[c] === 1'b1);
+      window_reads += ch_rvalid[c] === 1'b1;
+      window_starved += controller[c].queue.size() == 0 && controller[c].busy == 0;
+    end
+    for (int p = 0; p < 8; p++) begin
+      window_stalls[0] += axi_awvalid[p] === 1'b1 && axi_awready[p] !== 1'b1;
+      window_stalls[1] += axi_wvalid[p] === 1'b1 && axi_wready[p] !== 1'b1;
+      window_stalls[2] += axi_arvalid[p] === 1'b1 && axi_arready[p] !== 1'b1;
+      window_stalls[3] += axi_rvalid[p] !== 1'b1;
+    end
+  endfunction
+
+  function automatic void apb_step();
+    pclk_cycle++;
+    if (pclk_cycle >= apb_live && $isunknown({apb_pready, apb_pslverr}))
+      model.fail("x_output", "pready or pslverr unknown");
+    if (presetn === 1'b0 && pclk_cycle >= presetn_fall + 3 && apb_pready !== 1'b0)
+      model.fail("apb_reset", "pready high while the APB side is in reset");
+  endfunction
+
+  // Bursts and addresses
+
+  function automatic hc_burst make_burst(bit write, int port, int id, bit [39:0] address, int length);
+    hc_burst burst;
+    model.serial++;
+    burst = new(model.serial, write, port, id, address, length);
+    burst.issue_cycle = cycle;
+    if (write)
+      for (int i = 0; i < length; i++) begin
+        bit [31:0] bits;
+        bits = random.next();
+        burst.data[i] = random.beat();
+        burst.strobe[i] = random.chance(traffic_strobe_percent) ? bits[15:0] : 16'hFFFF;
+      end
+    return burst;
+  endfunction
+
+  // Move a burst whose pieces would alias between two maps that may be in force, because its commands could not be told apart
+  function automatic void send(hc_burst burst);
+    hc_map choices [$];
+    foreach (model.candidates[i])
+      choices.push_back(model.maps[model.candidates[i]]);
+    if (upcoming != null)
+      if (!model.map_possible(upcoming.id))
+        choices.push_back(upcoming);
+    for (int tries = 0; tries < 50 && model.aliased(burst, choices); tries++) begin
+      bit [39:0] address;
+      address = private_address(burst.port, 0);
+      address[5:4] = burst.address[5:4];
+      burst.address = address;
+    end
+    master[burst.port].send(burst);
+  endfunction
+
+  function automatic bit [39:0] private_address(int port, bit aligned);
+    bit [39:0] address;
+    address = {random.next(), random.next()};
+    address = address & ((40'd1 << traffic_span_bits) - 1);
+    address[39:36] = port + 1;
+    address[3:0] = 0;
+    if (aligned)
+      address[5:4] = 0;
+    return address;
+  endfunction
+
+  function automatic bit [39:0] pool_address(bit aligned);
+    bit [39:0] address;
+    address = 40'h00_0100_0000 + 40'd16 * random.below(256);
+    if (aligned)
+      address[5:4] = 0;
+    return address;
+  endfunction
+
+  function automatic bit [39:0] address_on(hc_map map, int channel, int port);
+    for (int tries = 0; tries < 400; tries++) begin
+      bit [39:0] address;
+      address = private_address(port, 1);
+      if (map.channel(address) == channel)
+        return address;
+    end
+    model.fail("bench", $sformatf("no address found for channel %0d", channel));
+    return 0;
+  endfunction
+
+  function automatic hc_map random_map();
+    bit [31:0] bits;
+    bits = random.next();
+    upcoming = model.add_map(random.below(7), random.next(), random.next(), bits);
+    return upcoming;
+  endfunction
+
+  function automatic int pick_length();
+    case (traffic_lengths)
+      0: return 4;
+      1: return 1 + random.below(16);
+      default: return random.chance(15) ? 256 - random.below(8) : 1 + random.below(40);
+    endcase
+  endfunction
+
+  function automatic hc_burst random_burst(bit write, int port);
+    hc_burst burst;
+    bit [39:0] address;
+    int id;
+    bit aligned;
+    aligned = traffic_lengths == 0;
+    if (random.chance(traffic_pool_percent))
+      address = pool_address(aligned);
+    else
+      address = private_address(port, aligned);
+    if (traffic_lengths == 0)
+      id = write ? 8 + master[port].writes_sent % 8 : master[port].reads_sent % 8;
+    else
+      id = random.below(traffic_ids);
+    burst = make_burst(write, port, id, address, pick_length());
+    if (random.chance(traffic_unsupported_percent)) begin
+      if (random.chance(50))
+        burst.size = random.chance(50) ? 3'b011 : 3'b101 + random.below(3);
+      else
+        burst.kind = random.chance(50) ? 2'b00 : 2'b10 + random.below(2);
+    end
+    return burst;
+  endfunction
+
+  function automatic void generate_traffic();
+    for (int p = 0; p < 8; p++) begin
+      hc_master port;
+      port = master[p];
+      if (!traffic_ports[p] || !random.chance(traffic_percent))
+        continue;
+      if (random.chance(traffic_read_percent)) begin
+        if (port.ar_queue.size() < traffic_depth && port.reads_sent <= port.writes_sent + traffic_slack)
+          send(random_burst(0, p));
+      end
+      else if (port.aw_queue.size() < traffic_depth && port.writes_sent <= port.reads_sent + traffic_slack)
+        send(random_burst(1, p));
+    end
+    if (traffic_error_percent > 0)
+      for (int c = 0; c < 8; c++) begin
+        if (random.below(1000) < traffic_error_percent)
+          controller[c].write_errors = 1;
+        if (random.below(1000) < traffic_error_percent)
+          controller[c].read_errors = 1;
+      end
+  endfunction
+
+  // Waiting
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk_mc);
+  endtask
+
+  task automatic wait_until(int target);
+    while (cycle < target)
+      @(posedge clk_mc);
+  endtask
+
+  function automatic bit all_idle();
+    if (!model.idle() || mc_reset_active || mc_reset_start)
+      return 0;
+    for (int p = 0; p < 8; p++)
+      if (!master[p].idle() || master[p].w_presented)
+        return 0;
+    for (int c = 0; c < 8; c++)
+      if (!controller[c].idle())
+        return 0;
+    return 1;
+  endfunction
+
+  task automatic wait_idle(int limit);
+    int start;
+    start = cycle;
+    while (!all_idle()) begin
+      @(posedge clk_mc);
+      if (cycle - start > limit) begin
+        model.fail("drain", $sformatf("traffic still outstanding %0d cycles after it stopped", limit));
+        model.report_outstanding();
+        break;
+      end
+    end
+  endtask
+
+  task automatic wait_done(hc_burst burst, int limit, string check);
+    int start;
+    start = cycle;
+    while (!burst.done() && cycle - start <= limit)
+      @(posedge clk_mc);
+    if (!burst.done())
+      model.fail(check, $sformatf("%s not complete after %0d cycles", burst.text(), limit));
+  endtask
+
+  // Resets
+
+  task automatic clock_reset(int length, int offset);
+    mc_reset_length = length;
+    controller_offset = offset;
+    if (apply_pending)
+      apply_interrupted = 1;
+    if (!apply_pending)
+      loaded_expected = 0;
+    else
+      loaded_expected = -1;
+    mc_reset_start = 1;
+    while (!mc_reset_active)
+      @(posedge clk_mc);
+    first_accesses(reset_rise);
+  endtask
+
+  // Present a write and a read on every port in the given cycle
+  function automatic void first_accesses(int when);
+    for (int p = 0; p < 8; p++) begin
+      hc_burst write;
+      hc_burst read;
+      write = make_burst(1, p, 60, private_address(p, 1), 4);
+      read = make_burst(0, p, 61, private_address(p, 1), 4);
+      write.issue_cycle = when;
+      read.issue_cycle = when;
+      send(write);
+      send(read);
+    end
+  endfunction
+
+  task automatic apb_reset(int length);
+    @(negedge pclk);
+    presetn = 0;
+    presetn_fall = pclk_cycle;
+    if (apply_pending)
+      apply_interrupted = 1;
+    shadow_granule = 0;
+    shadow_mask = '{0, 0, 0};
+    repeat (length)
+      @(negedge pclk);
+    presetn = 1;
+    presetn_rise = pclk_cycle;
+    if (!mc_reset_active && !mc_reset_start)
+      first_accesses(cycle + 1);
+  endtask
+
+  // APB accesses
+
+  task automatic apb_access(input bit write, input bit [11:0] address, input bit [31:0] data, output bit [31:0] result, output bit error, input bit immediate);
+    int waited;
+    if (!immediate)
+      @(negedge pclk);
+    apb_psel = 1;
+    apb_penable = 0;
+    apb_pwrite = write;
+    apb_paddr = address;
+    apb_pwdata = data;
+    @(negedge pclk);
+    apb_penable = 1;
+    waited = 0;
+    while (apb_pready !== 1'b1 && waited < 40) begin
+      @(negedge pclk);
+      waited++;
+    end
+    if (apb_pready !== 1'b1)
+      model.fail("apb_ready", $sformatf("no pready for the access to %h", address));
+    result = apb_prdata;
+    error = apb_pslverr === 1'b1;
+    if (!write && $isunknown(apb_prdata))
+      model.fail("x_output", $sformatf("prdata unknown reading %h", address));
+    @(posedge pclk);
+    #0.1;
+    apb_psel = 0;
+    apb_penable = 0;
+  endtask
+
+  task automatic apb_write(bit [11:0] address, bit [31:0] data, output bit error, input bit immediate = 0);
+    bit [31:0] ignored;
+    apb_access(1, address, data, ignored, error, immediate);
+  endtask
+
+  task automatic apb_read(bit [11:0] address, output bit [31:0] data, output bit error, input bit immediate = 0);
+    apb_access(0, address, 32'd0, data, error, immediate);
+  endtask
+
+  task automatic register_write(bit [11:0] address, bit [31:0] data, input bit immediate = 0);
+    bit error;
+    bit expected;
+    apb_write(address, data, error, immediate);
+    expected = 0;
+    case (address)
+      GRANULE: expected = data[2:0] == 3'd7;
+      MASK0, MASK0 + 4, MASK0 + 8: expected = 0;
+      default: expected = 1;
+    endcase
+    if (error != expected)
+      model.fail("apb_slverr", $sformatf("write of %h to %h gave pslverr %b", data, address, error));
+    if (!error) begin
+      if (address == GRANULE)
+        shadow_granule = data[2:0];
+      else if (address >= MASK0 && address <= MASK0 + 8)
+        shadow_mask[(address - MASK0) / 4] = data;
+    end
+  endtask
+
+  task automatic register_check(bit [11:0] address, input bit immediate = 0);
+    bit [31:0] data;
+    bit [31:0] expected;
+    bit error;
+    apb_read(address, data, error, immediate);
+    expected = 0;
+    if (address == GRANULE)
+      expected = shadow_granule;
+    else if (address >= MASK0 && address <= MASK0 + 8)
+      expected = shadow_mask[(address - MASK0) / 4];
+    if (data !== expected || error != (address > MASK0 + 8 || address[1:0] != 0))
+      model.fail("apb_register", $sformatf("read of %h gave %h pslverr %b, expected %h", address, data, error, expected));
+  endtask
+
+  task automatic status_check(string when);
+    bit [31:0] status;
+    bit error;
+    apb_read(STATUS, status, error);
+    if (error || status[31:2] !== 0 || $isunknown(status))
+      model.fail("apb_register", $sformatf("STATUS read %h pslverr %b %s", status, error, when));
+    if (loaded_expected >= 0 && !apply_pending && status[1] !== loaded_expected[0])
+      model.fail("status_loaded", $sformatf("STATUS.LOADED %b %s, expected %0d", status[1], when, loaded_expected));
+  endtask
+
+  // Apply handshake
+
+  task automatic apply_registers(hc_map map);
+    register_write(GRANULE, map.granule);
+    for (int k = 0; k < 3; k++)
+      register_write(MASK0 + 4 * k, map.mask[k]);
+  endtask
+
+  task automatic apply_request(hc_map map, input bit immediate = 0);
+    bit error;
+    apply_start_cycle = cycle;
+    model.apply_started(map);
+    apb_write(CTRL, 32'd1, error, immediate);
+    apply_done_cycle = cycle;
+    if (error) begin
+      model.fail("apply_refused", "CTRL.APPLY refused while STATUS.BUSY read 0");
+      return;
+    end
+    staged_map = map;
+    apply_pending = 1;
+    apply_interrupted = 0;
+  endtask
+
+  task automatic apply_wait(output int busy_cycles);
+    bit [31:0] status;
+    bit error;
+    bit done;
+    done = 0;
+    for (int polls = 0; polls < 300; polls++) begin
+      apb_read(STATUS, status, error);
+      if (!status[0]) begin
+        done = 1;
+        break;
+      end
+    end
+    busy_cycles = cycle - apply_done_cycle;
+    upcoming = null;
+    if (!done) begin
+      model.fail("apply_hang", $sformatf("STATUS.BUSY still set %0d cycles after CTRL.APPLY", busy_cycles));
+      return;
+    end
+    if (apply_pending && !apply_interrupted) begin
+      model.apply_completed(staged_map);
+      loaded_expected = 1;
+      if (status[1] !== 1'b1)
+        model.fail("status_loaded", "STATUS.LOADED is 0 after a completed apply");
+    end
+    apply_pending = 0;
+  endtask
+
+  task automatic apply(hc_map map);
+    int busy_cycles;
+    apply_registers(map);
+    apply_request(map);
+    apply_wait(busy_cycles);
+  endtask
+
+  // Freeze every controller after a reset and check that the block uses exactly the credits it was given
+  task automatic credit_probe();
+    hc_map map;
+    int commands [8];
+    int pieces [8];
+    if (!model.map_settled())
+      return;
+    map = model.active_map();
+    $display("[%0d] credit probe", cycle);
+    for (int c = 0; c < 8; c++) begin
+      controller[c].freeze = 1;
+      commands[c] = controller[c].commands_taken;
+      pieces[c] = controller[c].pieces_started;
+    end
+    for (int c = 0; c < 8; c++) begin
+      for (int k = 0; k < controller[c].command_depth + 2; k++) begin
+        int port;
+        port = (c + k) % 8;
+        send(make_burst(0, port, 32 + c, address_on(map, c, port), 1));
+      end
+      for (int k = 0; k <= controller[c].write_depth; k++)
+        send(make_burst(1, c, 48 + k, address_on(map, c, c), 1));
+    end
+    wait_cycles(120);
+    for (int c = 0; c < 8; c++) begin
+      if (controller[c].commands_taken - commands[c] != controller[c].command_depth)
+        model.fail("credit_count", $sformatf("channel %0d took %0d commands on %0d credits", c, controller[c].commands_taken - commands[c], controller[c].command_depth));
+      if (controller[c].pieces_started - pieces[c] != controller[c].write_depth)
+        model.fail("credit_count", $sformatf("channel %0d took %0d write pieces on %0d credits", c, controller[c].pieces_started - pieces[c], controller[c].write_depth));
+      if (controller[c].read_credits != controller[c].return_depth)
+        model.fail("credit_count", $sformatf("channel %0d holds %0d read credits, expected %0d", c, controller[c].read_credits, controller[c].return_depth));
+    end
+    for (int c = 0; c < 8; c++)
+      controller[c].freeze = 0;
+    wait_idle(3000);
+  endtask
+
+  // Send a few bursts on every port to show which map is in force
+  task automatic probe_traffic(int count);
+    for (int p = 0; p < 8; p++)
+      for (int i = 0; i < count; i++) begin
+        send(make_burst(1, p, i, private_address(p, 1), 4));
+        send(make_burst(0, p, i, private_address(p, 1), 4));
+      end
+    wait_idle(4000);
+  endtask
+
+  function automatic void set_depths(int commands, int writes);
+    for (int c = 0; c < 8; c++) begin
+      controller[c].command_depth = commands;
+      controller[c].write_depth = writes;
+    end
+  endfunction
+
+  function automatic void set_reorder(bit reorder);
+    for (int c = 0; c < 8; c++)
+      controller[c].reorder = reorder;
+  endfunction
+
+  function automatic void set_ready(int rready, int bready);
+    for (int p = 0; p < 8; p++) begin
+      master[p].rready_percent = rready;
+      master[p].bready_percent = bready;
+    end
+  endfunction
+
+  // Power-up
+  task automatic start();
+    model = new();
+    random = new(seed);
+    for (int c = 0; c < 8; c++) begin
+      controller[c] = new(c, model, random);
+      controller[c].enter_reset();
+    end
+    for (int p = 0; p < 8; p++) begin
+      master[p] = new(p);
+      traffic_ports[p] = 1;
+      axi_awvalid[p] = 0;
+      axi_wvalid[p] = 0;
+      axi_arvalid[p] = 0;
+      axi_rready[p] = 0;
+      axi_bready[p] = 0;
+      axi_awid[p] = 0;
+      axi_awaddr[p] = 0;
+      axi_awlen[p] = 0;
+      axi_awsize[p] = 0;
+      axi_awburst[p] = 0;
+      axi_wdata[p] = 0;
+      axi_wstrb[p] = 0;
+      axi_wlast[p] = 0;
+      axi_arid[p] = 0;
+      axi_araddr[p] = 0;
+      axi_arlen[p] = 0;
+      axi_arsize[p] = 0;
+      axi_arburst[p] = 0;
+    end
+    for (int c = 0; c < 8; c++) begin
+      ch_cmd_credit[c] = 0;
+      ch_wcredit[c] = 0;
+      ch_rvalid[c] = 0;
+      ch_rdata[c] = 0;
+      ch_rresp[c] = 0;
+      ch_rtag[c] = 0;
+      ch_bvalid[c] = 0;
+      ch_bresp[c] = 0;
+      ch_btag[c] = 0;
+    end
+    shadow_mask = '{0, 0, 0};
+    staged_map = model.maps[0];
+    mc_reset_length = RESET_CYCLES + 4;
+    controller_offset = 0;
+    mc_reset_start = 1;
+    running = 1;
+    fork
+      begin
+        repeat (5)
+          @(negedge pclk);
+        presetn = 1;
+        presetn_rise = pclk_cycle;
+        apb_live = pclk_cycle;
+      end
+    join_none
+    wait_until(mc_reset_length + 30);
+    $display("[%0d] out of reset, test %s, seed %0d", cycle, test, seed);
+  endtask
+
+  function automatic void conclude(bit drained);
+    hc_memory memories [8];
+    if (drained && all_idle()) begin
+      for (int c = 0; c < 8; c++) begin
+        memories[c] = controller[c].memory;
+        model.compare_memory(controller[c].memory);
+      end
+      model.compare_expected(memories);
+    end
+    $display("[%0d] %0d commands, %0d beats compared, request latency read %0d (%0d checked) write %0d (%0d checked), read data latency %0d (%0d checked)",
+             cycle, model.commands_seen, model.beats_compared, model.request_worst[0], model.request_checked[0],
+             model.request_worst[1], model.request_checked[1], model.data_worst, model.data_checked);
+    foreach (model.failures[name])
+      $display("failed check %s: %0d times", name, model.failures[name]);
+    $display("FIGURE cycles %0d", cycle);
+    if (model.errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  endfunction
+
+  // A map that differs from the registers in GRANULE and MASK0, so two writes stage it
+  function automatic hc_map next_map();
+    bit [2:0] granule;
+    granule = (shadow_granule + 1 + random.below(6)) % 7;
+    upcoming = model.add_map(granule, random.next(), shadow_mask[1], shadow_mask[2]);
+    return upcoming;
+  endfunction
+
+  task automatic apply_quick(hc_map map, input bit immediate = 0);
+    register_write(MASK0, map.mask[0]);
+    register_write(GRANULE, map.granule);
+    apply_request(map, immediate);
+  endtask
+
+  // Reset in each cycle of the apply handshake
+  task automatic sweep_apply(int kind);
+    hc_map map;
+    int length;
+    int busy_cycles;
+    int last;
+    int offsets [5] = '{-2, -1, 1, 2, 0};
+    map = next_map();
+    apply_quick(map);
+    apply_wait(length);
+    last = kind == 0 ? length + 4 : length / 10 + 2;
+    $display("[%0d] apply handshake takes %0d cycles; resets at offsets 0 to %0d", cycle, length, last);
+    for (int offset = 0; offset <= last; offset += (kind == 0 ? sweep_step : 1)) begin
+      map = next_map();
+      traffic_on = 1;
+      apply_quick(map);
+      if (kind == 0) begin
+        wait_until(apply_done_cycle + offset);
+        clock_reset(RESET_CYCLES, offsets[offset % 5]);
+        wait_until(reset_rise);
+        status_check("in the first APB cycle after a clk_mc reset");
+      end
+      else begin
+        repeat (offset)
+          @(negedge pclk);
+        if (kind == 2)
+          fork
+            clock_reset(RESET_CYCLES, offsets[offset % 5]);
+            apb_reset(4);
+          join
+        else
+          apb_reset(4);
+        register_check(GRANULE, 1);
+      end
+      apply_wait(busy_cycles);
+      traffic_on = 0;
+      wait_idle(4000);
+      map = next_map();
+      apply_quick(map);
+      apply_wait(busy_cycles);
+      probe_traffic(1);
+      if (kind != 1)
+        credit_probe();
+    end
+  endtask
+
+  // Sustained workload
+  task automatic test_workload();
+    traffic_lengths = 0;
+    traffic_slack = 2;
+    traffic_depth = 2;
+    traffic_span_bits = 20;
+    traffic_on = 1;
+    window_start = cycle + 1500;
+    window_end = window_start + 12000;
+    wait_until(window_start);
+    $display("[%0d] measuring", cycle);
+    wait_until(window_end);
+    traffic_on = 0;
+    wait_idle(4000);
+    begin
+      real span;
+      span = window_end - window_start;
+      $display("[%0d] read beats %0.2f and write beats %0.2f a cycle; channels without a command %0.1f%%", cycle,
+               window_reads / span, (window_beats - window_reads) / span, 100.0 * window_starved / (8 * span));
+      $display("[%0d] ports waiting on awready %0.1f%%, wready %0.1f%%, arready %0.1f%%, with no R beat %0.1f%%", cycle,
+               100.0 * window_stalls[0] / (8 * span), 100.0 * window_stalls[1] / (8 * span),
+               100.0 * window_stalls[2] / (8 * span), 100.0 * window_stalls[3] / (8 * span));
+      $display("FIGURE beats_per_cycle %0.2f", window_beats / span);
+    end
+  endtask
+
+  // clk_mc reset alone
+  task automatic test_reset_clock();
+    int offsets [5] = '{-2, -1, 1, 2, 0};
+    set_depths(4, 2);
+    traffic_lengths = 1;
+    traffic_percent = 30;
+    traffic_pool_percent = 10;
+    for (int i = 0; i < 5; i++) begin
+      traffic_on = 1;
+      wait_cycles(100 + random.below(300));
+      $display("[%0d] clk_mc reset %0d, controllers released %0d cycles from the edge", cycle, i, offsets[i]);
+      clock_reset(RESET_CYCLES, offsets[i]);
+      wait_until(reset_rise);
+      status_check("in the first APB cycle after a clk_mc reset");
+      wait_until(reset_rise + 40);
+      traffic_on = 0;
+      wait_idle(3000);
+      credit_probe();
+    end
+    traffic_percent = 5;
+    sweep_apply(0);
+  endtask
+
+  // presetn alone
+  task automatic test_reset_apb();
+    traffic_lengths = 1;
+    traffic_percent = 30;
+    traffic_pool_percent = 10;
+    traffic_on = 1;
+    for (int i = 0; i < 5; i++) begin
+      wait_cycles(100 + random.below(300));
+      $display("[%0d] presetn reset %0d", cycle, i);
+      apb_reset(4);
+      register_check(GRANULE, 1);
+      register_write(MASK0 + 4, random.next());
+      register_check(MASK0 + 4);
+      repeat (4)
+        @(negedge pclk);
+      status_check("after a presetn reset");
+    end
+    traffic_on = 0;
+    wait_idle(3000);
+    traffic_percent = 5;
+    sweep_apply(1);
+  endtask
+
+  // Both resets together
+  task automatic test_reset_both();
+    int offsets [5] = '{-2, -1, 1, 2, 0};
+    set_depths(4, 2);
+    traffic_lengths = 1;
+    traffic_percent = 30;
+    traffic_pool_percent = 10;
+    for (int i = 0; i < 5; i++) begin
+      traffic_on = 1;
+      wait_cycles(100 + random.below(300));
+      $display("[%0d] both resets %0d, controllers released %0d cycles from the edge", cycle, i, offsets[i]);
+      fork
+        clock_reset(RESET_CYCLES, offsets[i]);
+        apb_reset(4);
+      join
+      register_check(GRANULE, 1);
+      wait_until(reset_rise + 40);
+      traffic_on = 0;
+      wait_idle(3000);
+      credit_probe();
+    end
+    traffic_percent = 5;
+    sweep_apply(2);
+  endtask
+
+  // Map changes
+  task automatic test_apply();
+    hc_map map;
+    int busy_cycles;
+    traffic_span_bits = 16;
+
+    // check the register map
+    $display("[%0d] APB register map", cycle);
+    register_check(GRANULE);
+    for (int k = 0; k < 3; k++)
+      register_check(MASK0 + 4 * k);
+    register_write(GRANULE, 32'd3);
+    register_check(GRANULE);
+    register_write(GRANULE, 32'd7);
+    register_check(GRANULE);
+    for (int k = 0; k < 3; k++) begin
+      register_write(MASK0 + 4 * k, random.next());
+      register_check(MASK0 + 4 * k);
+    end
+    foreach (spare_offsets[i]) begin
+      register_write(spare_offsets[i], random.next());
+      register_check(spare_offsets[i]);
+    end
+    status_check("before any apply");
+
+    // apply a new map in each cycle of an incoming burst
+    for (int offset = 0; offset <= 40; offset++) begin
+      map = next_map();
+      register_write(MASK0, map.mask[0]);
+      register_write(GRANULE, map.granule);
+      @(negedge pclk);
+      fork
+        apply_request(map, 1);
+        begin
+          wait_cycles(offset);
+          for (int p = 0; p < 8; p++) begin
+            send(make_burst(1, p, 1, private_address(p, 1), 16));
+            send(make_burst(0, p, 2, private_address(p, 1), 16));
+          end
+        end
+      join
+      apply_wait(busy_cycles);
+      wait_idle(4000);
+      if (offset % 10 == 0)
+        $display("[%0d] apply during bursts, offset %0d, busy %0d cycles", cycle, offset, busy_cycles);
+    end
+
+    // assert presetn while an apply waits for a long drain
+    for (int i = 0; i < 4; i++) begin
+      set_ready(30, 100);
+      for (int p = 0; p < 8; p++) begin
+        send(make_burst(0, p, 3, private_address(p, 1), 256));
+        send(make_burst(1, p, 4, private_address(p, 1), 64));
+      end
+      wait_cycles(30);
+      map = next_map();
+      apply_quick(map);
+      if (i == 0)
+        apply_refused_while_busy();
+      repeat (2 + 5 * i)
+        @(negedge pclk);
+      $display("[%0d] presetn during the drain of an apply", cycle);
+      apb_reset(4);
+      register_check(GRANULE, 1);
+      apply_wait(busy_cycles);
+      set_ready(100, 100);
+      wait_idle(8000);
+      probe_traffic(2);
+      map = next_map();
+      apply_quick(map);
+      apply_wait(busy_cycles);
+      probe_traffic(1);
+    end
+
+    // reset clk_mc after a completed apply
+    map = random_map();
+    apply(map);
+    probe_traffic(2);
+    $display("[%0d] clk_mc reset after an apply", cycle);
+    clock_reset(RESET_CYCLES, 0);
+    wait_until(reset_rise);
+    status_check("after a clk_mc reset that followed an apply");
+    register_check(GRANULE);
+    for (int k = 0; k < 3; k++)
+      register_check(MASK0 + 4 * k);
+    wait_until(reset_rise + 30);
+    probe_traffic(2);
+
+    // reset clk_mc during an apply, then apply again
+    for (int offset = 2; offset < 80; offset += 11) begin
+      map = next_map();
+      apply_quick(map);
+      wait_until(apply_done_cycle + offset);
+      clock_reset(RESET_CYCLES, 0);
+      wait_until(reset_rise);
+      apply_wait(busy_cycles);
+      wait_cycles(30);
+      map = next_map();
+      apply_quick(map);
+      apply_wait(busy_cycles);
+      status_check("after an apply that followed an interrupted one");
+      probe_traffic(1);
+    end
+  endtask
+
+  // Check that a second apply is refused while the first waits for its drain
+  task automatic apply_refused_while_busy();
+    bit [31:0] status;
+    bit error;
+    apb_read(STATUS, status, error);
+    if (status[0] !== 1'b1)
+      model.fail("apply_busy", "STATUS.BUSY reads 0 while an apply waits for its drain");
+    apb_write(CTRL, 32'd1, error);
+    if (!error)
+      model.fail("apply_busy", "CTRL.APPLY accepted while STATUS.BUSY is set");
+  endtask
+
+  // Error responses
+  task automatic test_errors();
+    hc_map map;
+    traffic_lengths = 1;
+    traffic_percent = 40;
+    traffic_ids = 4;
+    traffic_unsupported_percent = 25;
+    traffic_on = 1;
+    wait_cycles(2500);
+    traffic_on = 0;
+    wait_idle(4000);
+    traffic_unsupported_percent = 0;
+    $display("[%0d] SLVERR from one piece of a split write", cycle);
+    map = model.active_map();
+    for (int p = 0; p < 8; p++)
+      for (int bad = 0; bad < 3; bad++) begin
+        hc_burst write;
+        hc_burst read;
+        bit [39:0] address;
+        address = private_address(p, 1);
+        write = make_burst(1, p, 5, address, 12);
+        controller[map.channel(address + 64 * bad)].write_errors = 1;
+        send(write);
+        wait_done(write, 300, "split_write_error");
+        if (write.responded && write.response !== 2'b10)
+          model.fail("split_write_error", $sformatf("%s with an error on piece %0d got B %b", write.text(), bad, write.response));
+        read = make_burst(0, p, 6, address, 12);
+        send(read);
+        wait_done(read, 300, "split_write_error");
+        read = make_burst(0, p, 6, address, 12);
+        controller[map.channel(address + 64 * bad)].read_errors = 1;
+        send(read);
+        wait_done(read, 300, "split_read_error");
+      end
+    wait_idle(2000);
+    traffic_error_percent = 5;
+    traffic_on = 1;
+    wait_cycles(2000);
+    traffic_on = 0;
+    traffic_error_percent = 0;
+  endtask
+
+  // Write data order and latency
+  task automatic test_write_data();
+    int worst;
+    hc_burst write;
+    hc_burst read;
+    worst = 0;
+    $display("[%0d] W beats before AW", cycle);
+    for (int p = 0; p < 8; p++)
+      for (int length = 1; length <= 4; length++) begin
+        int latency;
+        int start;
+        write = make_burst(1, p, 3, private_address(p, 1), length);
+        write.w_early = 1;
+        write.issue_cycle = 1 << 30;
+        send(write);
+        start = cycle;
+        while (write.w_count < length && cycle - start < 100)
+          @(posedge clk_mc);
+        wait_cycles(10);
+        write.issue_cycle = cycle;
+        wait_done(write, 300, "w_before_aw");
+        latency = write.pieces[0].command_cycle - write.accept_cycle;
+        if (latency > worst)
+          worst = latency;
+        if (latency > 8)
+          model.fail("w_before_aw_latency", $sformatf("%s reached channel %0d %0d cycles after its AW", write.text(), write.pieces[0].channel, latency));
+      end
+    $display("FIGURE w_before_aw_latency %0d", worst);
+
+    $display("[%0d] slow W master", cycle);
+    master[1].w_gap = 3;
+    master[2].w_gap = 3;
+    for (int i = 0; i < 6; i++) begin
+      send(make_burst(1, 1, 2, private_address(1, 1), 16));
+      send(make_burst(1, 2, 2, private_address(2, 1), 16));
+      for (int p = 3; p < 8; p++)
+        send(make_burst(1, p, 2, private_address(p, 1), 4));
+      wait_idle(2000);
+    end
+    master[1].w_gap = 0;
+    master[2].w_gap = 0;
+
+    $display("[%0d] AW and AR with W held for 200 cycles", cycle);
+    worst = 0;
+    for (int p = 0; p < 8; p++) begin
+      int latency;
+      write = make_burst(1, p, 7, private_address(p, 1), 4);
+      write.w_issue_cycle = cycle + 200;
+      send(write);
+      read = make_burst(0, p, 8, private_address(p, 1), 4);
+      read.issue_cycle = cycle + 1;
+      send(read);
+      wait_done(read, 150, "read_behind_write");
+      if (read.done()) begin
+        latency = read.pieces[0].command_cycle - read.accept_cycle;
+        if (latency > worst)
+          worst = latency;
+        if (latency > 8)
+          model.fail("read_behind_write", $sformatf("%s reached its channel %0d cycles after AR behind a write waiting for data", read.text(), latency));
+      end
+      wait_done(write, 400, "write_after_hold");
+    end
+    $display("FIGURE read_latency_w_held %0d", worst);
+
+    traffic_lengths = 1;
+    traffic_percent = 10;
+    for (int p = 0; p < 8; p++)
+      master[p].w_gap = p % 3;
+    traffic_on = 1;
+    wait_cycles(2500);
+    traffic_on = 0;
+  endtask
+
+  // Long bursts and the reorder slot wrap
+  task automatic test_long();
+    set_ready(80, 80);
+    traffic_lengths = 2;
+    traffic_percent = 8;
+    traffic_depth = 1;
+    traffic_ids = 4;
+    traffic_on = 1;
+    wait_cycles(6000);
+    traffic_on = 0;
+    wait_idle(10000);
+    set_ready(100, 100);
+    $display("[%0d] reads across the slot wrap", cycle);
+    send(make_burst(0, 4, 1, private_address(4, 1), 2));
+    for (int i = 0; i < 40; i++)
+      send(make_burst(0, 4, i % 4, private_address(4, 1), 4));
+    for (int i = 0; i < 6; i++)
+      send(make_burst(0, 5, i % 2, private_address(5, 0), 256));
+    wait_idle(6000);
+    if (model.wrapped_pieces == 0)
+      model.fail("slot_wrap_coverage", "no read piece had its slots across 127");
+    $display("[%0d] %0d read pieces crossed the slot wrap", cycle, model.wrapped_pieces);
+  endtask
+
+  // All channels returning to one port
+  task automatic test_return();
+    hc_map map;
+    hc_burst reads [$];
+    hc_burst head;
+    int latency;
+    int worst;
+    int start;
+    map = model.active_map();
+    worst = 0;
+    for (int round = 0; round < 8; round++) begin
+      int port;
+      port = round;
+      reads.delete();
+      for (int c = 0; c < 8; c++)
+        controller[c].hold_reads = 1;
+      for (int k = 0; k < 8; k++) begin
+        int channel;
+        channel = (k + round + 5) % 8;
+        reads.push_back(make_burst(0, port, k, address_on(map, channel, port), 4));
+        send(reads[k]);
+      end
+      start = cycle;
+      while (cycle - start < 200) begin
+        bit ready;
+        ready = 1;
+        for (int c = 0; c < 8; c++)
+          if (controller[c].returns.size() < 4)
+            ready = 0;
+        if (ready)
+          break;
+        @(posedge clk_mc);
+      end
+      for (int c = 0; c < 8; c++)
+        controller[c].hold_reads = 0;
+      wait_idle(1000);
+      head = reads[0];
+      latency = head.out_cycle[0] - head.pieces[0].return_cycle[0];
+      if (latency > worst)
+        worst = latency;
+      if (latency > 8)
+        model.fail("oldest_beat_latency", $sformatf("%s beat 0 took %0d cycles with every channel returning to port %0d", head.text(), latency, port));
+    end
+    $display("FIGURE oldest_beat_latency %0d", worst);
+
+    // hold a port 1 beat ahead of port 0's oldest beat in channel 0
+    worst = 0;
+    for (int round = 0; round < 4; round++) begin
+      hc_burst first;
+      for (int c = 0; c < 8; c++)
+        controller[c].hold_reads = 1;
+      send(make_burst(0, 1, 0, address_on(map, 0, 1), 1));
+      for (int c = 1; c < 8; c++)
+        send(make_burst(0, 1, c, address_on(map, c, 1), 4));
+      start = cycle;
+      while (cycle - start < 200 && controller[0].returns.size() < 1)
+        @(posedge clk_mc);
+      wait_cycles(10);
+      first = make_burst(0, 0, 9, address_on(map, 0, 0), 1 + round);
+      send(first);
+      start = cycle;
+      while (cycle - start < 200 && controller[0].returns.size() < 2 + round)
+        @(posedge clk_mc);
+      for (int c = 0; c < 8; c++)
+        controller[c].hold_reads = 0;
+      wait_idle(1000);
+      latency = first.out_cycle[0] - first.pieces[0].return_cycle[0];
+      if (latency > worst)
+        worst = latency;
+      if (latency > 8)
+        model.fail("head_beat_latency", $sformatf("port 0 oldest beat took %0d cycles behind a port 1 beat on channel 0", latency));
+    end
+    $display("FIGURE head_beat_latency %0d", worst);
+
+    traffic_lengths = 1;
+    traffic_percent = 20;
+    traffic_read_percent = 80;
+    traffic_on = 1;
+    wait_cycles(2500);
+    traffic_on = 0;
+  endtask
+
+  // Tracker: one direction never starves the other
+  task automatic tracker_case();
+    hc_map map;
+    hc_burst write;
+    hc_burst read;
+    map = model.active_map();
+    $display("[%0d] 16 reads held by rready, then a write on a new ID", cycle);
+    master[2].rready_low_until = 1 << 30;
+    for (int id = 0; id < 16; id++)
+      send(make_burst(0, 2, id, address_on(map, id % 8, 2), 4));
+    wait_cycles(60);
+    write = make_burst(1, 2, 16, private_address(2, 1), 4);
+    send(write);
+    wait_done(write, 300, "tracker_write");
+    master[2].rready_low_until = cycle;
+    wait_idle(2000);
+
+    $display("[%0d] 16 writes held by bready, then a read on a new ID", cycle);
+    master[3].bready_low_until = 1 << 30;
+    for (int id = 0; id < 16; id++)
+      send(make_burst(1, 3, id, address_on(map, id % 8, 3), 4));
+    wait_cycles(100);
+    read = make_burst(0, 3, 16, private_address(3, 1), 4);
+    send(read);
+    wait_done(read, 300, "tracker_read");
+    master[3].bready_low_until = cycle;
+    wait_idle(2000);
+  endtask
+
+  // Ordering on one address
+  task automatic test_ordering();
+    hc_map map;
+    map = model.active_map();
+    set_reorder(1);
+    tracker_case();
+
+    $display("[%0d] two writes to one address with one ID", cycle);
+    for (int i = 0; i < 24; i++) begin
+      hc_burst first;
+      hc_burst second;
+      hc_burst check;
+      bit [39:0] address;
+      int port;
+      int channel;
+      port = i % 8;
+      channel = random.below(8);
+      address = address_on(map, channel, port);
+      if (i % 2)
+        controller[channel].freeze = 1;
+      for (int k = 0; k < 3; k++)
+        send(make_burst(0, (port + 1 + k) % 8, 1, address_on(map, channel, (port + 1 + k) % 8), 4));
+      first = make_burst(1, port, 3, address, 4);
+      second = make_burst(1, port, 3, address, 1 + random.below(4));
+      send(first);
+      send(second);
+      wait_cycles(30);
+      controller[channel].freeze = 0;
+      wait_done(second, 400, "same_address");
+      check = make_burst(0, port, 4, address, 4);
+      send(check);
+      wait_done(check, 400, "same_address");
+      if (check.done())
+        for (int beat = 0; beat < second.length; beat++)
+          if (check.pieces[0].read_data[beat] !== merge(first.data[beat], second.data[beat], second.strobe[beat]))
+            model.fail("same_address", $sformatf("beat %0d of %h does not hold the second write", beat, address));
+    end
+
+    $display("[%0d] one address written from two ports", cycle);
+    for (int i = 0; i < 16; i++) begin
+      hc_burst one;
+      hc_burst two;
+      hc_burst read_one;
+      hc_burst read_two;
+      bit [39:0] address;
+      address = pool_address(1);
+      one = make_burst(1, i % 8, 1, address, 4);
+      two = make_burst(1, (i + 3) % 8, 1, address, 4);
+      send(one);
+      send(two);
+      wait_done(one, 400, "shared_address");
+      wait_done(two, 400, "shared_address");
+      read_one = make_burst(0, i % 8, 2, address, 4);
+      read_two = make_burst(0, (i + 3) % 8, 2, address, 4);
+      send(read_one);
+      send(read_two);
+      wait_idle(1000);
+      for (int beat = 0; beat < 4; beat++)
+        if (read_one.pieces[0].read_data[beat] !== read_two.pieces[0].read_data[beat] ||
+            (read_one.pieces[0].read_data[beat] !== one.data[beat] && read_one.pieces[0].read_data[beat] !== two.data[beat]))
+          model.fail("shared_address", $sformatf("ports %0d and %0d read different or mixed data at %h", i % 8, (i + 3) % 8, address));
+    end
+
+    $display("[%0d] one channel queue filled past its depth", cycle);
+    controller[3].freeze = 1;
+    for (int i = 0; i < 120; i++)
+      send(make_burst(i % 4 == 0, i % 8, i % 4, address_on(map, 3, i % 8), 1 + i % 4));
+    wait_cycles(400);
+    if (controller[3].commands_taken - controller[3].command_credits_given > 0)
+      model.fail("cmd_credit_overrun", "channel 3 took more commands than credits while frozen");
+    controller[3].freeze = 0;
+    wait_idle(8000);
+
+    $display("[%0d] write buffers of two pieces", cycle);
+    wait_idle(1000);
+    set_reorder(0);
+    clock_reset(RESET_CYCLES, 0);
+    set_depths(16, 2);
+    wait_until(reset_rise + 30);
+    set_reorder(1);
+    traffic_lengths = 1;
+    traffic_percent = 40;
+    traffic_read_percent = 25;
+    traffic_ids = 8;
+    traffic_on = 1;
+    wait_cycles(3000);
+    traffic_on = 0;
+  endtask
+
+  function automatic hc_beat merge(hc_beat old, hc_beat data, bit [15:0] strobe);
+    hc_beat value;
+    value = old;
+    for (int b = 0; b < 16; b++)
+      if (strobe[b])
+        value[b*8 +: 8] = data[b*8 +: 8];
+    return value;
+  endfunction
+
+  // Random traffic
+  task automatic test_random();
+    set_reorder(1);
+    set_ready(70, 70);
+    traffic_lengths = 1;
+    traffic_percent = 30;
+    traffic_ids = 6;
+    traffic_pool_percent = 20;
+    traffic_strobe_percent = 30;
+    traffic_unsupported_percent = 3;
+    traffic_error_percent = 2;
+    if (seed % 2 == 0) begin
+      hc_map map;
+      map = random_map();
+      apply(map);
+      traffic_lengths = 2;
+      traffic_percent = 12;
+    end
+    traffic_on = 1;
+    wait_cycles(3000);
+    traffic_on = 0;
+    wait_idle(6000);
+    set_ready(100, 100);
+    tracker_case();
+    set_ready(70, 70);
+    traffic_on = 1;
+    wait_cycles(3000);
+    traffic_on = 0;
+  endtask
+
+  // Select the test
+  initial begin
+    void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("step=%d", sweep_step));
+    if (test == "workload")
+      watchdog_cycles = 25000;
+    if (test == "reset_clock")
+      watchdog_cycles = 120000;
+    start();
+    case (test)
+      "workload": test_workload();
+      "reset_clock": test_reset_clock();
+      "reset_apb": test_reset_apb();
+      "reset_both": test_reset_both();
+      "apply": test_apply();
+      "errors": test_errors();
+      "write_data": test_write_data();
+      "long": test_long();
+      "return": test_return();
+      "ordering": test_ordering();
+      "random": test_random();
+      default: model.fail("bench", $sformatf("unknown test %s", test));
+    endcase
+    wait_idle(8000);
+    conclude(1);
+  end
+
+endmodule

@@ -23,7 +23,7 @@ module hc_channel (
     input  wire [9:0]   beat_tag,
 
     // read return to the response crossbar
-    input  wire [55:0]  rob_head,
+    input  wire [55:0]  head_copy,
     output reg          bid_valid,
     output reg  [2:0]   bid_port,
     output reg          bid_head,
@@ -157,23 +157,32 @@ module hc_channel (
     always @(posedge clk) begin
         if (!rst_n) begin
             ch_cmd_valid <= 1'b0;
-            ch_cmd_write <= 1'b0;
-            ch_cmd_addr <= 33'd0;
-            ch_cmd_len <= 2'd0;
-            ch_cmd_tag <= 10'd0;
         end else begin
             ch_cmd_valid <= send;
-            if (send_head) begin
-                ch_cmd_write <= head_word[45];
-                ch_cmd_addr <= head_word[44:12];
-                ch_cmd_len <= head_word[11:10];
-                ch_cmd_tag <= head_word[9:0];
-            end else if (send_bypass) begin
-                ch_cmd_write <= queue_write;
-                ch_cmd_addr <= queue_addr;
-                ch_cmd_len <= queue_len;
-                ch_cmd_tag <= queue_tag;
-            end
+        end
+    end
+
+    // gate the command fields instead of holding them through a mux per bit
+    wire cmd_clk;
+
+    hc_clock_gate u_cmd_gate (
+        .clk         (clk),
+        .enable      (send),
+        .test_enable (scan_en),
+        .gated_clk   (cmd_clk)
+    );
+
+    always @(posedge cmd_clk) begin
+        if (send_head) begin
+            ch_cmd_write <= head_word[45];
+            ch_cmd_addr <= head_word[44:12];
+            ch_cmd_len <= head_word[11:10];
+            ch_cmd_tag <= head_word[9:0];
+        end else begin
+            ch_cmd_write <= queue_write;
+            ch_cmd_addr <= queue_addr;
+            ch_cmd_len <= queue_len;
+            ch_cmd_tag <= queue_tag;
         end
     end
 
@@ -216,110 +225,92 @@ module hc_channel (
         ack_resp <= ch_bresp;
     end
 
-    // capture read beats
-    reg         link_valid;
-    reg [127:0] link_data;
-    reg [1:0]   link_resp;
-    reg [9:0]   link_tag;
-
-    always @(posedge clk) begin
-        if (!rst_n) begin
-            link_valid <= 1'b0;
-        end else begin
-            link_valid <= ch_rvalid;
-        end
-        link_data <= ch_rdata;
-        link_resp <= ch_rresp;
-        link_tag <= ch_rtag;
-    end
-
-    // copy the reorder heads
-    reg [55:0] head_copy;
-
-    always @(posedge clk) begin
-        if (!rst_n) begin
-            head_copy <= 56'd0;
-        end else begin
-            head_copy <= rob_head;
-        end
-    end
-
     // hold the return buffer entries
     reg [3:0]   entry_valid;
     reg [3:0]   entry_pending;
-    reg [511:0] entry_data;
-    reg [7:0]   entry_resp;
-    reg [11:0]  entry_port;
-    reg [27:0]  entry_slot;
+    wire [511:0] entry_data;
+    wire [7:0]   entry_resp;
+    wire [11:0]  entry_port;
+    wire [27:0]  entry_slot;
     reg [15:0]  entry_older;
+    reg [3:0]   bid_entry;
 
-    // pick the free entry for the incoming beat
-    reg [3:0] allocate;
-    reg [3:0] bid_entry;
+    // pick the entry that the next read beat will fill
+    // The pick depends on registered state only, so the beat fields load from the
+    // pins into that entry every cycle and only entry_valid waits for ch_rvalid.
+    reg [3:0] target;
 
     always @(*) begin : pick_free
         integer i;
-        allocate = 4'd0;
+        target = 4'd0;
         for (i = 3; i >= 0; i = i - 1) begin
             if (!entry_valid[i] && !bid_entry[i]) begin
-                allocate = 4'd1 << i;
+                target = 4'd1 << i;
             end
-        end
-        if (!link_valid) begin
-            allocate = 4'd0;
         end
     end
 
+    wire [3:0] allocate = ch_rvalid ? target : 4'd0;
+
+    // gate each entry's clock, so the beat loads with no mux in front of the flops
+    wire [3:0] entry_clk;
+
+    genvar entry;
+    generate
+        for (entry = 0; entry < 4; entry = entry + 1) begin : g_entry
+            hc_clock_gate u_entry_gate (
+                .clk         (clk),
+                .enable      (target[entry]),
+                .test_enable (scan_en),
+                .gated_clk   (entry_clk[entry])
+            );
+
+            reg [127:0] data;
+            reg [1:0]   resp;
+            reg [9:0]   tag;
+
+            always @(posedge entry_clk[entry]) begin
+                data <= ch_rdata;
+                resp <= ch_rresp;
+                tag <= ch_rtag;
+            end
+
+            assign entry_data[entry*128 +: 128] = data;
+            assign entry_resp[entry*2 +: 2] = resp;
+            assign entry_port[entry*3 +: 3] = tag[9:7];
+            assign entry_slot[entry*7 +: 7] = tag[6:0];
+        end
+    endgenerate
+
     // flag beats for their port's head slot
-    reg [4:0]  candidate;
-    reg [4:0]  candidate_head;
-    reg [14:0] candidate_port;
-    reg [34:0] candidate_slot;
+    reg [3:0] candidate;
+    reg [3:0] candidate_head;
 
     always @(*) begin : flag_head
         integer i;
         for (i = 0; i < 4; i = i + 1) begin
             candidate[i] = entry_valid[i] & ~entry_pending[i];
-            candidate_port[i*3 +: 3] = entry_port[i*3 +: 3];
-            candidate_slot[i*7 +: 7] = entry_slot[i*7 +: 7];
-        end
-        candidate[4] = link_valid;
-        candidate_port[12 +: 3] = link_tag[9:7];
-        candidate_slot[28 +: 7] = link_tag[6:0];
-        for (i = 0; i < 5; i = i + 1) begin
-            candidate_head[i] = candidate_slot[i*7 +: 7] == head_copy[candidate_port[i*3 +: 3]*7 +: 7];
+            candidate_head[i] = entry_slot[i*7 +: 7] == head_copy[entry_port[i*3 +: 3]*7 +: 7];
         end
     end
 
     // choose the bid, head slot first and then oldest
-    reg [24:0] older;
-    reg [4:0]  older_any;
-    reg [4:0]  older_head;
-    reg [4:0]  choice;
-    reg        head_present;
+    reg [3:0] older_any;
+    reg [3:0] older_head;
+    reg [3:0] choice;
+    reg       head_present;
 
     always @(*) begin : choose_bid
         integer i;
         integer j;
-        for (i = 0; i < 5; i = i + 1) begin
-            for (j = 0; j < 5; j = j + 1) begin
-                if (i == 4 || j == i) begin
-                    older[i*5 + j] = 1'b0;
-                end else if (j == 4) begin
-                    older[i*5 + j] = 1'b1;
-                end else begin
-                    older[i*5 + j] = entry_older[i*4 + j];
-                end
-            end
-        end
         head_present = |(candidate & candidate_head);
-        for (i = 0; i < 5; i = i + 1) begin
+        for (i = 0; i < 4; i = i + 1) begin
             older_any[i] = 1'b0;
             older_head[i] = 1'b0;
-            for (j = 0; j < 5; j = j + 1) begin
-                if (candidate[j] && older[j*5 + i]) begin
-                    older_any[i] = 1'b1;
-                    older_head[i] = older_head[i] | candidate_head[j];
+            for (j = 0; j < 4; j = j + 1) begin
+                if (j != i) begin
+                    older_any[i] = older_any[i] | (candidate[j] & entry_older[j*4 + i]);
+                    older_head[i] = older_head[i] | (candidate[j] & entry_older[j*4 + i] & candidate_head[j]);
                 end
             end
             if (head_present) begin
@@ -329,8 +320,6 @@ module hc_channel (
             end
         end
     end
-
-    wire [3:0] choice_entry = choice[3:0] | (choice[4] ? allocate : 4'd0);
 
     // register the bid and delay its entry select
     reg [3:0] return_entry;
@@ -344,18 +333,15 @@ module hc_channel (
         integer i;
         choice_port = 3'd0;
         choice_head = 1'b0;
-        for (i = 0; i < 5; i = i + 1) begin
-            if (choice[i]) begin
-                choice_port = choice_port | candidate_port[i*3 +: 3];
-                choice_head = choice_head | candidate_head[i];
-            end
+        for (i = 0; i < 4; i = i + 1) begin
+            choice_port = choice_port | ({3{choice[i]}} & entry_port[i*3 +: 3]);
+            choice_head = choice_head | (choice[i] & candidate_head[i]);
         end
     end
 
     always @(posedge clk) begin
         if (!rst_n) begin
             bid_valid <= 1'b0;
-            bid_port <= 3'd0;
             bid_head <= 1'b0;
             bid_entry <= 4'd0;
             return_entry <= 4'd0;
@@ -364,14 +350,17 @@ module hc_channel (
             result_head <= 1'b0;
         end else begin
             bid_valid <= |choice;
-            bid_port <= choice_port;
             bid_head <= choice_head;
-            bid_entry <= choice_entry;
+            bid_entry <= choice;
             return_entry <= bid_entry;
             result_entry <= return_entry;
             return_head <= bid_head;
             result_head <= return_head;
         end
+    end
+
+    always @(posedge clk) begin
+        bid_port <= choice_port;
     end
 
     // drive the bid's beat one cycle after the bid
@@ -381,53 +370,44 @@ module hc_channel (
         return_resp = 2'd0;
         return_slot = 7'd0;
         for (i = 0; i < 4; i = i + 1) begin
-            if (return_entry[i]) begin
-                return_data = return_data | entry_data[i*128 +: 128];
-                return_resp = return_resp | entry_resp[i*2 +: 2];
-                return_slot = return_slot | entry_slot[i*7 +: 7];
-            end
+            return_data = return_data | ({128{return_entry[i]}} & entry_data[i*128 +: 128]);
+            return_resp = return_resp | ({2{return_entry[i]}} & entry_resp[i*2 +: 2]);
+            return_slot = return_slot | ({7{return_entry[i]}} & entry_slot[i*7 +: 7]);
         end
     end
 
     // update entries
     // A head-slot bid always wins, so its entry is freed as it bids. The beat is
-    // still read from the entry in the next cycle, which is why allocation skips
-    // bid_entry, and its credit cannot bring a new beat in before then.
-    wire [3:0] head_release = choice_head ? choice_entry : 4'd0;
+    // still read from the entry two cycles later, in the same edge that can first
+    // overwrite it, which is why the pick skips bid_entry.
+    wire [3:0] head_release = choice_head ? choice : 4'd0;
     wire [3:0] taken_release = (bid_taken && !result_head) ? result_entry : 4'd0;
     wire [3:0] release_entry = head_release | taken_release;
-    wire [3:0] pending_set = choice_head ? 4'd0 : choice_entry;
+    wire [3:0] pending_set = choice_head ? 4'd0 : choice;
     wire [3:0] pending_clear = result_head ? 4'd0 : result_entry;
 
-    always @(posedge clk) begin : entry_state
-        integer i;
-        integer j;
+    always @(posedge clk) begin
         if (!rst_n) begin
             entry_valid <= 4'd0;
             entry_pending <= 4'd0;
-            entry_older <= 16'd0;
         end else begin
             entry_valid <= (entry_valid | allocate) & ~release_entry;
             entry_pending <= (entry_pending & ~pending_clear) | pending_set;
-            for (i = 0; i < 4; i = i + 1) begin
-                if (allocate[i]) begin
-                    for (j = 0; j < 4; j = j + 1) begin
-                        entry_older[i*4 + j] <= 1'b0;
-                        entry_older[j*4 + i] <= (j != i);
-                    end
-                end
-            end
         end
     end
 
-    always @(posedge clk) begin : entry_fields
+    // mark a new beat younger than every other entry
+    always @(posedge clk) begin : entry_order
         integer i;
+        integer j;
         for (i = 0; i < 4; i = i + 1) begin
             if (allocate[i]) begin
-                entry_data[i*128 +: 128] <= link_data;
-                entry_resp[i*2 +: 2] <= link_resp;
-                entry_port[i*3 +: 3] <= link_tag[9:7];
-                entry_slot[i*7 +: 7] <= link_tag[6:0];
+                for (j = 0; j < 4; j = j + 1) begin
+                    if (j != i) begin
+                        entry_older[i*4 + j] <= 1'b0;
+                        entry_older[j*4 + i] <= 1'b1;
+                    end
+                end
             end
         end
     end

@@ -3,6 +3,7 @@
 module hc_req_xbar (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         scan_en,
 
     // commands from the ports
     input  wire [7:0]   req_valid,
@@ -46,7 +47,7 @@ module hc_req_xbar (
 
     // load the holding registers, port p and channel c at index p*8 + c
     reg [63:0]   hold_valid;
-    reg [2943:0] hold_command;
+    wire [2751:0] hold_command;
     reg [63:0]   load;
     reg [63:0]   taken;
 
@@ -72,17 +73,29 @@ module hc_req_xbar (
         end
     end
 
-    always @(posedge clk) begin : hold_load
-        integer p;
-        integer c;
-        for (p = 0; p < 8; p = p + 1) begin
-            for (c = 0; c < 8; c = c + 1) begin
-                if (load[p*8 + c]) begin
-                    hold_command[(p*8 + c)*46 +: 46] <= {req_write[p], req_addr[p*33 +: 33], req_len[p*2 +: 2], req_tag[p*10 +: 10]};
-                end
+    // gate each holding register's clock with its load
+    // The register stores the stamp alone, since the tag's port bits follow from
+    // its position.
+    genvar pair;
+    generate
+        for (pair = 0; pair < 64; pair = pair + 1) begin : g_hold
+            wire       hold_clk;
+            reg [42:0] command;
+
+            hc_clock_gate u_hold_gate (
+                .clk         (clk),
+                .enable      (load[pair]),
+                .test_enable (scan_en),
+                .gated_clk   (hold_clk)
+            );
+
+            always @(posedge hold_clk) begin
+                command <= {req_write[pair/8], req_addr[(pair/8)*33 +: 33], req_len[(pair/8)*2 +: 2], req_tag[(pair/8)*10 +: 7]};
             end
+
+            assign hold_command[pair*43 +: 43] = command;
         end
-    end
+    endgenerate
 
     // pick one holding register a cycle for each channel
     reg [63:0] pointer;
@@ -93,25 +106,26 @@ module hc_req_xbar (
         integer c;
         reg [7:0]  request;
         reg [7:0]  winner;
-        reg [45:0] command;
+        reg [42:0] command;
+        reg [2:0]  port;
         for (c = 0; c < 8; c = c + 1) begin
             for (p = 0; p < 8; p = p + 1) begin
                 request[p] = hold_valid[p*8 + c];
             end
             winner = round_robin(request, pointer[c*8 +: 8]);
-            command = 46'd0;
+            command = 43'd0;
+            port = 3'd0;
             for (p = 0; p < 8; p = p + 1) begin
                 pick[c*8 + p] = winner[p];
                 taken[p*8 + c] = winner[p] & queue_ready[c];
-                if (winner[p]) begin
-                    command = command | hold_command[(p*8 + c)*46 +: 46];
-                end
+                command = command | ({43{winner[p]}} & hold_command[(p*8 + c)*43 +: 43]);
+                port = port | ({3{winner[p]}} & p[2:0]);
             end
             queue_valid[c] = |request;
-            queue_write[c] = command[45];
-            queue_addr[c*33 +: 33] = command[44:12];
-            queue_len[c*2 +: 2] = command[11:10];
-            queue_tag[c*10 +: 10] = command[9:0];
+            queue_write[c] = command[42];
+            queue_addr[c*33 +: 33] = command[41:9];
+            queue_len[c*2 +: 2] = command[8:7];
+            queue_tag[c*10 +: 10] = {port, command[6:0]};
         end
     end
 

@@ -13,6 +13,10 @@ module hc_resp_xbar (
     input  wire [15:0]   return_resp,
     output reg  [7:0]    bid_taken,
 
+    // reorder heads from the ports, one copy per pair of channels
+    input  wire [55:0]   rob_head,
+    output reg  [223:0]  head_copy,
+
     // write acknowledgements from the channels
     input  wire [7:0]    ack_valid,
     input  wire [79:0]   ack_tag,
@@ -138,6 +142,11 @@ module hc_resp_xbar (
             rbeat_slot[p*7 +: 7] <= slot;
             rbeat_resp[p*2 +: 2] <= resp;
         end
+    end
+
+    // copy the reorder heads between each pair of channels
+    always @(posedge clk) begin
+        head_copy <= {4{rob_head}};
     end
 
     // register the acknowledgements beside each port

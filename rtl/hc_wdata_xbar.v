@@ -40,35 +40,16 @@ module hc_wdata_xbar (
         end
     endfunction
 
-    // register requests beside each channel, channel c and port p at index c*8 + p
-    reg [63:0]  request;
-    reg [127:0] request_len;
-
-    always @(posedge clk) begin : request_copy
-        integer c;
-        integer p;
-        for (c = 0; c < 8; c = c + 1) begin
-            for (p = 0; p < 8; p = p + 1) begin
-                if (!rst_n) begin
-                    request[c*8 + p] <= 1'b0;
-                end else begin
-                    request[c*8 + p] <= wreq_valid[p] & (wreq_channel[p*3 +: 3] == c);
-                end
-                request_len[(c*8 + p)*2 +: 2] <= wreq_len[p*2 +: 2];
-            end
-        end
-    end
-
-    // keep grant state for each channel
+    // keep grant state for each channel, channel c and port p at index c*8 + p
     reg [63:0] pointer;
     reg [63:0] granted;
-    reg [63:0] granted_last;
-    reg [15:0] granted_len;
     reg [15:0] busy;
     reg [63:0] owner;
     reg [15:0] owner_count;
 
-    // grant when a credit is held and the link is free for the first beat
+    // grant straight from the port request registers
+    // The request of the port granted last cycle is masked, because its wreq_valid
+    // only falls in the cycle after the grant pulse.
     reg [63:0] grant;
     reg [15:0] grant_len;
 
@@ -78,7 +59,9 @@ module hc_wdata_xbar (
         reg [7:0] eligible;
         reg [7:0] winner;
         for (c = 0; c < 8; c = c + 1) begin
-            eligible = request[c*8 +: 8] & ~granted[c*8 +: 8] & ~granted_last[c*8 +: 8];
+            for (p = 0; p < 8; p = p + 1) begin
+                eligible[p] = wreq_valid[p] & (wreq_channel[p*3 +: 3] == c) & ~granted[c*8 + p];
+            end
             winner = round_robin(eligible, pointer[c*8 +: 8]);
             if (!wcredit_ready[c] || busy[c*2 +: 2] != 2'd0) begin
                 winner = 8'd0;
@@ -87,32 +70,24 @@ module hc_wdata_xbar (
             wcredit_take[c] = |winner;
             grant_len[c*2 +: 2] = 2'd0;
             for (p = 0; p < 8; p = p + 1) begin
-                if (winner[p]) begin
-                    grant_len[c*2 +: 2] = grant_len[c*2 +: 2] | request_len[(c*8 + p)*2 +: 2];
-                end
+                grant_len[c*2 +: 2] = grant_len[c*2 +: 2] | ({2{winner[p]}} & wreq_len[p*2 +: 2]);
             end
         end
     end
 
     // track grants, pointers and link owners
-    // A granted request is masked for two cycles, because the copies still show
-    // it until the port has dropped wreq_valid.
     always @(posedge clk) begin : grant_state
         integer c;
         integer p;
         if (!rst_n) begin
             pointer <= 64'd0;
             granted <= 64'd0;
-            granted_last <= 64'd0;
-            granted_len <= 16'd0;
             busy <= 16'd0;
             owner <= 64'd0;
             owner_count <= 16'd0;
             wreq_grant <= 8'd0;
         end else begin
             granted <= grant;
-            granted_last <= granted;
-            granted_len <= grant_len;
             for (p = 0; p < 8; p = p + 1) begin
                 wreq_grant[p] <= grant[p] | grant[8 + p] | grant[16 + p] | grant[24 + p] | grant[32 + p] | grant[40 + p] | grant[48 + p] | grant[56 + p];
             end
@@ -123,9 +98,11 @@ module hc_wdata_xbar (
                 end else if (busy[c*2 +: 2] != 2'd0) begin
                     busy[c*2 +: 2] <= busy[c*2 +: 2] - 2'd1;
                 end
+
+                // take the length from busy, which holds it in the cycle after the grant
                 if (granted[c*8 +: 8] != 8'd0) begin
                     owner[c*8 +: 8] <= granted[c*8 +: 8];
-                    owner_count[c*2 +: 2] <= granted_len[c*2 +: 2];
+                    owner_count[c*2 +: 2] <= busy[c*2 +: 2];
                 end else if (owner_count[c*2 +: 2] != 2'd0) begin
                     owner_count[c*2 +: 2] <= owner_count[c*2 +: 2] - 2'd1;
                 end else begin
@@ -146,13 +123,11 @@ module hc_wdata_xbar (
             beat_last[c] = 1'b0;
             beat_tag[c*10 +: 10] = 10'd0;
             for (p = 0; p < 8; p = p + 1) begin
-                if (owner[c*8 + p]) begin
-                    beat_valid[c] = beat_valid[c] | wbeat_valid[p];
-                    beat_data[c*128 +: 128] = beat_data[c*128 +: 128] | wbeat_data[p*128 +: 128];
-                    beat_strb[c*16 +: 16] = beat_strb[c*16 +: 16] | wbeat_strb[p*16 +: 16];
-                    beat_last[c] = beat_last[c] | wbeat_last[p];
-                    beat_tag[c*10 +: 10] = beat_tag[c*10 +: 10] | wbeat_tag[p*10 +: 10];
-                end
+                beat_valid[c] = beat_valid[c] | (owner[c*8 + p] & wbeat_valid[p]);
+                beat_data[c*128 +: 128] = beat_data[c*128 +: 128] | ({128{owner[c*8 + p]}} & wbeat_data[p*128 +: 128]);
+                beat_strb[c*16 +: 16] = beat_strb[c*16 +: 16] | ({16{owner[c*8 + p]}} & wbeat_strb[p*16 +: 16]);
+                beat_last[c] = beat_last[c] | (owner[c*8 + p] & wbeat_last[p]);
+                beat_tag[c*10 +: 10] = beat_tag[c*10 +: 10] | ({10{owner[c*8 + p]}} & wbeat_tag[p*10 +: 10]);
             end
         end
     end

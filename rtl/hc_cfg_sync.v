@@ -13,24 +13,25 @@ module hc_cfg_sync (
 
     input  wire        mc_clk,
     input  wire        mc_rst_n,
-    input  wire [7:0]  port_idle,
-    output reg         cfg_hold,
+    input  wire [7:0]  map_loaded,
     output reg         cfg_load,
-    output wire [2:0]  cfg_granule,
-    output wire [31:0] cfg_mask0,
-    output wire [31:0] cfg_mask1,
-    output wire [31:0] cfg_mask2
+    output reg  [2:0]  cfg_granule,
+    output reg  [31:0] cfg_mask0,
+    output reg  [31:0] cfg_mask1,
+    output reg  [31:0] cfg_mask2
 );
 
-    // Cycles to wait after cfg_hold rises before port_idle is trusted. The ports register
-    // awready and port_idle, so a burst accepted just after the rise shows up late.
-    localparam SETTLE_LAST = 3'd7;
+    // Cycles from the load pulse until the registered map_loaded of every port can be trusted
+    localparam SETTLE_LAST = 2'd3;
 
     wire       request;
     reg        acknowledge;
     reg        loaded;
-    reg        ports_idle;
-    reg  [2:0] settle;
+    reg        waiting;
+    reg        maps_loaded;
+    reg  [1:0] settle;
+    wire       settled;
+    wire       start;
 
     // Synchronize the request
     hc_sync u_request_sync (
@@ -43,51 +44,70 @@ module hc_cfg_sync (
     // Combine the ports
     always @(posedge mc_clk) begin
         if (!mc_rst_n) begin
-            ports_idle <= 1'b0;
+            maps_loaded <= 1'b0;
         end else begin
-            ports_idle <= &port_idle;
+            maps_loaded <= &map_loaded;
         end
     end
 
-    // Hold, drain, load and acknowledge
+    // Load, wait for every lane and acknowledge
+    // A new load starts only once every lane has taken the previous one, because lanes that
+    // are still pending read the copy below. A request that falls before the acknowledge ends
+    // the wait with no acknowledge, while the lanes go on to load the copy.
+    assign settled = (settle == SETTLE_LAST);
+    assign start = request & ~waiting & ~acknowledge & settled & maps_loaded;
+
     always @(posedge mc_clk) begin
         if (!mc_rst_n) begin
-            cfg_hold <= 1'b0;
             cfg_load <= 1'b0;
+            waiting <= 1'b0;
             acknowledge <= 1'b0;
             loaded <= 1'b0;
-            settle <= 3'd0;
+            settle <= SETTLE_LAST;
         end else begin
-            cfg_load <= 1'b0;
-            if (cfg_load) begin
-                cfg_hold <= 1'b0;
-            end else if (acknowledge) begin
+            cfg_load <= start;
+            if (start) begin
+                settle <= 2'd0;
+            end else if (!settled) begin
+                settle <= settle + 2'd1;
+            end
+            if (acknowledge) begin
                 if (!request) begin
                     acknowledge <= 1'b0;
                 end
             end else if (!request) begin
-                cfg_hold <= 1'b0;
-                settle <= 3'd0;
-            end else if (!cfg_hold) begin
-                cfg_hold <= 1'b1;
-            end else if (settle != SETTLE_LAST) begin
-                settle <= settle + 3'd1;
-            end else if (ports_idle) begin
-                cfg_load <= 1'b1;
+                waiting <= 1'b0;
+            end else if (start) begin
+                waiting <= 1'b1;
+            end else if (waiting && settled && maps_loaded) begin
+                waiting <= 1'b0;
                 loaded <= 1'b1;
                 acknowledge <= 1'b1;
-                settle <= 3'd0;
             end
         end
     end
 
-    // Pass the staging values
-    // They are stable whenever cfg_load can pulse, because the staging register changes
-    // only while both the request and the acknowledge are low.
-    assign cfg_granule = stage_granule;
-    assign cfg_mask0 = stage_mask0;
-    assign cfg_mask1 = stage_mask1;
-    assign cfg_mask2 = stage_mask2;
+    // Copy the staging values on the load, with the masks cut below bit G+3 (G = 6 + granule)
+    // They are stable while the synchronized request is high, because the staging register
+    // changes only while both the request and the acknowledge are low.
+    reg  [31:0] above;
+    integer     bit_index;
+
+    always @* begin
+        above[0] = 1'b0;
+        for (bit_index = 1; bit_index < 32; bit_index = bit_index + 1) begin
+            above[bit_index] = (bit_index - 1 >= stage_granule);
+        end
+    end
+
+    always @(posedge mc_clk) begin
+        if (start) begin
+            cfg_granule <= stage_granule;
+            cfg_mask0 <= above & stage_mask0;
+            cfg_mask1 <= above & stage_mask1;
+            cfg_mask2 <= above & stage_mask2;
+        end
+    end
 
     // Return the acknowledge and LOADED
     hc_sync u_acknowledge_sync (

@@ -1,0 +1,321 @@
+// Reorder buffer
+
+module hc_rob #(
+    parameter INDEX_WIDTH = 5
+) (
+    input  wire                   clk,
+    input  wire                   rst_n,
+    input  wire                   scan_en,
+
+    // pieces stamped on the read lane
+    input  wire                   piece_push,
+    input  wire [1:0]             piece_length,
+    input  wire                   piece_last,
+    input  wire                   piece_error,
+    input  wire [INDEX_WIDTH-1:0] piece_index,
+    output reg  [6:0]             tail_slot,
+    output wire                   space,
+
+    // beats from the response crossbar
+    input  wire                   rbeat_valid,
+    input  wire [6:0]             rbeat_slot,
+    input  wire [127:0]           rbeat_data,
+    input  wire [1:0]             rbeat_resp,
+    output wire [6:0]             rob_head,
+
+    // AXI ID of the head piece, held by the tracker
+    output wire [INDEX_WIDTH-1:0] lookup_index,
+    input  wire [5:0]             lookup_id,
+
+    output wire                   rvalid,
+    input  wire                   rready,
+    output wire [5:0]             rid,
+    output wire [127:0]           rdata,
+    output wire [1:0]             rresp,
+    output wire                   rlast,
+
+    // bursts whose last beat has left
+    output reg                    release_valid,
+    output reg  [INDEX_WIDTH-1:0] release_index
+);
+
+    // Slot state
+    reg  [127:0] slot_valid;
+    reg  [255:0] slot_resp;
+    reg  [7:0]   used;
+    reg  [6:0]   head;
+
+    // Piece FIFO, each entry {error, index, last, length}
+    localparam PIECE_WIDTH = INDEX_WIDTH + 4;
+
+    wire [32*PIECE_WIDTH-1:0] piece;
+    reg  [4:0]             piece_write;
+    reg  [4:0]             piece_read;
+    reg  [5:0]             piece_count;
+    wire                   current_error;
+    wire [INDEX_WIDTH-1:0] current_index;
+    wire                   current_last;
+    wire [1:0]             current_length;
+
+    assign {current_error, current_index, current_last, current_length} = piece[piece_read*PIECE_WIDTH +: PIECE_WIDTH];
+
+    // Take a piece only while four slots and a FIFO entry are free
+    assign space = (used <= 8'd124) & ~piece_count[5];
+
+    // Write the free tail entry every cycle, so the stamp only moves the pointer
+    genvar entry;
+    generate
+        for (entry = 0; entry < 32; entry = entry + 1) begin : g_piece
+            wire                   piece_clk;
+            reg  [PIECE_WIDTH-1:0] word;
+
+            hc_clock_gate u_piece_gate (
+                .clk         (clk),
+                .enable      (~piece_count[5] & (piece_write == entry)),
+                .test_enable (scan_en),
+                .gated_clk   (piece_clk)
+            );
+
+            always @(posedge piece_clk) begin
+                word <= {piece_error, piece_index, piece_last, piece_length};
+            end
+
+            assign piece[entry*PIECE_WIDTH +: PIECE_WIDTH] = word;
+        end
+    endgenerate
+
+    // Head loop
+    // Pieces of unsupported reads have no beats in the macros, so they step without
+    // their valid bits.
+    reg  [1:0] beat;
+    reg  [1:0] occupied;
+    reg        stepped;
+    reg  [6:0] stepped_slot;
+    wire       piece_waiting;
+    wire       step;
+    wire       piece_end;
+    wire       piece_pop;
+    wire       output_pop;
+
+    assign piece_waiting = (piece_count != 6'd0);
+    assign step = piece_waiting & (occupied != 2'd3) & (slot_valid[head] | current_error);
+    assign piece_end = (beat == current_length);
+    assign piece_pop = step & piece_end;
+
+    // Decode only under valid, so that unknown slot numbers stay out of the bitmap
+    wire [127:0] slot_clear;
+    wire [127:0] slot_set;
+
+    assign slot_clear = stepped ? (128'd1 << stepped_slot) : 128'd0;
+    assign slot_set = rbeat_valid ? (128'd1 << rbeat_slot) : 128'd0;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            head <= 7'd0;
+            beat <= 2'd0;
+            occupied <= 2'd0;
+            piece_write <= 5'd0;
+            piece_read <= 5'd0;
+            piece_count <= 6'd0;
+            tail_slot <= 7'd0;
+            used <= 8'd0;
+            slot_valid <= 128'd0;
+            stepped <= 1'b0;
+        end else begin
+            if (step) begin
+                head <= head + 7'd1;
+                beat <= piece_end ? 2'd0 : beat + 2'd1;
+            end
+            if (piece_pop) begin
+                piece_read <= piece_read + 5'd1;
+            end
+            if (piece_push) begin
+                piece_write <= piece_write + 5'd1;
+                tail_slot <= tail_slot + {5'd0, piece_length} + 7'd1;
+            end
+            piece_count <= piece_count + {5'd0, piece_push} - {5'd0, piece_pop};
+            used <= used + (piece_push ? {6'd0, piece_length} + 8'd1 : 8'd0) - {7'd0, stepped};
+            occupied <= occupied + {1'b0, step} - {1'b0, output_pop};
+            slot_valid <= (slot_valid & ~slot_clear) | slot_set;
+            stepped <= step;
+        end
+    end
+
+    // Clear the stepped slot a cycle late to keep the loop's fan-out small. The head has
+    // moved past it, and the slot is not handed out again before the clear.
+    always @(posedge clk) begin
+        if (step) begin
+            stepped_slot <= head;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (rbeat_valid) begin
+            slot_resp[rbeat_slot*2 +: 2] <= rbeat_resp;
+        end
+    end
+
+    // Beat memories
+    wire        write_clk;
+    wire        read_clk;
+    wire [63:0] read_low;
+    wire [63:0] read_high;
+
+    hc_clock_gate u_write_gate (
+        .clk         (clk),
+        .enable      (rbeat_valid),
+        .test_enable (scan_en),
+        .gated_clk   (write_clk)
+    );
+
+    // Open the read clock whenever a piece waits, not on the step itself. The step is
+    // the end of the head loop and would miss the gate's setup on the early macro clock.
+    // The macros read only with read_enable, so their output holds meanwhile.
+    hc_clock_gate u_read_gate (
+        .clk         (clk),
+        .enable      (piece_waiting),
+        .test_enable (scan_en),
+        .gated_clk   (read_clk)
+    );
+
+    hc_sram_128x64 u_ram_low (
+        .read_clk      (read_clk),
+        .read_enable   (step),
+        .read_address  (head),
+        .read_data     (read_low),
+        .write_clk     (write_clk),
+        .write_enable  (rbeat_valid),
+        .write_address (rbeat_slot),
+        .write_data    (rbeat_data[63:0])
+    );
+
+    hc_sram_128x64 u_ram_high (
+        .read_clk      (read_clk),
+        .read_enable   (step),
+        .read_address  (head),
+        .read_data     (read_high),
+        .write_clk     (write_clk),
+        .write_enable  (rbeat_valid),
+        .write_address (rbeat_slot),
+        .write_data    (rbeat_data[127:64])
+    );
+
+    // Read stage beside the macro outputs
+    // The macros hold their output between reads, so a beat can wait here for a free R
+    // entry. The stage and two R entries hold the three beats in flight that one beat a
+    // cycle needs.
+    localparam META_WIDTH = INDEX_WIDTH + 9;
+
+    reg  [1:0]             out_valid;
+    reg                    stage_valid;
+    reg  [INDEX_WIDTH+2:0] stage_meta;
+    reg                    stage_error;
+    wire                   stage_move;
+    wire [127:0]           stage_data;
+    wire [META_WIDTH-1:0]  stage_out;
+
+    // Move on whenever the second R entry is free, so rready stays off this path
+    assign stage_move = stage_valid & ~out_valid[1];
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            stage_valid <= 1'b0;
+        end else begin
+            stage_valid <= step | (stage_valid & ~stage_move);
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!stage_valid || stage_move) begin
+            stage_meta <= {current_index, current_last & piece_end, current_error ? 2'b10 : slot_resp[head*2 +: 2]};
+            stage_error <= current_error;
+        end
+    end
+
+    // Fetch the AXI ID on the way out of the stage
+    assign lookup_index = stage_meta[INDEX_WIDTH+2:3];
+    assign stage_data = stage_error ? 128'd0 : {read_high, read_low};
+    assign stage_out = {stage_meta, lookup_id};
+
+    // R output register, two entries
+    reg  [127:0]           out_data0;
+    reg  [127:0]           out_data1;
+    reg  [META_WIDTH-1:0]  out_meta0;
+    reg  [META_WIDTH-1:0]  out_meta1;
+
+    assign output_pop = out_valid[0] & rready;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            out_valid <= 2'b00;
+        end else begin
+            if (!out_valid[0] || output_pop) begin
+                out_valid[0] <= out_valid[1] | stage_move;
+            end
+            if (out_valid[1]) begin
+                out_valid[1] <= ~output_pop;
+            end else begin
+                out_valid[1] <= stage_move & out_valid[0] & ~output_pop;
+            end
+        end
+    end
+
+    // Only RLAST of the first entry has a reset, because the data matter only under rvalid
+    wire out_load0;
+    wire out_clk1;
+
+    assign out_load0 = (!out_valid[0] || output_pop) && (out_valid[1] || stage_move);
+
+    always @(posedge clk) begin
+        if (out_load0) begin
+            if (out_valid[1]) begin
+                out_data0 <= out_data1;
+                out_meta0[META_WIDTH-1:9] <= out_meta1[META_WIDTH-1:9];
+                out_meta0[7:0] <= out_meta1[7:0];
+            end else begin
+                out_data0 <= stage_data;
+                out_meta0[META_WIDTH-1:9] <= stage_out[META_WIDTH-1:9];
+                out_meta0[7:0] <= stage_out[7:0];
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            out_meta0[8] <= 1'b0;
+        end else if (out_load0) begin
+            out_meta0[8] <= out_valid[1] ? out_meta1[8] : stage_out[8];
+        end
+    end
+
+    hc_clock_gate u_out_gate (
+        .clk         (clk),
+        .enable      (stage_move & out_valid[0]),
+        .test_enable (scan_en),
+        .gated_clk   (out_clk1)
+    );
+
+    always @(posedge out_clk1) begin
+        out_data1 <= stage_data;
+        out_meta1 <= stage_out;
+    end
+
+    assign rvalid = out_valid[0];
+    assign rdata = out_data0;
+    assign {rlast, rresp, rid} = out_meta0[8:0];
+    assign rob_head = head;
+
+    // Retire the burst in the tracker once its last beat has left
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            release_valid <= 1'b0;
+        end else begin
+            release_valid <= output_pop & out_meta0[8];
+        end
+    end
+
+    always @(posedge clk) begin
+        release_index <= out_meta0[META_WIDTH-1:9];
+    end
+
+endmodule

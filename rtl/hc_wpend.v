@@ -1,0 +1,289 @@
+// Pending writes and request register
+
+module hc_wpend #(
+    parameter PORT = 0
+) (
+    input  wire          clk,
+    input  wire          rst_n,
+    input  wire          scan_en,
+
+    // pieces stamped on the write lane
+    input  wire          push,
+    input  wire [2:0]    push_channel,
+    input  wire [32:0]   push_address,
+    input  wire [1:0]    push_length,
+    input  wire [4:0]    push_entry,
+    input  wire          push_error,
+    output wire          space,
+
+    // head of the write buffer
+    input  wire [2:0]    w_count,
+    input  wire [127:0]  w_data,
+    input  wire [15:0]   w_strobe,
+    input  wire          w_push,
+    output wire          w_pop,
+
+    output reg           wreq_valid,
+    output reg  [2:0]    wreq_channel,
+    output reg  [1:0]    wreq_len,
+    input  wire          wreq_grant,
+    output reg           wbeat_valid,
+    output reg  [127:0]  wbeat_data,
+    output reg  [15:0]   wbeat_strb,
+    output reg           wbeat_last,
+    output reg  [9:0]    wbeat_tag,
+
+    // pieces of unsupported writes, once their beats are dropped
+    output wire          error_done_valid,
+    output wire [4:0]    error_done_entry,
+
+    // read commands from the stamp
+    input  wire          read_command,
+    input  wire          read_needs_request,
+    input  wire [2:0]    read_channel,
+    input  wire [32:0]   read_address,
+    input  wire [1:0]    read_length,
+    input  wire [6:0]    read_slot,
+    output wire          read_go,
+
+    output reg           req_valid,
+    output reg  [2:0]    req_channel,
+    output reg           req_write,
+    output reg  [32:0]   req_addr,
+    output reg  [1:0]    req_len,
+    output reg  [9:0]    req_tag,
+    input  wire          req_ready
+);
+
+    // Pending pieces, each {error, entry, length, address, channel}
+    wire [175:0] pending;
+    reg  [1:0]  tail;
+    reg  [1:0]  head;
+    reg  [1:0]  next_grant;
+    reg  [2:0]  count;
+    reg  [2:0]  granted;
+    wire        head_error;
+    wire [4:0]  head_entry;
+    wire [1:0]  head_length;
+    wire [32:0] head_address;
+    wire [2:0]  head_channel;
+    wire        next_error;
+    wire [4:0]  next_entry;
+    wire [1:0]  next_length;
+    wire [2:0]  next_channel;
+
+    assign {head_error, head_entry, head_length, head_address, head_channel} = pending[head*44 +: 44];
+    assign next_error = pending[next_grant*44 + 43];
+    assign next_entry = pending[next_grant*44 + 38 +: 5];
+    assign next_length = pending[next_grant*44 + 36 +: 2];
+    assign next_channel = pending[next_grant*44 +: 3];
+    assign space = ~count[2];
+
+    // Write the free tail entry every cycle, so the stamp only moves the pointer
+    genvar entry;
+    generate
+        for (entry = 0; entry < 4; entry = entry + 1) begin : g_pending
+            wire        pending_clk;
+            reg  [43:0] piece;
+
+            hc_clock_gate u_pending_gate (
+                .clk         (clk),
+                .enable      (~count[2] & (tail == entry)),
+                .test_enable (scan_en),
+                .gated_clk   (pending_clk)
+            );
+
+            always @(posedge pending_clk) begin
+                piece <= {push_error, push_entry, push_length, push_address, push_channel};
+            end
+
+            assign pending[entry*44 +: 44] = piece;
+        end
+    endgenerate
+
+    // Ask for the data crossbar once the whole piece is in the write buffer
+    // The request rises in the cycle after the stamp or the completing W beat, whichever is
+    // later. A stream pops one beat a cycle until left is 0, and the next request is raised
+    // no earlier than two cycles before the stream ends, so its grant cannot overlap it.
+    reg  [1:0] left;
+    reg        dropping;
+    reg  [4:0] stream_entry;
+    wire       waiting;
+    wire [2:0] available;
+    wire       beats_ready;
+    wire       drop_start;
+    wire       start;
+    wire       candidate;
+    wire       candidate_error;
+    wire [1:0] candidate_length;
+    wire [2:0] candidate_channel;
+    wire       candidate_ready;
+
+    assign waiting = (count != granted);
+    assign available = w_count - {1'b0, left};
+    assign beats_ready = (available > {1'b0, next_length});
+    assign drop_start = waiting & next_error & beats_ready & (left == 2'd0);
+    assign start = wreq_grant | drop_start;
+    assign w_pop = start | (left != 2'd0);
+
+    // Take the piece being stamped when none waits
+    assign candidate = waiting | push;
+    assign candidate_error = waiting ? next_error : push_error;
+    assign candidate_length = waiting ? next_length : push_length;
+    assign candidate_channel = waiting ? next_channel : push_channel;
+    assign candidate_ready = (available > {1'b0, candidate_length}) | (w_push & (available == {1'b0, candidate_length}));
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            wreq_valid <= 1'b0;
+            wreq_channel <= 3'd0;
+            wreq_len <= 2'd0;
+        end else if (wreq_valid) begin
+            if (wreq_grant) begin
+                wreq_valid <= 1'b0;
+            end
+        end else if (candidate && !candidate_error && candidate_ready && left != 2'd3) begin
+            wreq_valid <= 1'b1;
+            wreq_channel <= candidate_channel;
+            wreq_len <= candidate_length;
+        end
+    end
+
+    // Stream the granted piece, or drop the beats of an unsupported one
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            left <= 2'd0;
+            dropping <= 1'b0;
+            next_grant <= 2'd0;
+        end else if (start) begin
+            left <= next_length;
+            dropping <= next_error;
+            next_grant <= next_grant + 2'd1;
+        end else if (left != 2'd0) begin
+            left <= left - 2'd1;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (start) begin
+            stream_entry <= next_entry;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            wbeat_valid <= 1'b0;
+            wbeat_last <= 1'b0;
+        end else begin
+            wbeat_valid <= wreq_grant | ((left != 2'd0) & ~dropping);
+            if (w_pop) begin
+                wbeat_last <= start ? (next_length == 2'd0) : (left == 2'd1);
+            end
+        end
+    end
+
+    // Copy the head beat every cycle, because it matters only under wbeat_valid
+    always @(posedge clk) begin
+        wbeat_data <= w_data;
+        wbeat_strb <= w_strobe;
+        wbeat_tag <= {PORT[2:0], 2'b00, start ? next_entry : stream_entry};
+    end
+
+    // Release the oldest piece one cycle before its last beat is on wbeat
+    reg  write_turn;
+    reg  spare_valid;
+    wire release_ready;
+    wire write_candidate;
+    wire error_retire;
+    wire write_go;
+    wire head_pop;
+
+    assign release_ready = (granted >= 3'd2) | ((granted == 3'd1) & (left <= 2'd2));
+    assign write_candidate = release_ready & ~head_error;
+    assign error_retire = release_ready & head_error;
+    assign write_go = ~spare_valid & write_candidate & (~read_needs_request | write_turn);
+    assign read_go = ~spare_valid & ~(write_candidate & write_turn);
+    assign head_pop = write_go | error_retire;
+    assign error_done_valid = error_retire;
+    assign error_done_entry = head_entry;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            tail <= 2'd0;
+            head <= 2'd0;
+            count <= 3'd0;
+            granted <= 3'd0;
+        end else begin
+            if (push) begin
+                tail <= tail + 2'd1;
+            end
+            if (head_pop) begin
+                head <= head + 2'd1;
+            end
+            count <= count + {2'd0, push} - {2'd0, head_pop};
+            granted <= granted + {2'd0, start} - {2'd0, head_pop};
+        end
+    end
+
+    // Request register with a spare, taking reads and released writes in turn
+    wire        incoming_valid;
+    wire [48:0] incoming;
+    reg  [48:0] spare;
+    wire        out_load;
+
+    assign incoming_valid = write_go | read_command;
+    assign incoming = write_go ? {1'b1, head_channel, head_address, head_length, PORT[2:0], 2'b00, head_entry}
+                               : {1'b0, read_channel, read_address, read_length, PORT[2:0], read_slot};
+    assign out_load = ~req_valid | req_ready;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            write_turn <= 1'b0;
+        end else if (write_go) begin
+            write_turn <= 1'b0;
+        end else if (read_command) begin
+            write_turn <= 1'b1;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            req_valid <= 1'b0;
+            spare_valid <= 1'b0;
+        end else begin
+            if (out_load) begin
+                req_valid <= spare_valid | incoming_valid;
+            end
+            spare_valid <= ~out_load & (spare_valid | incoming_valid);
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            req_channel <= 3'd0;
+        end else if (out_load && (spare_valid || incoming_valid)) begin
+            req_channel <= spare_valid ? spare[47:45] : incoming[47:45];
+        end
+    end
+
+    always @(posedge clk) begin
+        if (out_load && (spare_valid || incoming_valid)) begin
+            {req_write, req_addr, req_len, req_tag} <= spare_valid ? {spare[48], spare[44:0]} : {incoming[48], incoming[44:0]};
+        end
+    end
+
+    // The free spare copies every incoming command, so req_ready only reaches the output register
+    wire spare_clk;
+
+    hc_clock_gate u_spare_gate (
+        .clk         (clk),
+        .enable      (~spare_valid),
+        .test_enable (scan_en),
+        .gated_clk   (spare_clk)
+    );
+
+    always @(posedge spare_clk) begin
+        spare <= incoming;
+    end
+
+endmodule

@@ -32,13 +32,13 @@ pnr-cts:       $(PNR_RESULTS)/4_cts.odb
 pnr-grt:       $(PNR_RESULTS)/5_1_grt.odb
 pnr-def:       $(PNR_RESULTS)/3_place.def
 
-$(PNR_RESULTS)/1_synth.odb: $(PNR_NETLIST) $(PNR_SDC) $(PNR_CONFIG)
+$(PNR_RESULTS)/1_synth.odb: $(call content,$(PNR_NETLIST) $(PNR_SDC) $(PNR_CONFIG))
 	mkdir -p $(PNR_RESULTS)
 	cp $(PNR_NETLIST) $(PNR_RESULTS)/1_2_yosys.v
 	cp $(PNR_SDC) $(PNR_RESULTS)/1_2_yosys.sdc
 	$(PNR_FLOW) do-1_synth
 
-$(PNR_RESULTS)/2_1_floorplan.odb: $(PNR_RESULTS)/1_synth.odb $(PNR_HOOKS)/floorplan.tcl $(PNR_HOOKS)/scan_swap.tcl
+$(PNR_RESULTS)/2_1_floorplan.odb: $(PNR_RESULTS)/1_synth.odb $(call content,$(PNR_HOOKS)/floorplan.tcl $(PNR_HOOKS)/scan_swap.tcl)
 	$(PNR_FLOW) do-2_1_floorplan
 
 $(PNR_RESULTS)/2_2_floorplan_macro.odb: $(PNR_RESULTS)/2_1_floorplan.odb
@@ -47,13 +47,13 @@ $(PNR_RESULTS)/2_2_floorplan_macro.odb: $(PNR_RESULTS)/2_1_floorplan.odb
 $(PNR_RESULTS)/2_3_floorplan_tapcell.odb: $(PNR_RESULTS)/2_2_floorplan_macro.odb
 	$(PNR_FLOW) do-2_3_floorplan_tapcell
 
-$(PNR_RESULTS)/2_floorplan.odb: $(PNR_RESULTS)/2_3_floorplan_tapcell.odb $(PNR_HOOKS)/pdn.tcl
+$(PNR_RESULTS)/2_floorplan.odb: $(PNR_RESULTS)/2_3_floorplan_tapcell.odb $(call content,$(PNR_HOOKS)/pdn.tcl)
 	$(PNR_FLOW) do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
 
 $(PNR_RESULTS)/3_2_place_iop.odb: $(PNR_RESULTS)/2_floorplan.odb
 	$(PNR_FLOW) do-3_1_place_gp_skip_io do-3_2_place_iop
 
-$(PNR_RESULTS)/3_3_place_gp.odb: $(PNR_RESULTS)/3_2_place_iop.odb $(PNR_HOOKS)/scan_stitch.tcl
+$(PNR_RESULTS)/3_3_place_gp.odb: $(PNR_RESULTS)/3_2_place_iop.odb $(call content,$(PNR_HOOKS)/scan_stitch.tcl)
 	$(PNR_FLOW) do-3_3_place_gp
 
 $(PNR_RESULTS)/3_4_place_resized.odb: $(PNR_RESULTS)/3_3_place_gp.odb
@@ -62,7 +62,7 @@ $(PNR_RESULTS)/3_4_place_resized.odb: $(PNR_RESULTS)/3_3_place_gp.odb
 $(PNR_RESULTS)/3_place.odb: $(PNR_RESULTS)/3_4_place_resized.odb
 	$(PNR_FLOW) do-3_5_place_dp do-3_place do-3_place.sdc
 
-$(PNR_RESULTS)/4_cts.odb: $(PNR_RESULTS)/3_place.odb $(PNR_HOOKS)/post_cts.tcl
+$(PNR_RESULTS)/4_cts.odb: $(PNR_RESULTS)/3_place.odb $(call content,$(PNR_HOOKS)/post_cts.tcl)
 	$(PNR_FLOW) do-cts
 
 $(PNR_RESULTS)/5_1_grt.odb: $(PNR_RESULTS)/4_cts.odb

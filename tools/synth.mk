@@ -7,12 +7,23 @@ ASAP7_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 SS_LIB_FILES := $(foreach vt,LVT RVT SLVT,$(foreach group,SEQ INVBUF SIMPLE AO OA,$(wildcard $(ASAP7_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))
 MACRO_LIB_FILES := $(ASAP7_LIB_DIR)/fakeregfile_64x64.lib $(ASAP7_LIB_DIR)/fakeregfile_128x64.lib
 
-.PHONY: synth equiv
+.PHONY: synth equiv content-stamps
+
+# Stamp each input with its content
+# A stamp's date moves only when the file's content does, so a new date alone redoes no stage.
+STAMP_DIR := build/stamps
+content = $(addprefix $(STAMP_DIR)/,$(addsuffix .sha256,$(abspath $(1))))
+
+$(STAMP_DIR)/%.sha256: /% content-stamps
+	@mkdir -p $(dir $@)
+	@sha256sum $< | cmp -s - $@ || sha256sum $< > $@
+
+content-stamps:
 
 synth: $(SYNTH_NETLIST)
 
 # Synthesize at the slow corner with the functional constraints
-$(SYNTH_NETLIST): $(RTL_FILES) constraints/func.sdc tools/synth.tcl
+$(SYNTH_NETLIST): $(call content,$(RTL_FILES) constraints/func.sdc tools/synth.tcl)
 	mkdir -p $(SYNTH_DIR)
 	@echo "synthesis: $(words $(RTL_FILES)) RTL files, log in $(SYNTH_DIR)/synth.log"
 	gatesyn --run-record $(SYNTH_DIR)/run.json tools/synth.tcl $(SYNTH_DIR) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }

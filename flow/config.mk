@@ -32,8 +32,8 @@ export MACRO_ROWS_HALO_Y  = 1.08
 export PDN_TCL            = $(FLOW_TCL_DIR)/pdn.tcl
 
 # Placement
-# Port registers sit under their pins, so ports get no buffers of their own.
-export DONT_BUFFER_PORTS      = 1
+# Every port gets a buffer of its own beside its pin, between the pin and its register.
+export DONT_BUFFER_PORTS      = 0
 export PLACE_DENSITY          = 0.58
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1

@@ -12,7 +12,7 @@ MACRO_LIB_FILES := $(ASAP7_LIB_DIR)/fakeregfile_64x64.lib $(ASAP7_LIB_DIR)/faker
 # Stamp each input with its content
 # A stamp's date moves only when the file's content does, so a new date alone redoes no stage.
 STAMP_DIR := build/stamps
-content = $(addprefix $(STAMP_DIR)/,$(addsuffix .sha256,$(abspath $(1))))
+content = $(addprefix $(STAMP_DIR),$(addsuffix .sha256,$(abspath $(1))))
 
 $(STAMP_DIR)/%.sha256: /% content-stamps
 	@mkdir -p $(dir $@)

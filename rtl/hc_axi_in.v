@@ -185,10 +185,16 @@ module hc_axi_in (
     wire [575:0] beat;
     reg  [1:0]   write_pointer;
     reg  [1:0]   read_pointer;
-    wire [2:0]   count_next;
+    wire [2:0]   count_popped;
+    wire         full_with_push;
+    wire         full_without_push;
 
     assign w_push = wvalid & wready;
-    assign count_next = w_count + {2'b00, w_push} - {2'b00, w_pop};
+
+    // Settle the pop first, so that wvalid only picks between two results
+    assign count_popped = w_count - {2'b00, w_pop};
+    assign full_with_push = (count_popped == 3'd3);
+    assign full_without_push = count_popped[2];
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -203,8 +209,13 @@ module hc_axi_in (
             if (w_pop) begin
                 read_pointer <= read_pointer + 2'd1;
             end
-            w_count <= count_next;
-            wready <= ~count_next[2];
+            if (w_push) begin
+                w_count <= count_popped + 3'd1;
+                wready <= ~full_with_push;
+            end else begin
+                w_count <= count_popped;
+                wready <= ~full_without_push;
+            end
         end
     end
 

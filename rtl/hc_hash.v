@@ -57,6 +57,13 @@ module hc_hash (
     output wire          write_error,
     input  wire          write_take,
 
+    // write piece entering its register this cycle
+    output wire          write_emit,
+    output wire [2:0]    write_emit_channel,
+    output wire [1:0]    write_emit_length,
+    output wire          write_emit_error,
+    output wire          write_emit_first,
+
     output reg           map_loaded
 );
 
@@ -199,6 +206,13 @@ module hc_hash (
                 out_piece <= {burst_error[lane], last, burst_first[lane], burst_id[lane*6 +: 6], length, local_address, channel};
             end
 
+            // Show the write piece a cycle before its stamp
+            if (lane == 1) begin : g_write_emit
+                assign write_emit = emit;
+                assign write_emit_channel = channel;
+                assign write_emit_length = length;
+            end
+
             assign piece_valid[lane] = out_valid;
             assign piece[lane*PIECE_WIDTH +: PIECE_WIDTH] = out_piece;
         end
@@ -217,6 +231,9 @@ module hc_hash (
     assign {read_error, read_last, read_first, read_id, read_length, read_address, read_channel} = piece[PIECE_WIDTH-1:0];
     assign write_valid = piece_valid[1];
     assign {write_error, write_last, write_first, write_id, write_length, write_address, write_channel} = piece[2*PIECE_WIDTH-1:PIECE_WIDTH];
+
+    assign write_emit_error = aw_error;
+    assign write_emit_first = aw_first;
 
     // Report both lanes loaded since the last load pulse
     always @(posedge clk) begin

@@ -125,6 +125,11 @@ module hc_port #(
     wire                   write_first;
     wire                   write_last;
     wire                   write_error;
+    wire                   write_emit;
+    wire [2:0]             write_emit_channel;
+    wire [1:0]             write_emit_length;
+    wire                   write_emit_error;
+    wire                   write_emit_first;
 
     // Stamp
     wire                   read_space;
@@ -136,6 +141,8 @@ module hc_port #(
     wire [6:0]             read_slot;
     wire                   write_table_space;
     wire                   write_pending_space;
+    wire                   write_promised;
+    wire                   write_room;
     wire                   write_stamp;
     wire [INDEX_WIDTH-1:0] write_index;
     wire [4:0]             write_entry;
@@ -205,55 +212,60 @@ module hc_port #(
     );
 
     hc_hash u_hash (
-        .clk            (clk),
-        .rst_n          (rst_n),
-        .scan_en        (scan_en),
-        .cfg_load       (cfg_load),
-        .cfg_granule    (cfg_granule),
-        .cfg_mask0      (cfg_mask0),
-        .cfg_mask1      (cfg_mask1),
-        .cfg_mask2      (cfg_mask2),
-        .ar_valid       (ar_valid),
-        .ar_id          (ar_id),
-        .ar_address     (ar_address),
-        .ar_length      (ar_length),
-        .ar_error       (ar_error),
-        .ar_first       (ar_first),
-        .ar_old         (ar_old),
-        .ar_pop         (ar_pop),
-        .ar_advance     (ar_advance),
-        .ar_next_block  (ar_next_block),
-        .ar_next_length (ar_next_length),
-        .aw_valid       (aw_valid),
-        .aw_id          (aw_id),
-        .aw_address     (aw_address),
-        .aw_length      (aw_length),
-        .aw_error       (aw_error),
-        .aw_first       (aw_first),
-        .aw_old         (aw_old),
-        .aw_pop         (aw_pop),
-        .aw_advance     (aw_advance),
-        .aw_next_block  (aw_next_block),
-        .aw_next_length (aw_next_length),
-        .read_valid     (read_valid),
-        .read_channel   (read_channel),
-        .read_address   (read_address),
-        .read_length    (read_length),
-        .read_id        (read_id),
-        .read_first     (read_first),
-        .read_last      (read_last),
-        .read_error     (read_error),
-        .read_take      (read_stamp),
-        .write_valid    (write_valid),
-        .write_channel  (write_channel),
-        .write_address  (write_address),
-        .write_length   (write_length),
-        .write_id       (write_id),
-        .write_first    (write_first),
-        .write_last     (write_last),
-        .write_error    (write_error),
-        .write_take     (write_stamp),
-        .map_loaded     (map_loaded)
+        .clk                (clk),
+        .rst_n              (rst_n),
+        .scan_en            (scan_en),
+        .cfg_load           (cfg_load),
+        .cfg_granule        (cfg_granule),
+        .cfg_mask0          (cfg_mask0),
+        .cfg_mask1          (cfg_mask1),
+        .cfg_mask2          (cfg_mask2),
+        .ar_valid           (ar_valid),
+        .ar_id              (ar_id),
+        .ar_address         (ar_address),
+        .ar_length          (ar_length),
+        .ar_error           (ar_error),
+        .ar_first           (ar_first),
+        .ar_old             (ar_old),
+        .ar_pop             (ar_pop),
+        .ar_advance         (ar_advance),
+        .ar_next_block      (ar_next_block),
+        .ar_next_length     (ar_next_length),
+        .aw_valid           (aw_valid),
+        .aw_id              (aw_id),
+        .aw_address         (aw_address),
+        .aw_length          (aw_length),
+        .aw_error           (aw_error),
+        .aw_first           (aw_first),
+        .aw_old             (aw_old),
+        .aw_pop             (aw_pop),
+        .aw_advance         (aw_advance),
+        .aw_next_block      (aw_next_block),
+        .aw_next_length     (aw_next_length),
+        .read_valid         (read_valid),
+        .read_channel       (read_channel),
+        .read_address       (read_address),
+        .read_length        (read_length),
+        .read_id            (read_id),
+        .read_first         (read_first),
+        .read_last          (read_last),
+        .read_error         (read_error),
+        .read_take          (read_stamp),
+        .write_valid        (write_valid),
+        .write_channel      (write_channel),
+        .write_address      (write_address),
+        .write_length       (write_length),
+        .write_id           (write_id),
+        .write_first        (write_first),
+        .write_last         (write_last),
+        .write_error        (write_error),
+        .write_take         (write_stamp),
+        .write_emit         (write_emit),
+        .write_emit_channel (write_emit_channel),
+        .write_emit_length  (write_emit_length),
+        .write_emit_error   (write_emit_error),
+        .write_emit_first   (write_emit_first),
+        .map_loaded         (map_loaded)
     );
 
     hc_tracker #(
@@ -277,6 +289,8 @@ module hc_port #(
         .write_first         (write_first),
         .write_table_space   (write_table_space),
         .write_pending_space (write_pending_space),
+        .write_promised      (write_promised),
+        .write_room          (write_room),
         .write_stamp         (write_stamp),
         .write_index         (write_index),
         .read_release_valid  (read_release_valid),
@@ -328,6 +342,14 @@ module hc_port #(
         .push_entry         (write_entry),
         .push_error         (write_error),
         .space              (write_pending_space),
+        .emit               (write_emit),
+        .emit_channel       (write_emit_channel),
+        .emit_length        (write_emit_length),
+        .emit_error         (write_emit_error),
+        .emit_first         (write_emit_first),
+        .table_space        (write_table_space),
+        .entry_room         (write_room),
+        .promised           (write_promised),
         .w_count            (w_count),
         .w_data             (w_data),
         .w_strobe           (w_strobe),

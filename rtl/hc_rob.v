@@ -88,7 +88,7 @@ module hc_rob #(
     // Pieces of unsupported reads have no beats in the macros, so they step without
     // their valid bits.
     reg  [1:0] beat;
-    reg  [1:0] occupied;
+    wire       output_full;
     reg        stepped;
     reg  [6:0] stepped_slot;
     wire       piece_waiting;
@@ -98,9 +98,16 @@ module hc_rob #(
     wire       output_pop;
 
     assign piece_waiting = (piece_count != 6'd0);
-    assign step = piece_waiting & (occupied != 2'd3) & (slot_valid[head] | current_error);
+    assign step = piece_waiting & ~output_full & (slot_valid[head] | current_error);
     assign piece_end = (beat == current_length);
     assign piece_pop = step & piece_end;
+
+    // Count both ways ahead of the step, which arrives late from the head loop
+    wire [5:0] count_after_push;
+    wire [5:0] count_after_pop;
+
+    assign count_after_push = piece_count + {5'd0, piece_push};
+    assign count_after_pop = count_after_push - 6'd1;
 
     // Decode only under valid, so that unknown slot numbers stay out of the bitmap
     wire [127:0] slot_clear;
@@ -113,7 +120,6 @@ module hc_rob #(
         if (!rst_n) begin
             head <= 7'd0;
             beat <= 2'd0;
-            occupied <= 2'd0;
             piece_write <= 5'd0;
             piece_read <= 5'd0;
             piece_count <= 6'd0;
@@ -133,9 +139,12 @@ module hc_rob #(
                 piece_write <= piece_write + 5'd1;
                 tail_slot <= tail_slot + {5'd0, piece_length} + 7'd1;
             end
-            piece_count <= piece_count + {5'd0, piece_push} - {5'd0, piece_pop};
+            if (piece_pop) begin
+                piece_count <= count_after_pop;
+            end else begin
+                piece_count <= count_after_push;
+            end
             used <= used + (piece_push ? {6'd0, piece_length} + 8'd1 : 8'd0) - {7'd0, stepped};
-            occupied <= occupied + {1'b0, step} - {1'b0, output_pop};
             slot_valid <= (slot_valid & ~slot_clear) | slot_set;
             stepped <= step;
         end
@@ -215,7 +224,10 @@ module hc_rob #(
     wire [META_WIDTH-1:0]  stage_out;
 
     // Move on whenever the second R entry is free, so rready stays off this path
+    // The second entry is only taken behind the first, so the stage and both entries are
+    // full exactly when the stage and the second entry are.
     assign stage_move = stage_valid & ~out_valid[1];
+    assign output_full = stage_valid & out_valid[1];
 
     always @(posedge clk) begin
         if (!rst_n) begin

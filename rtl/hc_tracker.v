@@ -25,6 +25,8 @@ module hc_tracker #(
     input  wire                   write_first,
     input  wire                   write_table_space,
     input  wire                   write_pending_space,
+    input  wire                   write_promised,
+    output wire                   write_room,
     output wire                   write_stamp,
     output wire [INDEX_WIDTH-1:0] write_index,
 
@@ -116,12 +118,19 @@ module hc_tracker #(
     wire [ENTRIES-1:0] read_allocate_select;
     wire [ENTRIES-1:0] write_allocate_select;
 
+    // Promise a write entry for the next cycle only if one is left after a read takes one now
+    wire second_free_seen;
+
+    assign second_free_seen = |(shared_free & free_below);
+
     assign read_can_allocate = free_seen | ~entry_valid[READ_SPARE];
     assign write_can_allocate = free_seen | ~entry_valid[WRITE_SPARE];
     assign read_allocate_select = free_seen ? {2'b00, lowest_free} : {1'b1, 1'b0, {TRACKED_IDS{1'b0}}};
     assign write_allocate_select = free_seen ? {2'b00, lowest_free} : {1'b0, 1'b1, {TRACKED_IDS{1'b0}}};
 
     // Allow one new entry a cycle, taking turns when both lanes want one
+    // A write whose data request went out a cycle early wins the turn, because its grant
+    // may already be on its way. The read lane is alone in the next cycle.
     wire read_new;
     wire write_new;
     wire conflict;
@@ -132,13 +141,14 @@ module hc_tracker #(
     assign read_new = read_valid & read_first & ~read_hit;
     assign write_new = write_valid & write_first & ~write_hit;
     assign conflict = read_new & write_new;
-    assign read_entry_ok = ~read_new | (read_can_allocate & ~(conflict & write_priority));
-    assign write_entry_ok = ~write_new | (write_can_allocate & ~(conflict & ~write_priority));
+    assign read_entry_ok = ~read_new | (read_can_allocate & ~(conflict & (write_priority | write_promised)));
+    assign write_entry_ok = ~write_new | (write_can_allocate & ~(conflict & ~write_priority & ~write_promised));
+    assign write_room = ~entry_valid[WRITE_SPARE] | second_free_seen | (free_seen & ~read_new);
 
     always @(posedge clk) begin
         if (!rst_n) begin
             write_priority <= 1'b0;
-        end else if (conflict) begin
+        end else if (conflict && !write_promised) begin
             write_priority <= ~write_priority;
         end
     end

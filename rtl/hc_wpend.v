@@ -16,6 +16,16 @@ module hc_wpend #(
     input  wire          push_error,
     output wire          space,
 
+    // write piece entering the hash register, stamped next cycle if promised
+    input  wire          emit,
+    input  wire [2:0]    emit_channel,
+    input  wire [1:0]    emit_length,
+    input  wire          emit_error,
+    input  wire          emit_first,
+    input  wire          table_space,
+    input  wire          entry_room,
+    output reg           promised,
+
     // head of the write buffer
     input  wire [2:0]    w_count,
     input  wire [127:0]  w_data,
@@ -103,8 +113,9 @@ module hc_wpend #(
 
     // Ask for the data crossbar once the whole piece is in the write buffer
     // The request rises in the cycle after the stamp or the completing W beat, whichever is
-    // later. A stream pops one beat a cycle until left is 0, and the next request is raised
-    // no earlier than two cycles before the stream ends, so its grant cannot overlap it.
+    // later, or in the stamp cycle itself when the beats came first. A stream pops one beat
+    // a cycle until left is 0, and the next request is raised no earlier than two cycles
+    // before the stream ends, so its grant cannot overlap it.
     reg  [1:0] left;
     reg        dropping;
     reg  [4:0] stream_entry;
@@ -117,7 +128,10 @@ module hc_wpend #(
     wire       candidate_error;
     wire [1:0] candidate_length;
     wire [2:0] candidate_channel;
-    wire       candidate_ready;
+    wire       stream_room;
+    wire       raise_now;
+    wire       raise_on_push;
+    wire       early;
 
     assign waiting = (count != granted);
     assign available = w_count - {1'b0, left};
@@ -125,27 +139,47 @@ module hc_wpend #(
     assign drop_start = waiting & next_error & beats_ready & (left == 2'd0);
     assign start = wreq_grant | drop_start;
     assign w_pop = start | (left != 2'd0);
+    assign stream_room = (left != 2'd3);
 
     // Take the piece being stamped when none waits
     assign candidate = waiting | push;
     assign candidate_error = waiting ? next_error : push_error;
     assign candidate_length = waiting ? next_length : push_length;
     assign candidate_channel = waiting ? next_channel : push_channel;
-    assign candidate_ready = (available > {1'b0, candidate_length}) | (w_push & (available == {1'b0, candidate_length}));
+
+    // Ask in the cycle before the stamp when nothing waits and the stamp cannot fail
+    // Its grant can then come in the cycle after the stamp, when the piece is already in
+    // the pending FIFO. No write is stamped while the hash register fills, so the
+    // table and FIFO space seen now still hold, and the tracker lets this write win.
+    assign early = ~wreq_valid & ~waiting & emit & ~emit_error & stream_room & (available > {1'b0, emit_length})
+                   & table_space & ~count[2] & (~emit_first | entry_room);
+
+    // Keep wvalid to the last gate before the request flop
+    assign raise_now = (candidate & ~candidate_error & stream_room & (available > {1'b0, candidate_length})) | early;
+    assign raise_on_push = candidate & ~candidate_error & stream_room & (available == {1'b0, candidate_length});
 
     always @(posedge clk) begin
         if (!rst_n) begin
             wreq_valid <= 1'b0;
+            promised <= 1'b0;
+        end else begin
+            if (wreq_valid) begin
+                wreq_valid <= ~wreq_grant;
+            end else begin
+                wreq_valid <= raise_now | (raise_on_push & w_push);
+            end
+            promised <= early;
+        end
+    end
+
+    // Load the request fields while no request is up, so w_push stays off their enable
+    always @(posedge clk) begin
+        if (!rst_n) begin
             wreq_channel <= 3'd0;
             wreq_len <= 2'd0;
-        end else if (wreq_valid) begin
-            if (wreq_grant) begin
-                wreq_valid <= 1'b0;
-            end
-        end else if (candidate && !candidate_error && candidate_ready && left != 2'd3) begin
-            wreq_valid <= 1'b1;
-            wreq_channel <= candidate_channel;
-            wreq_len <= candidate_length;
+        end else if (!wreq_valid && (candidate || emit)) begin
+            wreq_channel <= candidate ? candidate_channel : emit_channel;
+            wreq_len <= candidate ? candidate_length : emit_length;
         end
     end
 

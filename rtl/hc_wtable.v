@@ -42,6 +42,7 @@ module hc_wtable #(
     reg  [5:0]             count;
     reg  [1:0]             worst;
     reg  [INDEX_WIDTH-1:0] b_index;
+    reg                    spare_valid;
 
     assign space = ~count[5];
 
@@ -106,7 +107,7 @@ module hc_wtable #(
     assign {head_last, lookup_index} = entry_word[head*(INDEX_WIDTH+1) +: INDEX_WIDTH+1];
     assign head_response = response[head*2 +: 2];
     assign merged = (head_response > worst) ? head_response : worst;
-    assign step = head_done & (~head_last | ~bvalid | bready);
+    assign step = head_done & (~head_last | ~spare_valid);
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -136,22 +137,49 @@ module hc_wtable #(
         end
     end
 
-    // B register
+    // B register with a spare
+    // The head steps a finished write only into a free spare, so bready reaches these
+    // two entries and nothing behind them.
+    wire                   b_finish;
+    wire                   b_pop;
+    wire                   b_free;
+    reg  [5:0]             spare_id;
+    reg  [1:0]             spare_response;
+    reg  [INDEX_WIDTH-1:0] spare_index;
+
+    assign b_finish = step & head_last;
+    assign b_pop = bvalid & bready;
+    assign b_free = ~bvalid | b_pop;
+
     always @(posedge clk) begin
         if (!rst_n) begin
             bvalid <= 1'b0;
-        end else if (step && head_last) begin
-            bvalid <= 1'b1;
-        end else if (bready) begin
-            bvalid <= 1'b0;
+            spare_valid <= 1'b0;
+        end else begin
+            bvalid <= ~b_free | spare_valid | b_finish;
+            spare_valid <= ~b_free & (spare_valid | b_finish);
         end
     end
 
     always @(posedge clk) begin
-        if (step && head_last) begin
-            bid <= lookup_id;
-            bresp <= merged;
-            b_index <= lookup_index;
+        if (!spare_valid) begin
+            spare_id <= lookup_id;
+            spare_response <= merged;
+            spare_index <= lookup_index;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (b_free && (spare_valid || b_finish)) begin
+            if (spare_valid) begin
+                bid <= spare_id;
+                bresp <= spare_response;
+                b_index <= spare_index;
+            end else begin
+                bid <= lookup_id;
+                bresp <= merged;
+                b_index <= lookup_index;
+            end
         end
     end
 

@@ -41,7 +41,7 @@ module hc_rob #(
 
     // Slot state
     reg  [127:0] slot_valid;
-    reg  [255:0] slot_resp;
+    reg  [1:0]   slot_resp [0:127];
     reg  [7:0]   used;
     reg  [6:0]   head;
 
@@ -160,7 +160,7 @@ module hc_rob #(
 
     always @(posedge clk) begin
         if (rbeat_valid) begin
-            slot_resp[rbeat_slot*2 +: 2] <= rbeat_resp;
+            slot_resp[rbeat_slot] <= rbeat_resp;
         end
     end
 
@@ -239,7 +239,7 @@ module hc_rob #(
 
     always @(posedge clk) begin
         if (!stage_valid || stage_move) begin
-            stage_meta <= {current_index, current_last & piece_end, current_error ? 2'b10 : slot_resp[head*2 +: 2]};
+            stage_meta <= {current_index, current_last & piece_end, current_error ? 2'b10 : slot_resp[head]};
             stage_error <= current_error;
         end
     end
@@ -274,7 +274,7 @@ module hc_rob #(
 
     // Only RLAST of the first entry has a reset, because the data matter only under rvalid
     wire out_load0;
-    wire out_clk1;
+    wire out_load1;
 
     assign out_load0 = (!out_valid[0] || output_pop) && (out_valid[1] || stage_move);
 
@@ -300,16 +300,16 @@ module hc_rob #(
         end
     end
 
-    hc_clock_gate u_out_gate (
-        .clk         (clk),
-        .enable      (stage_move & out_valid[0]),
-        .test_enable (scan_en),
-        .gated_clk   (out_clk1)
-    );
+    // Load the second entry through an enable, not a clock gate
+    // Its data come from the stage register on the same edge, and a gated clock there left
+    // the capture to the simulator's order of events.
+    assign out_load1 = stage_move & out_valid[0];
 
-    always @(posedge out_clk1) begin
-        out_data1 <= stage_data;
-        out_meta1 <= stage_out;
+    always @(posedge clk) begin
+        if (out_load1) begin
+            out_data1 <= stage_data;
+            out_meta1 <= stage_out;
+        end
     end
 
     assign rvalid = out_valid[0];

@@ -223,11 +223,10 @@ The apply must not wait for the port to drain.
   as R leaves. The models therefore check this rule: each hash lane copies the port's active map
   when it takes a burst from its skid and hashes every piece of that burst with the copy, and
   ``cfg_load`` is pulsed as soon as the synchronized request is seen, with no hold and no wait for
-  ``port_idle``. All ports still load the same staging values in the same cycle. Without the
-  lane's copy, a load in the middle of a burst splits it over two maps (case 5). The copy costs
-  two maps per port (about 200 flops). If the drain is kept instead, the specification must
-  state that an apply completes only while every master takes R and B without waiting for a new
-  request, and that otherwise only presetn ends it.
+  ``port_idle``. Without the lane's copy, a load in the middle of a burst splits it over two maps
+  (case 5). The design follows this rule. The ports keep accepting during an apply, each lane
+  loads its own copy of the map at its next burst boundary, and the acknowledge rises once every
+  lane has loaded. The copies cost two maps per port (about 200 flops).
 
 A write acknowledgement means the write is ordered.
   The data check relies on the controller sending bvalid only when every later command to an

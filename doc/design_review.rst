@@ -1,0 +1,240 @@
+=========================
+hagfish-chr design review
+=========================
+
+Before design work began, the plan was reviewed by engineers who had no part
+in it and who had only the requirements and the plan. They worked concrete
+cases through it, recomputed its budgets and reported only faults that they
+could show with a failing case. Later changes to the architecture were
+reviewed in the same way, which gave the second table. The second table also
+holds the findings of the protocol models and of the first synthesis. Bench
+runs are named by their plusargs, and all of them pass on commit 2d1883f.
+
+First review
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 12 26 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - With one request path per port, an AW waiting for its W data held
+       the port's reads behind it. AW then AR, with W beats in cycles 0 to
+       3, put the read's command on the channel in cycle 11, and a master
+       that builds its W data from R data hung.
+     - Hang, missed bound
+     - Separate read and write lanes after the skid registers. Stamped
+       writes wait in a four-entry pending FIFO, and the request register
+       takes a read or a released write in turn.
+     - ``+test=write_data``: AW, AR and a W held back 200 cycles on every
+       port. The read reaches its channel in 5 cycles and nothing hangs.
+   * - DR-2
+     - W beats before their AW put the command 10 cycles after the AW. A
+       master sending one beat every four cycles held a channel's write link
+       for 13 cycles and stalled the ports behind it.
+     - Missed bound, lower throughput
+     - A four-beat W buffer holds a whole piece, and a piece asks for its
+       grant only when complete. Queue bypass when empty. The write bound
+       counts from the handshake that completes the piece.
+     - ``+test=write_data`` with W before AW and a slow W master. Latency
+       assertions on all links and an assertion that no command reaches
+       the pins before its last data beat, in every run.
+   * - DR-3
+     - Read stamps 0 to 127 and write stamps 0 to 31 shared seven bits, so
+       a read in slots 0 to 3 and a write in entry 0 on one channel both
+       carried tag {2, 0}. Adding the beat index to the whole tag carried
+       slot 127 of port 2 into port 3.
+     - Breaks the link
+     - Tags are unique per kind, told apart by ``cmd_write``. The slot wraps
+       modulo 128 within the port's bits. The controller frees a write's
+       buffer entry before its acknowledgement.
+     - Interface, Channel link. ``+test=long`` returns a read piece across
+       the slot wrap, and the controller model checks tag uniqueness per
+       kind in every run.
+   * - DR-4
+     - Initial credits were lost when the block and a controller left reset
+       a cycle apart, leaving the channel short of credits for good. A short
+       ``mc_rst_n`` pulse could be seen by one side only.
+     - Hang or overrun
+     - ``mc_rst_n`` lasts at least 16 cycles, both sides leave reset within
+       3 cycles of its rising edge, and initial credits start no earlier
+       than 8 cycles after it.
+     - ``+test=reset_clock`` and ``+test=reset_both`` at the minimum length,
+       with the controller model released 1 and 2 cycles early and late and
+       the credit counts checked after each.
+   * - DR-5
+     - The apply drain missed requests between the AXI handshake and the
+       tracker. A 16-beat write accepted as the apply began had its first
+       piece mapped with the old map and the rest with the new one, and a
+       later read returned stale data.
+     - Silent data corruption
+     - First fixed with a drain, which the protocol models later showed to
+       deadlock (SR-7). Each hash lane now keeps its own copy of the map and
+       loads it only between bursts, so a burst is hashed wholly with one
+       map.
+     - ``+test=apply`` applies a new map in each cycle of an incoming burst
+       and checks each address against the model.
+   * - DR-6
+     - A clk_mc reset alone reverted the active map while the APB registers
+       still read the applied values. A staging register that was never
+       written held X at power-up.
+     - Breaks function
+     - Each apply copies all fields into the staging register. STATUS.LOADED
+       reads 0 after a clk_mc reset until the next apply.
+     - ``+test=apply`` with ``mc_rst_n`` alone after an apply, then traffic
+       and a STATUS read. The four-state reset check.
+   * - DR-7
+     - A pclk reset during an apply let the clk_mc side load a staging
+       register that was being rewritten, so two ports could resolve a mask
+       differently and send one address to two channels.
+     - Breaks function
+     - The staging register is written only when an apply starts and holds
+       until the acknowledge falls. The load happens only while the
+       synchronized request is still high. An apply while busy gets
+       PSLVERR.
+     - ``+test=apply`` and ``+test=reset_apb`` with ``presetn`` in each
+       cycle of the handshake, also with slow masters, followed by a new
+       apply that must load.
+   * - DR-8
+     - An 8-beat write over three channels with SLVERR on its first piece
+       returned B with OKAY.
+     - Breaks function
+     - The write table keeps the worst response of a write's pieces and
+       sends it with B.
+     - ``+test=errors`` injects a controller error on one piece of a split
+       write.
+   * - DR-9
+     - The flops alone came to 35,520 (12,950 um2) against 15,000 um2
+       estimated for all cells, so 47% utilization did not fit 300 x 150 um.
+     - Misses the utilization target
+     - RID and tracker index are kept per read piece in a 32-entry FIFO,
+       which saves 7,680 flops. The floorplan now sizes the outline from
+       each netlist. The cell count is followed up in SR-9.
+     - Run 02: 20,532 um2 of cells and a core of 356.0 x 177.7 um at
+       46.9%.
+   * - DR-10
+     - About 2,860 crossbar wires cross each column boundary, against about
+       2,270 adjusted M4 and M6 tracks in the middle band.
+     - Blocks routing
+     - M2 is counted as well, for about 4,300 adjusted tracks, and the
+       longest buses go on M4 and M6. If the trial global route overflows,
+       each data crossbar is split into two 4x4 halves.
+     - Decided by run 02. The tightest area (110%) lies beside the south
+       band, not in the crossbar band, so the data crossbars stay whole.
+   * - DR-11
+     - Seven younger beats for one port arrived together and round-robin
+       served them first, so the oldest beat took 12 cycles.
+     - Missed bound
+     - The beat for the port's reorder head wins the response crossbar.
+     - ``+test=return``, all channels returning to one port at once, with
+       the oldest-beat latency assertion (7 cycles).
+   * - DR-12
+     - A four-beat write counted from its AW reached the channel in 10
+       cycles.
+     - Missed bound
+     - Queue bypass when empty. The write bound counts from the handshake
+       that completes the piece, because its data must reach the controller
+       first.
+     - The latency assertion of DR-2 in every run.
+
+Second review
+=============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 12 26 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SR-1
+     - Reads on 16 IDs held all tracker entries, and the master held rready
+       low until its write completed. The write's new ID found no entry and
+       the port hung.
+     - Hang
+     - Fixed. One tracker entry that only writes may take and one that only
+       reads may take, beside the ``TRACKED_IDS`` shared entries.
+     - ``+test=ordering`` and ``+test=random``: 16 reads on IDs 0 to 15 with
+       rready low, then an AW with ID 16, whose B must return while rready
+       stays low, and the same with writes and bready.
+   * - SR-2
+     - Nothing obliged the controller to keep the order of writes to one
+       address, so two back-to-back writes with one ID could be performed in
+       either order.
+     - Silent data corruption
+     - Fixed in the link rules. The controller performs commands to
+       overlapping addresses in arrival order. The bench's controller
+       reorders all other commands.
+     - ``+test=ordering``: two writes with one ID to one address, back to
+       back. The memory must hold the second.
+   * - SR-3
+     - The unit of a write credit was undefined, so a controller counting
+       beats and a block counting pieces could overrun the write buffer.
+     - Overrun
+     - Fixed. One ``wcredit`` stands for one write-buffer entry holding a
+       whole piece of up to 4 beats, and it is returned once when the entry
+       is freed. The bench's controller counts pieces.
+     - ``+test=ordering`` with controller write buffers of 2 entries, and
+       the credit check in every run.
+   * - SR-4
+     - A 16-cycle ``mc_rst_n`` lasts 15 ns, less than two pclk cycles, which
+       is too short for the apply handshake to settle. An acknowledge cleared
+       by the reset while the request was still high could drop a later
+       apply.
+     - Breaks function
+     - Fixed. ``mc_rst_n`` lasts at least 16 clk_mc cycles and at least 4
+       pclk cycles, with both clocks running.
+     - ``+test=reset_clock`` and ``+test=apply``: a reset of that length in
+       each cycle of an apply, then a new apply, which must load.
+   * - SR-5
+     - The oldest read beat could wait behind another port's beat in its
+       channel's return buffer. Channel 0 held a beat for port 1 ahead of
+       port 0's oldest beat while channels 1 to 7 held beats for port 1.
+     - Missed bound
+     - Fixed in part. Any of the four buffered beats may bid, beats for a
+       reorder head first and then the oldest. A head-slot beat behind two
+       older head-slot beats of other ports in its channel still takes 9
+       cycles. That case is open.
+     - ``+test=return`` with that pattern. Port 0's beat arrives in 7
+       cycles.
+   * - SR-6
+     - A write whose AW came after its data took 9 cycles to reach the
+       channel.
+     - Missed bound
+     - Fixed. A piece asks for its grant in the cycle after the handshake
+       that completes it, and the grant follows one cycle later. The command
+       reaches the pins no earlier than its last beat.
+     - ``+test=write_data``: 8 cycles, W before or after AW.
+   * - SR-7
+     - Protocol models, case 3 and 4. The apply held awready and arready low
+       until the port drained, which deadlocked with a master that holds
+       rready low until a new write completes.
+     - Hang
+     - Fixed. The ports keep accepting during an apply. Each hash lane keeps
+       its own copy of the map and loads it at its next burst boundary, and
+       the acknowledge rises once every lane has loaded.
+     - ``+test=apply``, and the port model, which holds no error with this
+       rule.
+   * - SR-8
+     - Protocol models, case 2. A read whose ID already held the write-only
+       tracker entry joined that entry, and the hang of SR-1 returned.
+     - Hang
+     - Fixed. The reserved entries count their own direction only, so one
+       ID may hold one entry for each direction.
+     - The link and port models, which hold no error with this rule.
+   * - SR-9
+     - Run 01 gave 166,093 logic cells and 39,222 flops, over the ceiling of
+       156,000 and about 3 times the planned 52,000. Each ASAP7 scan flop
+       has only QN, so registers brought an inverter each, and every
+       register that holds its value brought an enable multiplexer.
+     - Misses the size limit
+     - Fixed. Wide registers load through clock gates, and the synthesized
+       count replaces the 52,000-cell estimate. ``TRACKED_IDS`` stays 16.
+     - Run 02: 128,255 logic cells and 38,269 flops.

@@ -1,0 +1,263 @@
+========================
+hagfish-chr verification
+========================
+
+hagfish-chr is verified against its Interface document. A self-checking
+top-level testbench, written from that document and not from the RTL,
+drives all eight AXI ports and models the eight channel controllers and the
+APB master. A transaction-level reference model predicts each command and
+response. Small Murphi models check the ordering and credit rules of the
+link and the port pipeline before and beside the RTL. The sign-off command
+then runs the bench on the RTL and on the netlists, with coverage and
+mutants, and scripts of the project check the targets that the command
+does not measure.
+
+Reference model
+===============
+
+The reference model is a class in the bench that the scoreboard calls for
+each AXI handshake. For each piece it gives the expected channel, local
+address, length and kind, using the channel map in force when the burst was
+accepted. It keeps one byte memory for the whole address space and predicts
+each read's data from the writes ordered before it. It also predicts the R
+and B order of each port, the responses of unsupported bursts, and the worst
+response of a split write. Where the Interface document leaves an order free,
+for two ports on one address or a read issued before the B of a write, the
+model accepts any value that a legal order gives.
+
+Testbench
+=========
+
+The bench top is ``hc_tb`` with the design instance ``dut``. It reaches the
+design through its ports only and uses no DPI and no files.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Part
+     - Function
+   * - AXI master model (8)
+     - Random valid and ready timing, W before AW, slow W streams, rready
+       and bready held low, unsupported sizes and bursts, bursts of 1 to 256
+       beats.
+   * - Controller model (8)
+     - Memory for its channel, a command queue and a write buffer of
+       configurable depth, overlapping commands performed in arrival order
+       and all others reordered at random, read beats returned with their
+       slot tags in any order, error injection, credits as the link rules
+       state, and a release from reset that can be skewed by a few cycles.
+   * - APB master
+     - Register accesses, applies, and accesses while a domain is in reset.
+   * - Clocks
+     - clk_mc from ``+period_ns``, pclk at 10 ns, scan_clk held at 0, with
+       ``test_mode`` and ``scan_en`` at 0.
+
+Each run has a watchdog, reports its progress as it goes, and ends with
+``BENCH PASS`` or prints ``BENCH FAIL``. The bench runs in Verilator 5, which
+sign-off uses, and in the simulator in four states, where an unknown control
+output after reset fails the run.
+
+Checks in every run
+-------------------
+
+* Each command's channel, local address, length and kind against the model.
+* Each write's data and strobes at the controller, and each read's data at
+  the AXI port.
+* R and B order per port, IDs and responses.
+* Tag uniqueness per kind on all channels together.
+* The last beat of a write piece no later than its command.
+* No credit overrun: one command per command credit, one piece per write
+  credit, one read beat per read credit.
+* The latency bounds of the Interface document, under its conditions.
+* AXI and APB handshake rules on the block's outputs, with payload stable
+  while valid waits.
+* No transfer accepted while the logic behind a port is in reset.
+
+Runs
+----
+
+The runs are named by their plusargs, and ``random`` runs with
+``+seed=1`` and ``+seed=2``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Run
+     - What it does
+   * - ``+test=workload``
+     - Evenly hashed four-beat bursts, half reads and half writes, with every
+       master and controller ready. It prints ``FIGURE beats_per_cycle`` over
+       a steady window of 12,000 cycles and ``FIGURE cycles``, and its
+       activity gives the power figure.
+   * - ``+test=reset_clock``
+     - ``mc_rst_n`` alone at its minimum length in mid-traffic, five times,
+       with the controller models released 2 and 1 cycles early, 1 and 2
+       cycles late and on the edge, a STATUS read in the first APB cycle
+       after each reset, and a check of the credits. The reset then falls in
+       each cycle of the apply handshake, followed by a new apply that must
+       load. The controllers have 4 command credits and 2 write credits.
+   * - ``+test=reset_apb``
+     - ``presetn`` alone at its minimum length, in mid-traffic and in each
+       cycle of the apply handshake, with an access in the first cycle after.
+   * - ``+test=reset_both``
+     - Both resets together at their minimum lengths in mid-traffic and in
+       each cycle of the apply handshake, with accesses in the first cycle
+       after and a check of the credits.
+   * - ``+test=apply``
+     - The register map and its refused accesses, a new map applied in each
+       of 41 cycles of incoming 16-beat bursts on every port, ``presetn``
+       during an apply with slow masters and a second apply refused while
+       BUSY, ``mc_rst_n`` after an apply followed by traffic and a STATUS
+       read, and ``mc_rst_n`` during an apply followed by a new apply.
+   * - ``+test=errors``
+     - Unsupported sizes and bursts on AR and AW in mixed traffic, a
+       controller error on each piece of a split write and of a split read,
+       and random controller errors.
+   * - ``+test=write_data``
+     - W before AW for pieces of 1 to 4 beats on every port, a slow W master,
+       and AW with AR on every port while W is held back for 200 cycles. It
+       prints ``FIGURE w_before_aw_latency`` and
+       ``FIGURE read_latency_w_held``.
+   * - ``+test=long``
+     - 256-beat bursts with slow masters, and read tags across the slot wrap.
+   * - ``+test=return``
+     - All channels returning to one port at once, and a return buffer that
+       holds another port's beat ahead of the oldest one. It prints
+       ``FIGURE oldest_beat_latency`` and ``FIGURE head_beat_latency``.
+   * - ``+test=ordering``
+     - The tracker case (16 reads held by rready, then a write on a new ID,
+       and the same with writes held by bready), two writes with one ID to
+       one address, one address written from two ports, a channel queue
+       filled past its depth, and random traffic with controller write
+       buffers of 2 entries. The controllers reorder all commands that do not
+       overlap.
+   * - ``+test=random``
+     - Random traffic over several IDs and ports with shared addresses,
+       partial strobes, unsupported bursts and controller errors, then the
+       tracker case and more traffic. With an even seed a random map is
+       applied first and the bursts are longer.
+
+All runs together must finish within 40 seconds, because sign-off repeats
+them for the netlists and the mutants. The design review tables name the
+run that covers each finding.
+
+Bench results
+-------------
+
+All 12 runs pass on commit 2d1883f and later. The bench printed these
+figures on commit 2d1883f.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 14 18 36
+
+   * - Figure
+     - Value
+     - Run
+     - Target
+   * - ``beats_per_cycle``
+     - 6.70
+     - ``workload``
+     - 7.0, not met
+   * - ``w_before_aw_latency``
+     - 8 cycles
+     - ``write_data``
+     - 8 cycles
+   * - ``read_latency_w_held``
+     - 5 cycles
+     - ``write_data``
+     - 8 cycles
+   * - ``oldest_beat_latency``
+     - 7 cycles
+     - ``return``
+     - 8 cycles
+   * - ``head_beat_latency``
+     - 7 cycles
+     - ``return``
+     - 8 cycles
+
+Protocol models
+===============
+
+Two Murphi models check the ordering and credit rules at the smallest size at
+which requests collide. The link model covers the messages between ports,
+crossbars and channels. The port model follows one port's pipeline cycle by
+cycle, with its tables and only the stalls and bypasses that the
+Specification states. Both check data, order, credits, tag uniqueness and
+freedom from deadlock. ``make model`` runs them outside CI, and each must
+finish within five minutes. Their sizes, what they leave out and what they
+found are in the Protocol Models document. Each counterexample becomes a
+directed case in the bench.
+
+Sign-off
+========
+
+The sign-off command checks the bench on the RTL, on the synthesized netlist
+and on the final netlist, the coverage and the mutants, equivalence,
+clock-domain crossings, timing in both modes at SS and FF with extracted
+parasitics, electrical rules, the layout, the power grid and IR drop, and DRC
+and LVS. The throughput figure is judged as a goal of at least 7.0 beats a
+cycle.
+
+The project's own scripts check the rest. Each of them runs in
+``make signoff`` and fails when it cannot run. Each is shown failing once on
+a bad input when it is written, and that case is recorded in runs/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 52 24
+
+   * - Check
+     - What it does
+     - Limit
+   * - Scan shift simulation
+     - Shifts a pattern through each of the 16 chains of the final netlist
+       in the shift mode and compares it at ``scan_out``
+     - every chain, at its stitched length
+   * - Four-state reset check
+     - Resets both domains in the simulator in four states and reads every
+       control output (valids, readies, credits, ``apb_pready``,
+       ``apb_pslverr``)
+     - none unknown after reset
+   * - Insertion delay and skew plan
+     - Reads the clock arrival at every clk_mc sink of the routed database
+       at SS
+     - the limits of the Useful Skew Plan document
+   * - Hold-fix share
+     - Sums the area of the cells that hold repair inserted
+     - under 10% of standard-cell area
+   * - SLVT share
+     - Counts SLVT cells among all standard cells
+     - at most 35%
+   * - Utilization
+     - Reads the core utilization of the placed design
+     - near 47%
+
+A further script runs in CI on the placed design. It checks the utilization,
+the macro keep-outs, the pin edges, the macro orientation, the 16 scan
+chains and the routing layers against the floorplan.
+
+Two of the usual checks do not apply. The SDC sets no slew limit on clock
+paths, so no clock-path slew measurement is made beyond the electrical
+check. Flat timing across a hierarchy does not apply to this single flat
+level.
+
+The sign-off items that are still pending are listed in ``signoff/pending``,
+and the Status section of the README says which items are closed and which
+are open.
+
+Continuous integration
+======================
+
+Each landing runs the design and bench checks of the sign-off command, with
+mutants from the first landing whose bench passes and coverage from RTL
+freeze on. It also runs the flow through global placement, which fails on an
+unconstrained endpoint, a constraint that matches nothing, an illegal macro
+or an unconnected supply. The netlist of that flow is then proved equal to
+the RTL, and the early check of the sign-off command runs on the placed
+design. The whole aims at 20 minutes.
+
+Results are kept in the run table in runs/, with a short record of each run
+that decided something. Figures that depend on the macros are estimates.

@@ -10,6 +10,7 @@ include tools/synth.mk
 PNR_NETLIST := $(abspath $(SYNTH_NETLIST))
 $(PNR_NETLIST): $(SYNTH_NETLIST)
 include tools/pnr.mk
+include tools/netlist.mk
 include tools/sim.mk
 
 PLACED_DEF := $(PNR_RESULTS)/3_place.def

@@ -1,0 +1,38 @@
+====
+Runs
+====
+
+Each row is a run that decided something; its record is the file named in the first column.
+Times are in ps at SS with placement parasitics unless the stage says otherwise. Hold is the
+number of hold buffers that repair inserted, since no run has reached hold sign-off yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Record
+     - Commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - ``r01_first_netlist.rst``
+     - 5eb5d00
+     - global route, stock tree
+     - -38.4
+     - -262.5
+     - 27,025 buffers
+     - 1,542
+     - not routed
+     - 24,322
+   * - ``r02_port_rework.rst``
+     - 530213d
+     - global route, stock tree
+     - -29.6
+     - -171.5
+     - 31,314 buffers (limit)
+     - 1,280
+     - not routed
+     - 20,532

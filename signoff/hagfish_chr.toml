@@ -1,0 +1,49 @@
+include = "signoff/hagfish_chr.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/hagfish_chr/synth/hagfish_chr.v"
+def = "build/hagfish_chr/layout/final.def"
+gds = "build/hagfish_chr/layout/final.gds"
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["macros/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["macros/fakeregfile_128x64.v"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[crossing]]
+scheme = "reset"
+from = ["mc_rst_n", "presetn"]
+reason = "asynchronous reset pins, each released by a two-flop reset synchronizer in its own clock domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.apply_request*"]
+reason = "the apply request reaches clk_mc through the two-flop synchronizer u_cfg.u_request_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg.acknowledge*", "u_cfg.loaded*"]
+reason = "the acknowledge and LOADED return to pclk through two-flop synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.stage_*"]
+reason = "the staging register holds still from the request until the synchronized acknowledge falls, and clk_mc loads it only on cfg_load, which follows the synchronized request"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the layout swaps every flop for its scan twin and stitches the chains, and functional mode holds scan_en low"

@@ -36,3 +36,12 @@ number of hold buffers that repair inserted, since no run has reached hold sign-
      - 1,280
      - not routed
      - 20,532
+   * - ``r03_bench_mutants.rst``
+     - 0fac45c
+     - bench and mutants
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

@@ -562,6 +562,10 @@ module hc_tb;
   longint window_stalls [4];
   longint window_starved;
 
+  // Request shares on one channel
+  int share_channel = -1;
+  int share_count [8];
+
   // Response stability
   bit r_waiting [8];
   bit [5:0] r_id [8];
@@ -616,6 +620,8 @@ module hc_tb;
     for (int c = 0; c < 8; c++)
       link_observe(c);
     check_outputs();
+    if (share_channel >= 0 && ch_cmd_valid[share_channel] === 1'b1)
+      share_count[ch_cmd_tag[share_channel][9:7]]++;
     if (cycle >= window_start && cycle < window_end)
       count_window();
   endfunction
@@ -1569,6 +1575,17 @@ module hc_tb;
       apb_reset(4);
       register_check(GRANULE, 1);
       apply_wait(busy_cycles);
+
+      // apply again while the long reads keep the interrupted map waiting, with short bursts beside them
+      if (i > 0) begin
+        traffic_percent = 20;
+        traffic_on = 1;
+        map = next_map();
+        apply_quick(map);
+        apply_wait(busy_cycles);
+        $display("[%0d] second apply behind an interrupted one took %0d cycles", cycle, busy_cycles);
+        traffic_on = 0;
+      end
       set_ready(100, 100);
       wait_idle(8000);
       probe_traffic(2);
@@ -1760,6 +1777,52 @@ module hc_tb;
     $display("[%0d] %0d read pieces crossed the slot wrap", cycle, model.wrapped_pieces);
   endtask
 
+  // Every port keeps reads waiting for one slow channel, and each must get at least half its fair share
+  task automatic request_fairness(int channel);
+    hc_map map;
+    hc_burst reads [$];
+    longint wait_sum [8];
+    int wait_count [8];
+    int total;
+    map = model.active_map();
+    $display("[%0d] every port requesting channel %0d", cycle, channel);
+    for (int i = 0; i < 1500; i++) begin
+      for (int p = 0; p < 8; p++)
+        if (master[p].ar_queue.size() < 2) begin
+          hc_burst read;
+          read = make_burst(0, p, i % 4, address_on(map, channel, p), 1);
+          send(read);
+          if (i >= 300)
+            reads.push_back(read);
+        end
+      controller[channel].freeze = i % 3 != 0;
+      if (i == 300) begin
+        share_count = '{default: 0};
+        share_channel = channel;
+      end
+      @(posedge clk_mc);
+    end
+    share_channel = -1;
+    controller[channel].freeze = 0;
+    total = 0;
+    foreach (share_count[p])
+      total += share_count[p];
+    $display("[%0d] commands per port on channel %0d: %p", cycle, channel, share_count);
+    foreach (share_count[p])
+      if (share_count[p] * 16 < total)
+        model.fail("request_fairness", $sformatf("port %0d got %0d of %0d commands on channel %0d", p, share_count[p], total, channel));
+    wait_idle(4000);
+
+    // compare the mean wait from AR to the channel port
+    foreach (reads[i])
+      if (reads[i].done()) begin
+        wait_sum[reads[i].port] += reads[i].pieces[0].command_cycle - reads[i].accept_cycle;
+        wait_count[reads[i].port]++;
+      end
+    foreach (wait_sum[p])
+      $display("[%0d] port %0d mean request wait %0.1f cycles over %0d reads", cycle, p, real'(wait_sum[p]) / wait_count[p], wait_count[p]);
+  endtask
+
   // All channels returning to one port
   task automatic test_return();
     hc_map map;
@@ -1834,6 +1897,8 @@ module hc_tb;
     end
     $display("FIGURE head_beat_latency %0d", worst);
 
+    request_fairness(6);
+
     traffic_lengths = 1;
     traffic_percent = 20;
     traffic_read_percent = 80;
@@ -1843,40 +1908,52 @@ module hc_tb;
   endtask
 
   // Tracker: one direction never starves the other
-  task automatic tracker_case();
+  task automatic tracker_case(int read_port, int write_port);
     hc_map map;
     hc_burst write;
     hc_burst read;
     map = model.active_map();
-    $display("[%0d] 16 reads held by rready, then a write on a new ID", cycle);
-    master[2].rready_low_until = 1 << 30;
-    for (int id = 0; id < 16; id++)
-      send(make_burst(0, 2, id, address_on(map, id % 8, 2), 4));
+    $display("[%0d] reads on port %0d held by rready, then a write and a read on new IDs", cycle, read_port);
+    master[read_port].rready_low_until = 1 << 30;
+    for (int id = 0; id < 17; id++)
+      send(make_burst(0, read_port, id, address_on(map, id % 8, read_port), 4));
     wait_cycles(60);
-    write = make_burst(1, 2, 16, private_address(2, 1), 4);
+
+    // offer the write in the same cycle as a read that finds no free entry
+    write = make_burst(1, read_port, 20, private_address(read_port, 1), 4);
+    read = make_burst(0, read_port, 17, private_address(read_port, 1), 4);
     send(write);
+    send(read);
     wait_done(write, 300, "tracker_write");
-    master[2].rready_low_until = cycle;
+    master[read_port].rready_low_until = cycle;
     wait_idle(2000);
 
-    $display("[%0d] 16 writes held by bready, then a read on a new ID", cycle);
-    master[3].bready_low_until = 1 << 30;
-    for (int id = 0; id < 16; id++)
-      send(make_burst(1, 3, id, address_on(map, id % 8, 3), 4));
+    $display("[%0d] writes on port %0d held by bready in every entry, then a read on a new ID", cycle, write_port);
+    master[write_port].bready_low_until = 1 << 30;
+    for (int id = 0; id < 17; id++)
+      send(make_burst(1, write_port, id, address_on(map, id % 8, write_port), 4));
     wait_cycles(100);
-    read = make_burst(0, 3, 16, private_address(3, 1), 4);
+    read = make_burst(0, write_port, 17, private_address(write_port, 1), 4);
     send(read);
     wait_done(read, 300, "tracker_read");
-    master[3].bready_low_until = cycle;
+    master[write_port].bready_low_until = cycle;
+    wait_idle(2000);
+
+    // reuse every entry for reads after the writes have gone
+    for (int id = 0; id < 17; id++)
+      send(make_burst(0, write_port, id, address_on(map, id % 8, write_port), 1));
+    for (int id = 0; id < 17; id++)
+      send(make_burst(1, write_port, 63 - id, address_on(map, id % 8, write_port), 1));
     wait_idle(2000);
   endtask
 
   // Ordering on one address
   task automatic test_ordering();
     hc_map map;
+    int queue_channels [2] = '{2, 3};
     map = model.active_map();
     set_reorder(1);
-    tracker_case();
+    tracker_case(4, 1);
 
     $display("[%0d] two writes to one address with one ID", cycle);
     for (int i = 0; i < 24; i++) begin
@@ -1934,15 +2011,19 @@ module hc_tb;
           model.fail("shared_address", $sformatf("ports %0d and %0d read different or mixed data at %h", i % 8, (i + 3) % 8, address));
     end
 
-    $display("[%0d] one channel queue filled past its depth", cycle);
-    controller[3].freeze = 1;
-    for (int i = 0; i < 120; i++)
-      send(make_burst(i % 4 == 0, i % 8, i % 4, address_on(map, 3, i % 8), 1 + i % 4));
-    wait_cycles(400);
-    if (controller[3].commands_taken - controller[3].command_credits_given > 0)
-      model.fail("cmd_credit_overrun", "channel 3 took more commands than credits while frozen");
-    controller[3].freeze = 0;
-    wait_idle(8000);
+    foreach (queue_channels[k]) begin
+      int channel;
+      channel = queue_channels[k];
+      $display("[%0d] channel %0d queue filled past its depth", cycle, channel);
+      controller[channel].freeze = 1;
+      for (int i = 0; i < 120; i++)
+        send(make_burst(i % 4 == 0, i % 8, i % 4, address_on(map, channel, i % 8), 1 + i % 4));
+      wait_cycles(400);
+      if (controller[channel].commands_taken - controller[channel].command_credits_given > 0)
+        model.fail("cmd_credit_overrun", $sformatf("channel %0d took more commands than credits while frozen", channel));
+      controller[channel].freeze = 0;
+      wait_idle(8000);
+    end
 
     $display("[%0d] write buffers of two pieces", cycle);
     wait_idle(1000);
@@ -1992,7 +2073,7 @@ module hc_tb;
     traffic_on = 0;
     wait_idle(6000);
     set_ready(100, 100);
-    tracker_case();
+    tracker_case(2, 3);
     set_ready(70, 70);
     traffic_on = 1;
     wait_cycles(3000);

@@ -178,6 +178,43 @@ figures on commit 2d1883f.
      - ``return``
      - 8 cycles
 
+Mutants
+=======
+
+The first mutation run (run 03) caught 26 of the 30 mutants drawn over all modules and 14 of
+the 20 in control logic, which meets both bars. The bench was then extended for the ten
+survivors. Two are caught since (a port-level simulation of each mutant on the extended
+bench, not yet a whole mutation run), and the table gives the state of the rest.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Survivor
+     - State
+   * - ``hc_tracker.v:148``, port 4's write priority stuck at 0
+     - Caught by the tracker case in ``ordering``.
+   * - ``hc_cfg_sync.v:104``, the staging copy loaded every cycle
+     - Caught in ``apply`` by a second apply right after one that presetn cut short.
+   * - ``hc_req_xbar.v:142``, one bit of the round-robin pointer update
+     - Not caught. The fairness check in ``return`` sees the same shares with and
+       without it, because each port offers one command at a time.
+   * - ``hc_tracker.v:236``, one entry's write count never rising
+     - Not caught yet by the write-fill case.
+   * - ``hc_sram_64x64.v:14``, channel 2's queue write enable stuck at 1
+     - Not reachable in function mode: the queue's write clock is gated by the same
+       enable, so the stuck pin matters only with ``scan_en`` high.
+   * - ``hc_rob.v:323``, the tracker release flag losing its reset
+     - Not reachable: it can be 1 for at most one cycle in reset, while its only load
+       is in reset too.
+   * - ``hc_wpend.v:212`` and ``hc_wpend.v:187``, the beat valid and the W drop
+     - Not caught. By reading, the write-data crossbar's owner window masks both.
+   * - ``hc_wpend.v:180``, the request length loaded more often
+     - Not simulated or analysed yet.
+   * - ``hc_resp_xbar.v:100``, the response pointer update inverted
+     - Not caught. Beats leave the reorder buffer in order, so the arbiter changes only
+       when a beat arrives, not what leaves.
+
 Protocol models
 ===============
 

@@ -520,6 +520,11 @@ Each reset is synchronized in its clock domain. The block enters reset
 within 3 cycles of the falling edge of the pin and leaves it 2 to 3 cycles
 after the rising edge.
 
+After a reset every handshake, credit and last output is known: valids and
+credits are 0 and the readies are as stated below. Data fields, responses
+(``bresp``, ``rresp``) and ``cmd_write`` qualify a transfer and can be
+unknown until their valid first rises, so read them only with their valid.
+
 .. list-table::
    :header-rows: 1
    :widths: 32 34 34

@@ -281,6 +281,33 @@ paths, so no clock-path slew measurement is made beyond the electrical
 check. Flat timing across a hierarchy does not apply to this single flat
 level.
 
+Each project check that runs today was seen to fail on a bad input:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Check
+     - Bad input and what it printed
+   * - Four-state reset check (``make reset-x``)
+     - The RTL with the reset of the reorder buffer's R valid flags removed:
+       ``RESET_X FAIL``, with ``rvalid`` unknown after reset.
+   * - Placed-design check (``make check-placed``)
+     - The placed DEF with channel 0's queue macro moved to (1, 1) nm: ``FAIL 24 macros,
+       1 placement faults`` and ``FAIL detailed placement is legal``.
+   * - Floorplan check (``make check-floorplan``)
+     - The placed DEF with pin ``axi3_awaddr[5]`` moved into column 5: ``FAIL pin
+       axi3_awaddr[5] ... expected north edge on M5 or M7 in column 3``.
+   * - Equivalence (``make equiv``)
+     - A netlist with one AND2 swapped for an OR2: the verdict was NOT-EQUIVALENT.
+   * - Protocol models (``make model``)
+     - Four variants of the rules (no reserved tracker entries, a read joining the
+       write-only entry, the plan's apply drain, a load without per-lane maps) must each
+       keep giving their counterexample, and do.
+
+The scan shift simulation, the clock and skew-plan check and the cell-share checks need
+the routed database and are not written yet.
+
 The sign-off items that are still pending are listed in ``signoff/pending``,
 and the Status section of the README says which items are closed and which
 are open.

@@ -53,8 +53,11 @@ module hc_reset_x_tb;
     .presetn(presetn)
   );
 
-  wire [127:0] control = {awready, wready, arready, bvalid, rvalid, rlast, bresp, rresp,
-                          cmd_valid, cmd_write, ch_wvalid, ch_wlast, rcredit, apb_pready, apb_pslverr, scan_out};
+  // Gather the control outputs
+  // Handshakes, credits and last flags count. Data fields, responses and cmd_write qualify
+  // a transfer and may stay unknown until their valid first rises.
+  wire [97:0] control = {awready, wready, arready, bvalid, rvalid, rlast,
+                          cmd_valid, ch_wvalid, ch_wlast, rcredit, apb_pready, apb_pslverr, scan_out};
 
   integer cycle;
   integer unknown_cycles;

@@ -45,3 +45,12 @@ number of hold buffers that repair inserted, since no run has reached hold sign-
      - 
      - 
      - 
+   * - ``r04_landing_check.rst``
+     - 7979328
+     - placement (landing checks)
+     - -22.6
+     - -42.0
+     - 
+     - 
+     - not routed
+     - 20,723

@@ -54,3 +54,12 @@ number of hold buffers that repair inserted, since no run has reached hold sign-
      - 
      - not routed
      - 20,723
+   * - ``r05_throughput.rst``
+     - 2d1883f
+     - bench workload, throughput attempts
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

@@ -22,14 +22,23 @@ PNR_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	SYNTH_NETLIST_FILES=$(PNR_NETLIST) \
 	SDC_FILE=$(PNR_SDC) \
 	FUNCTIONAL_SDC=$(PNR_SDC) \
-	NUM_CORES=$(PNR_NUM_CORES)
+	NUM_CORES=$(PNR_NUM_CORES) \
+	CTS_TOOL_ARGS="$(PNR_CTS_ARGS)"
 
-.PHONY: pnr-synth pnr-floorplan pnr-place pnr-cts pnr-grt pnr-def pnr-check pnr-timing pnr-picture pnr-clean
+# The tree builder's own options: skew bounded so that none is spent on data paths, the
+# leaves' slew at SS, and copies of the register clock gates allowed.
+PNR_CTS_ARGS = -max_skew 40 -useful_skew 0 -max_slew 60 -clone_clock_gates
+
+LAYOUT_DIR = $(PROJECT_ROOT)/build/hagfish_chr/layout
+
+.PHONY: pnr-synth pnr-floorplan pnr-place pnr-cts pnr-grt pnr-route pnr-final pnr-def pnr-check pnr-check-clock pnr-check-cells pnr-timing pnr-picture pnr-clean
 pnr-synth:     $(PNR_RESULTS)/1_synth.odb
 pnr-floorplan: $(PNR_RESULTS)/2_floorplan.odb
 pnr-place:     $(PNR_RESULTS)/3_place.odb
 pnr-cts:       $(PNR_RESULTS)/4_cts.odb
 pnr-grt:       $(PNR_RESULTS)/5_1_grt.odb
+pnr-route:     $(PNR_RESULTS)/5_route.odb
+pnr-final:     $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/final.v
 pnr-def:       $(PNR_RESULTS)/3_place.def
 
 $(PNR_RESULTS)/1_synth.odb: $(call content,$(PNR_NETLIST) $(PNR_SDC) $(PNR_CONFIG))
@@ -62,11 +71,32 @@ $(PNR_RESULTS)/3_4_place_resized.odb: $(PNR_RESULTS)/3_3_place_gp.odb
 $(PNR_RESULTS)/3_place.odb: $(PNR_RESULTS)/3_4_place_resized.odb
 	$(PNR_FLOW) do-3_5_place_dp do-3_place do-3_place.sdc
 
-$(PNR_RESULTS)/4_cts.odb: $(PNR_RESULTS)/3_place.odb $(call content,$(PNR_HOOKS)/post_cts.tcl)
+$(PNR_RESULTS)/4_cts.odb: $(PNR_RESULTS)/3_place.odb $(call content,$(PNR_HOOKS)/pre_cts.tcl $(PNR_HOOKS)/post_cts.tcl)
 	$(PNR_FLOW) do-cts
 
 $(PNR_RESULTS)/5_1_grt.odb: $(PNR_RESULTS)/4_cts.odb
 	$(PNR_FLOW) do-5_1_grt
+
+$(PNR_RESULTS)/5_2_route.odb: $(PNR_RESULTS)/5_1_grt.odb
+	$(PNR_FLOW) do-5_2_route
+
+$(PNR_RESULTS)/5_route.odb: $(PNR_RESULTS)/5_2_route.odb
+	$(PNR_FLOW) do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(PNR_RESULTS)/6_final.def: $(PNR_RESULTS)/5_route.odb
+	$(PNR_FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+
+$(PNR_RESULTS)/6_final.gds: $(PNR_RESULTS)/6_final.def
+	$(PNR_FLOW) do-gds
+
+# Hand the final views to sign-off under fixed names
+$(LAYOUT_DIR)/final.%: $(PNR_RESULTS)/6_final.%
+	mkdir -p $(LAYOUT_DIR)
+	cp $< $@
+
+$(LAYOUT_DIR)/final.v: $(PNR_RESULTS)/6_final.def
+	mkdir -p $(LAYOUT_DIR)
+	cp $(PNR_RESULTS)/6_final.v $@
 
 # OpenROAD cannot read the router's database, so the placed design also goes out as DEF.
 $(PNR_RESULTS)/%.def: $(PNR_RESULTS)/%.odb
@@ -76,6 +106,14 @@ $(PNR_RESULTS)/%.def: $(PNR_RESULTS)/%.odb
 # Check the placed design against the floorplan and scan targets
 pnr-check: $(PNR_RESULTS)/3_place.def
 	DEF_FILE=$< FLOW_HOME=$(FLOW_HOME) openroad -no_init -exit $(PROJECT_ROOT)/scripts/check_floorplan.tcl
+
+# Check the routed clock tree against the skew plan, and the hold-fix and SLVT shares
+pnr-check-clock: $(LAYOUT_DIR)/final.def
+	DEF_FILE=$< SPEF_FILE=$(PNR_RESULTS)/6_final.spef FLOW_HOME=$(FLOW_HOME) \
+	  openroad -no_init -exit -threads $(PNR_NUM_CORES) $(PROJECT_ROOT)/scripts/check_clock.tcl
+
+pnr-check-cells: $(LAYOUT_DIR)/final.def
+	DEF_FILE=$< FLOW_HOME=$(FLOW_HOME) openroad -no_init -exit $(PROJECT_ROOT)/scripts/check_cells.tcl
 
 # Report setup timing of the placed design at the slow corner
 pnr-timing: $(PNR_RESULTS)/3_place.odb

@@ -92,7 +92,7 @@ Clock latency at the port registers
 The block's port registers see clk_mc between 250 and 330 ps after the clock
 pin at SS, so that they match the neighbors' trees. The clock latency table
 gives the arrival at each port register at SS and FF. It is written by
-``make clock_report`` from the routed database, and ``make views`` copies it
+``make pnr-check-clock`` from the routed database, and ``make views`` copies it
 into the views. The summary below is taken from the same run.
 
 .. list-table::
@@ -105,16 +105,16 @@ into the views. The summary below is taken from the same run.
      - FF, minimum to maximum
    * - AXI ports, ``axi0_`` to ``axi7_``
      - 250 to 330 ps
-     - ``make clock_report``
-     - ``make clock_report``
+     - ``make pnr-check-clock``
+     - ``make pnr-check-clock``
    * - Channel links, ``ch0_`` to ``ch7_``
      - 250 to 330 ps
-     - ``make clock_report``
-     - ``make clock_report``
+     - ``make pnr-check-clock``
+     - ``make pnr-check-clock``
    * - APB, on pclk
      - none
-     - ``make clock_report``
-     - ``make clock_report``
+     - ``make pnr-check-clock``
+     - ``make pnr-check-clock``
 
 Resets
 ======

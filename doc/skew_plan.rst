@@ -157,7 +157,7 @@ Realized arrivals
 =================
 
 The realized figures come from the routed database at SS and FF and are
-written by ``make clock_report``. The project's insertion-delay and
+written by ``make pnr-check-clock``. The project's insertion-delay and
 skew-plan check reads the same data in ``make signoff`` and fails when a
 group misses its plan by more than 15 ps at SS or a sink exceeds a limit.
 
@@ -171,29 +171,29 @@ group misses its plan by more than 15 ps at SS or a sink exceeds a limit.
      - Realized at FF
    * - Reorder read clock
      - 230 ps
-     - ``make clock_report``
-     - ``make clock_report``
+     - ``make pnr-check-clock``
+     - ``make pnr-check-clock``
    * - Reorder write clock
      - 250 ps
-     - ``make clock_report``
-     - ``make clock_report``
+     - ``make pnr-check-clock``
+     - ``make pnr-check-clock``
    * - Queue read clock
      - 230 ps
-     - ``make clock_report``
-     - ``make clock_report``
+     - ``make pnr-check-clock``
+     - ``make pnr-check-clock``
    * - Queue write clock
      - 250 ps
-     - ``make clock_report``
-     - ``make clock_report``
+     - ``make pnr-check-clock``
+     - ``make pnr-check-clock``
    * - Reorder head loop
      - 290 ps
-     - ``make clock_report``
-     - ``make clock_report``
+     - ``make pnr-check-clock``
+     - ``make pnr-check-clock``
    * - Port registers, range
      - 250 to 330 ps
-     - ``make clock_report``
-     - ``make clock_report``
+     - ``make pnr-check-clock``
+     - ``make pnr-check-clock``
    * - All sinks, maximum
      - at most 350 ps
-     - ``make clock_report``
-     - ``make clock_report``
+     - ``make pnr-check-clock``
+     - ``make pnr-check-clock``

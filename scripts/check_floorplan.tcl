@@ -25,7 +25,7 @@ foreach line [split [read $config] "\n"] {
 }
 close $config
 foreach { name expected } {
-  MIN_ROUTING_LAYER M2 MAX_ROUTING_LAYER M7 MIN_CLK_ROUTING_LAYER M4
+  MIN_ROUTING_LAYER M2 MAX_ROUTING_LAYER M7 MIN_CLK_ROUTING_LAYER M5
   SCAN_CHAINS 16 CORE_UTILIZATION 47 CORE_ASPECT_RATIO 0.5
 } {
   set value [expr { [dict exists $settings $name] ? [dict get $settings $name] : "unset" }]

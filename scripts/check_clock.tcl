@@ -1,0 +1,229 @@
+# Clock insertion and skew plan check
+
+set failures 0
+
+proc result { passed message } {
+  global failures
+  if { $passed } {
+    puts "PASS  $message"
+  } else {
+    puts "FAIL  $message"
+    incr failures
+  }
+}
+
+# Read the layout at the slow corner
+foreach name {DEF_FILE FLOW_HOME} {
+  if { ![info exists ::env($name)] } {
+    puts "FAIL  $name is not set"
+    exit 1
+  }
+}
+if { ![file exists $::env(DEF_FILE)] } {
+  puts "FAIL  no layout at $::env(DEF_FILE)"
+  exit 1
+}
+set project [file normalize [file join [file dirname [info script]] ..]]
+set platform [file join $::env(FLOW_HOME) platforms asap7]
+puts "check_clock: reading $::env(DEF_FILE)"
+read_lef [file join $platform lef asap7_tech_1x_201209.lef]
+foreach tag {R L SL} {
+  read_lef [file join $platform lef asap7sc7p5t_28_${tag}_1x_220121a.lef]
+}
+foreach library [glob [file join $platform lib NLDM asap7sc7p5t_*_SS_nldm_*]] {
+  if { [regexp {_(AO|OA|INVBUF|SIMPLE|SEQ)_(L|R|SL)VT_} $library] } {
+    read_liberty $library
+  }
+}
+foreach macro {fakeregfile_128x64 fakeregfile_64x64} {
+  read_lef [file join $platform lef $macro.lef]
+  read_liberty [file join $platform lib NLDM $macro.lib]
+}
+read_def $::env(DEF_FILE)
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+read_sdc [file join $project constraints func.sdc]
+source [file join $platform setRC.tcl]
+if { [info exists ::env(SPEF_FILE)] && [file exists $::env(SPEF_FILE)] } {
+  puts "check_clock: parasitics from $::env(SPEF_FILE)"
+  read_spef $::env(SPEF_FILE)
+} else {
+  puts "check_clock: parasitics estimated from the placement"
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+}
+
+# Clock arrival at a pin
+# The midpoint of the early and late rising arrival, as the port budgets count it.
+proc clock_arrival { pin } {
+  set early [get_property $pin arrival_min_rise]
+  set late [get_property $pin arrival_max_rise]
+  if { ![string is double -strict $early] || ![string is double -strict $late] } {
+    return ""
+  }
+  return [expr { ($early + $late) / 2.0 }]
+}
+
+proc mean { values } {
+  return [expr { [tcl::mathop::+ {*}$values] / double([llength $values]) }]
+}
+
+# Find the arrival at every clk_mc sink
+# Registers are the rising-edge flops. Clock gates drive the tree and are no sinks, and
+# the register files are checked by group below.
+set register_arrival [dict create]
+foreach pin [all_registers -rise_clock clk_mc -edge_triggered -clock_pins] {
+  set cell [get_cells -of_objects $pin]
+  if { ![regexp {^(SDF|DFF)} [get_property $cell ref_name]] } {
+    continue
+  }
+  set time [clock_arrival $pin]
+  if { $time ne "" } {
+    dict set register_arrival [get_property $cell full_name] $time
+  }
+}
+set register_count [dict size $register_arrival]
+if { $register_count < 1000 } {
+  puts "FAIL  only $register_count clk_mc registers are clocked, so the tree is missing"
+  exit 1
+}
+set register_mean [mean [dict values $register_arrival]]
+puts [format "check_clock: %d clk_mc registers, mean arrival %.1f ps" $register_count $register_mean]
+
+# Check every sink against the cap
+set latest_name ""
+set latest 0.0
+dict for {name time} $register_arrival {
+  if { $time > $latest } {
+    set latest $time
+    set latest_name $name
+  }
+}
+set macro_arrival [dict create]
+foreach inst [$block getInsts] {
+  if { ![[$inst getMaster] isBlock] } {
+    continue
+  }
+  foreach port {rclk wclk} {
+    set time [clock_arrival [get_pins [$inst getName]/$port]]
+    if { $time eq "" } {
+      result 0 "[$inst getName]/$port has no clk_mc arrival"
+      continue
+    }
+    dict set macro_arrival [string map {\\ ""} [$inst getName]]/$port $time
+    if { $time > $latest } {
+      set latest $time
+      set latest_name [$inst getName]/$port
+    }
+  }
+}
+result [expr { $latest <= 350.0 }] [format "latest clk_mc sink %.1f ps (limit 350) at %s" $latest $latest_name]
+
+# Find the port registers
+# Each AXI and channel input leads through buffers to a register, and each output is
+# driven through buffers from one.
+proc is_register { inst } {
+  return [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]
+}
+proc is_repeater { inst } {
+  return [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]
+}
+set port_registers [dict create]
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if { ![regexp {^(axi|ch)[0-9]} [$bterm getName]] || $net eq "NULL" } {
+    continue
+  }
+  set nets [list $net]
+  while { [llength $nets] } {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if { [$bterm getIoType] eq "INPUT" && [$iterm isOutputSignal] } {
+        continue
+      }
+      if { [$bterm getIoType] eq "OUTPUT" && ![$iterm isOutputSignal] } {
+        continue
+      }
+      if { [is_register $inst] } {
+        dict set port_registers [string map {\\ ""} [$inst getName]] 1
+      } elseif { [is_repeater $inst] } {
+        foreach other [$inst getITerms] {
+          set other_net [$other getNet]
+          if { $other_net eq "NULL" || $other_net eq $net } {
+            continue
+          }
+          if { ([$bterm getIoType] eq "INPUT" && [$other isOutputSignal]) || ([$bterm getIoType] eq "OUTPUT" && [$other isInputSignal]) } {
+            lappend nets $other_net
+          }
+        }
+      }
+    }
+  }
+}
+set port_times {}
+set outside 0
+dict for {name flag} $port_registers {
+  if { ![dict exists $register_arrival $name] } {
+    continue
+  }
+  set time [dict get $register_arrival $name]
+  lappend port_times $time
+  if { $time < 250.0 || $time > 330.0 } {
+    incr outside
+    if { $outside <= 5 } {
+      puts [format "      %s at %.1f ps" $name $time]
+    }
+  }
+}
+if { [llength $port_times] < 1000 } {
+  result 0 "only [llength $port_times] port registers found"
+} else {
+  result [expr { $outside == 0 }] [format "%d port registers from %.1f to %.1f ps, %d outside 250 to 330 ps" \
+    [llength $port_times] [tcl::mathfunc::min {*}$port_times] [tcl::mathfunc::max {*}$port_times] $outside]
+}
+
+# Check each skew plan group against its offset
+set groups {
+  {reorder_read  -60 {^g_port\[[0-7]\]\.u_port\.u_rob\.u_ram_(low|high)\.u_macro/rclk$}}
+  {reorder_write -40 {^g_port\[[0-7]\]\.u_port\.u_rob\.u_ram_(low|high)\.u_macro/wclk$}}
+  {queue_read    -60 {^g_channel\[[0-7]\]\.u_channel\.u_queue_ram\.u_macro/rclk$}}
+  {queue_write   -40 {^g_channel\[[0-7]\]\.u_channel\.u_queue_ram\.u_macro/wclk$}}
+}
+foreach group $groups {
+  lassign $group name offset pattern
+  set times {}
+  dict for {pin time} $macro_arrival {
+    if { [regexp $pattern $pin] } {
+      lappend times $time
+    }
+  }
+  if { [llength $times] == 0 } {
+    result 0 "$name has no sinks"
+    continue
+  }
+  set realized [expr { [mean $times] - $register_mean }]
+  result [expr { abs($realized - $offset) <= 15.0 }] [format "%s: %d sinks, offset %.1f ps against %d ps planned (%.1f to %.1f ps)" \
+    $name [llength $times] $realized $offset [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+}
+set head_times {}
+dict for {name time} $register_arrival {
+  if { [regexp {^g_port\[[0-7]\]\.u_port\.u_rob\.(head|slot_valid)\[} $name] } {
+    lappend head_times $time
+  }
+}
+if { [llength $head_times] == 0 } {
+  result 0 "head_loop has no sinks"
+} else {
+  set realized [expr { [mean $head_times] - $register_mean }]
+  result [expr { abs($realized) <= 15.0 }] [format "head_loop: %d sinks, offset %.1f ps against 0 ps planned" \
+    [llength $head_times] $realized]
+}
+
+if { $failures } {
+  puts "check_clock: $failures checks failed"
+  exit 1
+}
+puts "check_clock: all checks passed"
+exit 0

@@ -63,3 +63,12 @@ number of hold buffers that repair inserted, since no run has reached hold sign-
      - 
      - 
      - 
+   * - ``r06_clock_route.rst``
+     - 530213d
+     - final (routed, GDS)
+     - +15.3
+     - 0
+     - shift -63
+     - 1,274
+     - 0
+     - 34,400 (design area)

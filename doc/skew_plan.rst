@@ -151,49 +151,54 @@ cells of 0.073 um2, which is about eight for each clk_mc input.
 
 The trial layouts used the stock clock tree, which puts the macros and the
 flops on one tree. In run 02 it gave 502 ps of skew and 31,314 hold buffers,
-more than that allowance. The tree of this plan is the next layout pass.
+more than that allowance. Run 06 built the tree of this plan, with the results below.
 
 Realized arrivals
 =================
 
-The realized figures come from the routed database at SS and FF and are
-written by ``make pnr-check-clock``. The project's insertion-delay and
-skew-plan check reads the same data in ``make signoff`` and fails when a
-group misses its plan by more than 15 ps at SS or a sink exceeds a limit.
+The realized figures come from the routed database with ``make pnr-check-clock``,
+which fails when a group misses its plan by more than 15 ps at SS or a sink exceeds a
+limit. The table gives run 06 (the routed trial, ``runs/r06_clock_route.rst``), where the
+register mean was 339.1 ps instead of 290 ps. Offsets are against that mean. The FF
+corner was not measured.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 18 24 24
+   :widths: 34 22 22 22
 
    * - Group
      - Plan at SS
      - Realized at SS
-     - Realized at FF
+     - Realized offset
    * - Reorder read clock
-     - 230 ps
-     - ``make pnr-check-clock``
-     - ``make pnr-check-clock``
+     - 230 ps (-60)
+     - 356 ps
+     - +17.0 ps, missed
    * - Reorder write clock
-     - 250 ps
-     - ``make pnr-check-clock``
-     - ``make pnr-check-clock``
+     - 250 ps (-40)
+     - 363 ps
+     - +24.0 ps, missed
    * - Queue read clock
-     - 230 ps
-     - ``make pnr-check-clock``
-     - ``make pnr-check-clock``
+     - 230 ps (-60)
+     - 306 ps
+     - -33.3 ps, missed
    * - Queue write clock
-     - 250 ps
-     - ``make pnr-check-clock``
-     - ``make pnr-check-clock``
+     - 250 ps (-40)
+     - 311 ps
+     - -28.1 ps, met
    * - Reorder head loop
-     - 290 ps
-     - ``make pnr-check-clock``
-     - ``make pnr-check-clock``
+     - 290 ps (0)
+     - 338 ps
+     - -0.7 ps, met
    * - Port registers, range
      - 250 to 330 ps
-     - ``make pnr-check-clock``
-     - ``make pnr-check-clock``
+     - 324 to 366 ps
+     - 12,274 of 12,747 outside, missed
    * - All sinks, maximum
      - at most 350 ps
-     - ``make pnr-check-clock``
-     - ``make pnr-check-clock``
+     - 399 ps
+     - missed
+
+Each reorder clock gate, an ICGx5 driving two 25 fF macro clock pins, adds 90 to 130 ps,
+and no tap early enough lies within 45 um of it, so the reorder macros arrive late. The
+next tree feeds the macro gates from an early branch of the trunk.

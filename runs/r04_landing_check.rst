@@ -58,3 +58,7 @@ parasitics)::
 Both worst paths are within the 5% bar (-47 ps). The first runs from a copy of the reorder
 heads through the head-slot compare into the return buffer's credit count, and the second
 from the W valid pin through the piece-complete test.
+
+The landing checks ran again on a fresh clone of commit b282154, with the lock in place
+beside it, and ended ``9 passed, 0 failed``: bench and mutants 297 s, synthesis 57 s,
+placement 51 s, ``signoff --early`` 599 s.

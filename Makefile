@@ -12,6 +12,7 @@ $(PNR_NETLIST): $(SYNTH_NETLIST)
 include tools/pnr.mk
 include tools/netlist.mk
 include tools/sim.mk
+include tools/scan.mk
 
 PLACED_DEF := $(PNR_RESULTS)/3_place.def
 PLACED_NETLIST := $(PNR_RESULTS)/3_place.v
@@ -55,6 +56,10 @@ docs:
 	for file in doc/*.rst README.rst; do \
 	  $(PYTHON) -m docutils --halt=warning $$file build/doc/$$(basename $$file .rst).html || exit 1; \
 	done
+
+# Sign the layout off: the command's whole run, then the project's own checks
+signoff: pnr-final
+	bash scripts/signoff.sh
 
 # The landing checks
 ci:

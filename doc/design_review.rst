@@ -198,12 +198,15 @@ Second review
        channel's return buffer. Channel 0 held a beat for port 1 ahead of
        port 0's oldest beat while channels 1 to 7 held beats for port 1.
      - Missed bound
-     - Fixed in part. Any of the four buffered beats may bid, beats for a
-       reorder head first and then the oldest. A head-slot beat behind two
-       older head-slot beats of other ports in its channel still takes 9
-       cycles. That case is open.
-     - ``+test=return`` with that pattern. Port 0's beat arrives in 7
-       cycles.
+     - Fixed. Any of the four buffered beats may bid, beats for a reorder
+       head first and then the oldest. A head-slot beat could still wait
+       behind older head-slot beats of other ports, one cycle each, and took
+       9 cycles behind two and 10 behind three. A head-slot beat that finds
+       the reorder buffer's read stage and R register empty now goes straight
+       into the R register, which takes 5 cycles, or 8 behind three.
+     - ``+test=return`` with that pattern, 5 cycles. Its contention rounds
+       turn two and then three rival beats into head-slot beats in channel
+       0 just as port 0's oldest beat arrives, and take 8 cycles at most.
    * - SR-6
      - A write whose AW came after its data took 9 cycles to reach the
        channel.

@@ -352,9 +352,10 @@ for the same channel, and for read data the master holds rready high.
      - ``rvalid`` at the AXI port with that beat
      - 8 cycles
 
-A head-slot read beat that waits behind two older head-slot beats of other
-ports can miss the read-data bound by one cycle. This case is open and is
-listed in the Design Review document as SR-5.
+The read-data bound also holds when the beat finds older beats of other
+ports in its channel's return buffer. At most three of them can go ahead of
+it, one a cycle, so the beat takes at most 8 cycles, against 5 with nothing
+ahead.
 
 With evenly hashed addresses, half reads and half writes, four-beat bursts,
 and every master and controller always ready, the block is to sustain 7.0

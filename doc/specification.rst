@@ -50,7 +50,9 @@ buffer, which is two 128x64 macros holding 128 beats. Any of the four
 buffered beats may bid, beats for a port's reorder head first and then the
 oldest, and a head-slot beat wins at its port. The head
 pointer steps one slot a cycle and feeds the R output register, so reads
-leave in the order they were stamped. Write acknowledgements go to the port's
+leave in the order they were stamped. A beat for the head slot that finds the
+read stage and the R register empty goes straight into the R register, and
+the macros are not read for it. Write acknowledgements go to the port's
 write table, which sends B in AW order with the worst response of the
 write's pieces.
 
@@ -90,7 +92,8 @@ Units
    * - ``hc_rob``
      - 8
      - 128 beat slots in two 128x64 macros, valid and response bits in
-       flops, a 32-entry piece FIFO, the head loop and the R output register.
+       flops, a 32-entry piece FIFO, the head loop, the bypass for a
+       head-slot beat and the R output register.
    * - ``hc_port``
      - 8
      - Groups one port's units so that the floorplan and the reports can
@@ -130,7 +133,8 @@ Pipeline and latency
 --------------------
 
 The table lists the main stages of each path and the cycles that the bench
-measured on commit 2d1883f. The bounds apply with an empty ingress queue and
+measured, on commit 2d1883f for the requests and with the reorder bypass for
+read data. The bounds apply with an empty ingress queue and
 no other traffic at the same resource, and they are given in the Interface
 document under Latency and throughput.
 
@@ -155,8 +159,8 @@ document under Latency and throughput.
      - ``write_data``
    * - Read data, channel pins to AXI pins, with nothing ahead
      - return-buffer entry, bid and grant in the response crossbar,
-       register beside the reorder macros, reorder buffer, R register
-     - 7
+       register beside the reorder macros, R register through the bypass
+     - 5
      - ``return``
 
 The write figure is the same whether the last W beat or the AW completes the
@@ -166,11 +170,13 @@ arbiter reads the ports' request registers directly, which is why the grant
 follows the request by one cycle.
 
 The oldest read beat competes only with beats already in its channel's
-return buffer, because any of the four buffered beats may bid. A beat for a
-port's reorder head can still wait behind up to two older head-slot beats of
-other ports in the same channel. In that case it takes 9 cycles, one more
-than the bound. The case is rare and remains open (Design Review document,
-SR-5).
+return buffer, because any of the four buffered beats may bid. The channel
+still sends one beat a cycle, so a beat for a port's reorder head can wait
+behind older head-slot beats of other ports in the same buffer, one cycle for
+each. There are at most three of them, which gives 5 + 3 = 8 cycles and meets
+the bound with no margin. Before the bypass, which saves the macro
+write-to-read cycle and the read stage, the case took 9 cycles behind two such
+beats and 10 behind three (Design Review document, SR-5).
 
 Memories
 ========

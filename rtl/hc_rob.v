@@ -88,17 +88,28 @@ module hc_rob #(
     // Pieces of unsupported reads have no beats in the macros, so they step without
     // their valid bits.
     reg  [1:0] beat;
+    reg        stage_valid;
+    reg  [1:0] out_valid;
     wire       output_full;
     reg        stepped;
     reg  [6:0] stepped_slot;
     wire       piece_waiting;
+    wire       fetch;
+    wire       bypass;
     wire       step;
     wire       piece_end;
     wire       piece_pop;
     wire       output_pop;
 
     assign piece_waiting = (piece_count != 6'd0);
-    assign step = piece_waiting & ~output_full & (slot_valid[head] | current_error);
+    assign fetch = piece_waiting & ~output_full & (slot_valid[head] | current_error);
+
+    // Pass the head slot's beat straight to an empty R register
+    // The beat is still written to the macros but not read back, because a read in
+    // the write's cycle returns the old word. The slot compare runs beside the
+    // slot_valid mux, so the head loop gains only the final OR.
+    assign bypass = piece_waiting & rbeat_valid & (rbeat_slot == head) & ~stage_valid & ~out_valid[0];
+    assign step = fetch | bypass;
     assign piece_end = (beat == current_length);
     assign piece_pop = step & piece_end;
 
@@ -189,7 +200,7 @@ module hc_rob #(
 
     hc_sram_128x64 u_ram_low (
         .read_clk      (read_clk),
-        .read_enable   (step),
+        .read_enable   (fetch),
         .read_address  (head),
         .read_data     (read_low),
         .write_clk     (write_clk),
@@ -200,7 +211,7 @@ module hc_rob #(
 
     hc_sram_128x64 u_ram_high (
         .read_clk      (read_clk),
-        .read_enable   (step),
+        .read_enable   (fetch),
         .read_address  (head),
         .read_data     (read_high),
         .write_clk     (write_clk),
@@ -215,8 +226,6 @@ module hc_rob #(
     // cycle needs.
     localparam META_WIDTH = INDEX_WIDTH + 9;
 
-    reg  [1:0]             out_valid;
-    reg                    stage_valid;
     reg  [INDEX_WIDTH+2:0] stage_meta;
     reg                    stage_error;
     wire                   stage_move;
@@ -233,7 +242,7 @@ module hc_rob #(
         if (!rst_n) begin
             stage_valid <= 1'b0;
         end else begin
-            stage_valid <= step | (stage_valid & ~stage_move);
+            stage_valid <= fetch | (stage_valid & ~stage_move);
         end
     end
 
@@ -262,7 +271,7 @@ module hc_rob #(
             out_valid <= 2'b00;
         end else begin
             if (!out_valid[0] || output_pop) begin
-                out_valid[0] <= out_valid[1] | stage_move;
+                out_valid[0] <= out_valid[1] | stage_move | bypass;
             end
             if (out_valid[1]) begin
                 out_valid[1] <= ~output_pop;
@@ -276,18 +285,25 @@ module hc_rob #(
     wire out_load0;
     wire out_load1;
 
-    assign out_load0 = (!out_valid[0] || output_pop) && (out_valid[1] || stage_move);
+    assign out_load0 = ((!out_valid[0] || output_pop) && (out_valid[1] || stage_move)) || bypass;
 
+    // Take a bypassed beat's piece fields from the empty stage
+    // The stage reloads the head piece's fields in every cycle that it is empty, and
+    // no step can come in the cycle before a bypass, so the fields belong to the beat.
     always @(posedge clk) begin
         if (out_load0) begin
             if (out_valid[1]) begin
                 out_data0 <= out_data1;
                 out_meta0[META_WIDTH-1:9] <= out_meta1[META_WIDTH-1:9];
                 out_meta0[7:0] <= out_meta1[7:0];
-            end else begin
+            end else if (stage_valid) begin
                 out_data0 <= stage_data;
                 out_meta0[META_WIDTH-1:9] <= stage_out[META_WIDTH-1:9];
                 out_meta0[7:0] <= stage_out[7:0];
+            end else begin
+                out_data0 <= rbeat_data;
+                out_meta0[META_WIDTH-1:9] <= stage_out[META_WIDTH-1:9];
+                out_meta0[7:0] <= {rbeat_resp, stage_out[5:0]};
             end
         end
     end

@@ -1506,8 +1506,48 @@ module hc_tb;
       wait_idle(3000);
       credit_probe();
     end
+    reset_in_test_mode();
     traffic_percent = 5;
     sweep_apply(2);
+  endtask
+
+  // Both reset pins low in test mode
+  task automatic reset_in_test_mode();
+    $display("[%0d] both reset pins low for 8 scan_clk cycles in test mode", cycle);
+    register_write(MASK0 + 8, random.next());
+
+    // switch the clock muxes while clk_mc, pclk and scan_clk are all low
+    @(negedge pclk);
+    @(negedge clk_mc);
+    test_mode = 1;
+
+    // pulse both resets, then clock the released pins into the synchronizers
+    mc_rst_n = 0;
+    presetn = 0;
+    scan_cycles(8);
+    mc_rst_n = 1;
+    presetn = 1;
+    scan_cycles(4);
+
+    // return to the functional clocks
+    @(negedge pclk);
+    @(negedge clk_mc);
+    test_mode = 0;
+
+    // check that registers, LOADED, the map and the credits survived
+    status_check("after both reset pins fell in test mode");
+    register_check(GRANULE);
+    for (int k = 0; k < 3; k++)
+      register_check(MASK0 + 4 * k);
+    probe_traffic(1);
+    credit_probe();
+  endtask
+
+  task automatic scan_cycles(int count);
+    repeat (count) begin
+      #5 scan_clk = 1;
+      #5 scan_clk = 0;
+    end
   endtask
 
   // Map changes
@@ -1897,6 +1937,9 @@ module hc_tb;
     end
     $display("FIGURE head_beat_latency %0d", worst);
 
+    // Run the contention rounds here too, because the bench is limited to twelve runs
+    test_contention();
+
     request_fairness(6);
 
     traffic_lengths = 1;
@@ -1905,6 +1948,95 @@ module hc_tb;
     traffic_on = 1;
     wait_cycles(2500);
     traffic_on = 0;
+  endtask
+
+  // Rival head-slot beats ahead of port 0's oldest beat in channel 0
+  // Each rival port reads a lead beat from an odd channel, a middle beat from channel 0 and a trail beat
+  // from the channel after the lead's. The middle beat loses at its port first to the lead, which holds
+  // the head slot, and then to the trail, which round-robin favours, so it turns into a head-slot beat
+  // while it still waits in channel 0. Port 0's only beat arrives in the step given by arrival.
+  task automatic contention_round(hc_map map, int rivals, int arrival, output int latency);
+    hc_burst lead [3];
+    hc_burst middle [3];
+    hc_burst trail [3];
+    hc_burst oldest;
+    bit release_step [8][16];
+    int start;
+    int base;
+    latency = 0;
+
+    // hold every channel and queue the rivals' reads one port at a time
+    for (int c = 0; c < 8; c++)
+      controller[c].hold_reads = 1;
+    for (int k = 0; k < rivals; k++) begin
+      int port;
+      port = k + 1;
+      lead[k] = make_burst(0, port, 0, address_on(map, 2 * k + 1, port), 1);
+      middle[k] = make_burst(0, port, 1, address_on(map, 0, port), 1);
+      trail[k] = make_burst(0, port, 2, address_on(map, 2 * k + 2, port), 1);
+      send(lead[k]);
+      send(middle[k]);
+      send(trail[k]);
+      start = cycle;
+      while (cycle - start < 200 && (controller[0].returns.size() < k + 1 || controller[2 * k + 1].returns.size() < 1 || controller[2 * k + 2].returns.size() < 1))
+        @(posedge clk_mc);
+      release_step[0][k] = 1;
+      release_step[2 * k + 1][k] = 1;
+      release_step[2 * k + 2][k + 4] = 1;
+    end
+
+    // queue port 0's read last on channel 0
+    oldest = make_burst(0, 0, 0, address_on(map, 0, 0), 1);
+    send(oldest);
+    release_step[0][arrival] = 1;
+    start = cycle;
+    while (cycle - start < 200 && controller[0].returns.size() + controller[0].queue.size() < rivals + 1)
+      @(posedge clk_mc);
+
+    // release each beat in its own step
+    for (int step = 0; step <= arrival; step++) begin
+      for (int c = 0; c < 8; c++)
+        controller[c].hold_reads = !release_step[c][step];
+      @(posedge clk_mc);
+    end
+    for (int c = 0; c < 8; c++)
+      controller[c].hold_reads = 0;
+    wait_idle(1000);
+    if (!oldest.done()) begin
+      model.fail("bench", $sformatf("%s did not complete in the contention pattern", oldest.text()));
+      return;
+    end
+
+    // check that every beat left its channel in its step
+    base = middle[0].pieces[0].return_cycle[0];
+    for (int k = 0; k < rivals; k++)
+      if (lead[k].pieces[0].return_cycle[0] != base + k || middle[k].pieces[0].return_cycle[0] != base + k || trail[k].pieces[0].return_cycle[0] != base + k + 4)
+        model.fail("bench", $sformatf("rival port %0d beats left their channels out of step", k + 1));
+    if (oldest.pieces[0].return_cycle[0] != base + arrival)
+      model.fail("bench", $sformatf("port 0 beat left channel 0 in step %0d, not %0d", oldest.pieces[0].return_cycle[0] - base, arrival));
+
+    // measure port 0's beat from the channel pins to rvalid
+    latency = oldest.out_cycle[0] - oldest.pieces[0].return_cycle[0];
+    $display("[%0d] contention: %0d rival beats, port 0 beat in step %0d took %0d cycles", cycle, rivals, arrival, latency);
+    if (latency > 8)
+      model.fail("contention_latency", $sformatf("port 0 oldest beat took %0d cycles behind %0d rival head-slot beats on channel 0", latency, rivals));
+  endtask
+
+  task automatic test_contention();
+    hc_map map;
+    int latency;
+    int worst;
+    map = model.active_map();
+    worst = 0;
+
+    // sweep port 0's arrival with two and then three rivals
+    for (int rivals = 2; rivals <= 3; rivals++)
+      for (int arrival = 7; arrival <= 9; arrival++) begin
+        contention_round(map, rivals, arrival, latency);
+        if (latency > worst)
+          worst = latency;
+      end
+    $display("FIGURE contention_latency %0d", worst);
   endtask
 
   // Tracker: one direction never starves the other
@@ -2100,6 +2232,7 @@ module hc_tb;
       "write_data": test_write_data();
       "long": test_long();
       "return": test_return();
+      "contention": test_contention();
       "ordering": test_ordering();
       "random": test_random();
       default: model.fail("bench", $sformatf("unknown test %s", test));

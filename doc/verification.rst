@@ -50,8 +50,9 @@ design through its ports only and uses no DPI and no files.
    * - APB master
      - Register accesses, applies, and accesses while a domain is in reset.
    * - Clocks
-     - clk_mc from ``+period_ns``, pclk at 10 ns, scan_clk held at 0, with
-       ``test_mode`` and ``scan_en`` at 0.
+     - clk_mc from ``+period_ns`` and pclk at 10 ns. scan_clk runs at 10 ns
+       only while ``test_mode`` is 1 in one case of ``reset_both``, and
+       ``scan_en`` is always 0.
 
 Each run has a watchdog, reports its progress as it goes, and ends with
 ``BENCH PASS`` or prints ``BENCH FAIL``. The bench runs in Verilator 5, which
@@ -104,7 +105,10 @@ The runs are named by their plusargs, and ``random`` runs with
    * - ``+test=reset_both``
      - Both resets together at their minimum lengths in mid-traffic and in
        each cycle of the apply handshake, with accesses in the first cycle
-       after and a check of the credits.
+       after and a check of the credits. Both reset pins are also held low
+       for 8 scan_clk cycles with ``test_mode`` at 1, after which the
+       registers, LOADED, the map in force and the credits must be
+       unchanged.
    * - ``+test=apply``
      - The register map and its refused accesses, a new map applied in each
        of 41 cycles of incoming 16-beat bursts on every port, ``presetn``
@@ -177,6 +181,43 @@ figures on commit 2d1883f.
      - 7 cycles
      - ``return``
      - 8 cycles
+
+Coverage
+========
+
+Sign-off measures line and branch coverage of the RTL over all runs
+together, and counts each module once however many instances it has. Both
+arms of every ``if`` and ``?:`` and every ``case`` item are branches. The
+coverage run gave these figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 20 20
+
+   * - Measure
+     - Covered
+     - Share
+     - Bar
+   * - Lines
+     - 840 of 840
+     - 100%
+     - 90%
+   * - Branches
+     - 322 of 322
+     - 100%
+     - 90%
+
+Before the test-mode case of ``reset_both`` was added, the bench reached
+every line and every branch but one. The missing branch was the
+``test_mode`` arm of the test clock mux (``hc_clock_mux``), because every
+run held ``test_mode`` at 0. That arm is reached from the pins, so it is
+covered by a test and not excluded. The case was seen to fail on RTL whose
+reset synchronizer ignored ``test_mode``, where the reset pins cleared the
+credit counters and the APB registers, and the run ended with
+``rcredit_overrun``, ``apb_register``, ``credit_count`` and ``drain``
+failures.
+
+No code is excluded from the figures, and nothing stays uncovered.
 
 Mutants
 =======
@@ -281,6 +322,29 @@ paths, so no clock-path slew measurement is made beyond the electrical
 check. Flat timing across a hierarchy does not apply to this single flat
 level.
 
+Scan shift simulation
+---------------------
+
+``make scan-shift`` first traces every chain of the routed netlist, from
+``scan_out`` back through the scan flops and any buffers or inverters to
+``scan_in``, and takes the chain's length and inversion parity from that
+path. The SDFH scan flops have only a QN output, so every stage inverts the
+shifted data. The trace fails on a chain that breaks, loops or starts at
+another ``scan_in``, on a scan flop that is on no chain, and on a chain whose
+flops differ from the order that the stitch wrote during placement.
+
+The simulator then runs the netlist in four states without timing, with
+``test_mode`` and ``scan_en`` at 1, ``clk_mc`` and ``pclk`` at 0 and both
+resets inactive, so that ``scan_clk`` clocks every flop through the test
+clock muxes and the open clock gates. A pseudo-random pattern of the longest
+chain's length plus 64 bits is shifted into all chains at once, and each
+``scan_out`` is compared with its chain's input, delayed by the chain length
+and inverted where the parity is odd. A chain passes when every bit after the
+flush matches and none is unknown. The kit has cell models for RVT cells
+only, so a copy of the netlist with the LVT and SLVT cells renamed to their
+RVT counterparts is simulated. Shift-mode timing is left to the sign-off
+command.
+
 Each project check that runs today was seen to fail on a bad input:
 
 .. list-table::
@@ -298,15 +362,23 @@ Each project check that runs today was seen to fail on a bad input:
    * - Floorplan check (``make check-floorplan``)
      - The placed DEF with pin ``axi3_awaddr[5]`` moved into column 5: ``FAIL pin
        axi3_awaddr[5] ... expected north edge on M5 or M7 in column 3``.
+   * - Scan shift simulation (``make scan-shift``)
+     - A copy of the routed netlist with one flop's SE tied low:
+       ``SCAN_SHIFT FAIL 1 of 16 chains``, with ``scan_out[5]`` unknown.
+       With one SI tied low instead, the trace stopped at
+       ``chain 9 breaks at net 1'b0``.
+   * - Clock tree check (``make pnr-check-clock``)
+     - The routed trial of run 06, whose register mean, port registers and
+       reorder clocks miss the plan: ``FAIL`` on each of those items.
+   * - Cell-share check (``make pnr-check-cells``)
+     - A copy of the final DEF with every RVT cell renamed to SLVT:
+       ``FAIL SLVT cells 129153, 71.2%``.
    * - Equivalence (``make equiv``)
      - A netlist with one AND2 swapped for an OR2: the verdict was NOT-EQUIVALENT.
    * - Protocol models (``make model``)
      - Four variants of the rules (no reserved tracker entries, a read joining the
        write-only entry, the plan's apply drain, a load without per-lane maps) must each
        keep giving their counterexample, and do.
-
-The scan shift simulation, the clock and skew-plan check and the cell-share checks need
-the routed database and are not written yet.
 
 The sign-off items that are still pending are listed in ``signoff/pending``,
 and the Status section of the README says which items are closed and which

@@ -6,6 +6,7 @@ PNR_NUM_CORES ?= 8
 PNR_WORK      ?= $(PROJECT_ROOT)/build/hagfish_chr/pnr
 PNR_NETLIST   ?= $(PROJECT_ROOT)/build/hagfish_chr/synth/hagfish_chr.v
 PNR_SDC       ?= $(PROJECT_ROOT)/constraints/func.sdc
+PNR_SHIFT_SDC ?= $(PROJECT_ROOT)/constraints/shift.sdc
 PNR_CONFIG    ?= $(PROJECT_ROOT)/flow/config.mk
 PNR_HOOKS      = $(PROJECT_ROOT)/flow
 
@@ -22,6 +23,7 @@ PNR_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	SYNTH_NETLIST_FILES=$(PNR_NETLIST) \
 	SDC_FILE=$(PNR_SDC) \
 	FUNCTIONAL_SDC=$(PNR_SDC) \
+	SHIFT_SDC=$(PNR_SHIFT_SDC) \
 	NUM_CORES=$(PNR_NUM_CORES) \
 	CTS_TOOL_ARGS="$(PNR_CTS_ARGS)"
 
@@ -62,7 +64,7 @@ $(PNR_RESULTS)/2_floorplan.odb: $(PNR_RESULTS)/2_3_floorplan_tapcell.odb $(call 
 $(PNR_RESULTS)/3_2_place_iop.odb: $(PNR_RESULTS)/2_floorplan.odb
 	$(PNR_FLOW) do-3_1_place_gp_skip_io do-3_2_place_iop
 
-$(PNR_RESULTS)/3_3_place_gp.odb: $(PNR_RESULTS)/3_2_place_iop.odb $(call content,$(PNR_HOOKS)/scan_stitch.tcl)
+$(PNR_RESULTS)/3_3_place_gp.odb: $(PNR_RESULTS)/3_2_place_iop.odb $(call content,$(PNR_HOOKS)/scan_stitch.tcl $(PNR_HOOKS)/fastroute.tcl)
 	$(PNR_FLOW) do-3_3_place_gp
 
 $(PNR_RESULTS)/3_4_place_resized.odb: $(PNR_RESULTS)/3_3_place_gp.odb
@@ -71,13 +73,13 @@ $(PNR_RESULTS)/3_4_place_resized.odb: $(PNR_RESULTS)/3_3_place_gp.odb
 $(PNR_RESULTS)/3_place.odb: $(PNR_RESULTS)/3_4_place_resized.odb
 	$(PNR_FLOW) do-3_5_place_dp do-3_place do-3_place.sdc
 
-$(PNR_RESULTS)/4_cts.odb: $(PNR_RESULTS)/3_place.odb $(call content,$(PNR_HOOKS)/pre_cts.tcl $(PNR_HOOKS)/post_cts.tcl)
+$(PNR_RESULTS)/4_cts.odb: $(PNR_RESULTS)/3_place.odb $(call content,$(PNR_HOOKS)/pre_cts.tcl $(PNR_HOOKS)/post_cts.tcl $(PNR_HOOKS)/clusters.tcl $(PNR_HOOKS)/modes.tcl $(PNR_SHIFT_SDC))
 	$(PNR_FLOW) do-cts
 
-$(PNR_RESULTS)/5_1_grt.odb: $(PNR_RESULTS)/4_cts.odb
+$(PNR_RESULTS)/5_1_grt.odb: $(PNR_RESULTS)/4_cts.odb $(call content,$(PNR_HOOKS)/fastroute.tcl)
 	$(PNR_FLOW) do-5_1_grt
 
-$(PNR_RESULTS)/5_2_route.odb: $(PNR_RESULTS)/5_1_grt.odb
+$(PNR_RESULTS)/5_2_route.odb: $(PNR_RESULTS)/5_1_grt.odb $(call content,$(PNR_HOOKS)/route_repair.tcl)
 	$(PNR_FLOW) do-5_2_route
 
 $(PNR_RESULTS)/5_route.odb: $(PNR_RESULTS)/5_2_route.odb

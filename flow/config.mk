@@ -50,9 +50,13 @@ export CTS_ARGS               = -buf_list {BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_TCL_DIR)/post_cts.tcl
 export FUNCTIONAL_SDC        ?= $(abspath $(FLOW_TCL_DIR)/../constraints/func.sdc)
+export SHIFT_SDC             ?= $(abspath $(FLOW_TCL_DIR)/../constraints/shift.sdc)
 export HOLD_SLACK_MARGIN      = 1
 
 # Global route and repair
+# Repair after global routing times the shift mode too.
+export FASTROUTE_TCL         = $(FLOW_TCL_DIR)/fastroute.tcl
+export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_TCL_DIR)/modes.tcl
 # Repair leaves a fifth of the slew and capacitance limits for the step from global route
 # estimates to extracted wires.
 export SLEW_MARGIN           = 20
@@ -60,6 +64,8 @@ export CAP_MARGIN            = 20
 export GLOBAL_ROUTE_ARGS     = -congestion_iterations 100 -congestion_report_iter_step 10 -verbose
 
 # Routing
+# The routed design is extracted and repaired once more in both modes.
+export POST_DETAIL_ROUTE_TCL = $(FLOW_TCL_DIR)/route_repair.tcl
 export MIN_ROUTING_LAYER     = M2
-export MIN_CLK_ROUTING_LAYER = M5
+export MIN_CLK_ROUTING_LAYER = M6
 export MAX_ROUTING_LAYER     = M7

@@ -69,33 +69,43 @@ while { $apb_mean < $register_mean - 15.0 && $added < 12 } {
 puts [format "post_cts: pclk registers at %.1f ps after %d delay buffers" $apb_mean $added]
 
 # List the tap points of the tree
-# Each output of a tree buffer is a possible tap, with its arrival and place.
+# The walk goes down from the clk_mc test mux through buffers and inverters alone, so that
+# no tap lies behind a clock gate. Each buffer output is a possible tap, with its arrival
+# and place.
 set dbu [$block getDbUnitsPerMicron]
+set mc_mux [[lindex [[[$block findBTerm clk_mc] getNet] getITerms] 0] getInst]
+set pending [list [[$mc_mux findITerm Y] getNet]]
 set taps {}
-foreach inst [$block getInsts] {
-  if { ![string match clkbuf_* [$inst getName]] } {
-    continue
+while { [llength $pending] } {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if { [$iterm isOutputSignal] || ![regexp {^(BUF|INV)} [[$inst getMaster] getName]] } {
+      continue
+    }
+    set output [[$inst findITerm Y] getNet]
+    set time [clock_arrival [$inst getName]/Y]
+    if { $output eq "NULL" || $time eq "" } {
+      continue
+    }
+    lappend pending $output
+    set box [$inst getBBox]
+    lappend taps [list $output $time [expr { [$box xCenter] / double($dbu) }] [expr { [$box yCenter] / double($dbu) }]]
   }
-  set output [$inst findITerm Y]
-  set net [$output getNet]
-  set time [clock_arrival [$inst getName]/Y]
-  if { $net eq "NULL" || $time eq "" } {
-    continue
-  }
-  set box [$inst getBBox]
-  lappend taps [list $net $time [expr { [$box xCenter] / double($dbu) }] [expr { [$box yCenter] / double($dbu) }]]
 }
 puts "post_cts: [llength $taps] taps on the clk_mc tree"
 
 # Hang the macro clock gates at their offsets
-# Each gate goes to a tap within 45 um, so that no upper level of the tree gets a long
-# wire that would slow every register below it. Of those taps, the latest whose arrival
-# plus the gate's own delay lands below the target is taken, or the earliest where none
-# does. The gate's delay is corrected by what the timer then sees, and buffers in front
-# of the gate add what is left.
+# Each gate gets a branch buffer of its own, placed at the tap that feeds it, so that the
+# long wire to the gate loads no level of the register tree. Of the taps whose estimated
+# arrival at the macro pins lands below the target, the latest is taken, or the earliest
+# where none does. The estimate is corrected by what the timer then sees, and buffers in
+# front of the gate add what is left.
 set offsets {read -60.0 write -40.0}
-set radius 45.0
 set tolerance 6.0
+set branch_delay_per_um 0.4
+set repeater_pitch 90.0
 foreach gate_name $::macro_clock_gates {
   set gate [$block findInst $gate_name]
   regexp {\.u_(read|write)_gate\.} $gate_name -> kind
@@ -110,38 +120,76 @@ foreach gate_name $::macro_clock_gates {
   set box [$gate getBBox]
   set gate_x [expr { [$box xCenter] / double($dbu) }]
   set gate_y [expr { [$box yCenter] / double($dbu) }]
-  set nearby {}
-  foreach tap $taps {
-    lassign $tap net time x y
-    if { abs($x - $gate_x) + abs($y - $gate_y) <= $radius } {
-      lappend nearby [list $net $time]
-    }
-  }
-  set nearby [lsort -real -index 1 $nearby]
-  if { [llength $nearby] == 0 } {
-    utl::error FLW 41 "No tap of the tree lies within $radius um of $gate_name."
-  }
-  set gate_delay 60.0
   set clock_pin [$gate findITerm CLK]
+  set gate_delay 90.0
+  set branch ""
+  set repeaters {}
 
-  # Choose the tap, then correct the gate's delay by what was seen
+  # Choose the tap, then correct the estimate by what was seen
   for { set attempt 0 } { $attempt < 4 } { incr attempt } {
-    set best [lindex $nearby 0]
-    foreach tap $nearby {
-      if { [lindex $tap 1] + $gate_delay <= $target } {
+    set ranked {}
+    foreach tap $taps {
+      lassign $tap net time x y
+      set distance [expr { abs($x - $gate_x) + abs($y - $gate_y) }]
+      lappend ranked [list $net [expr { $time + $gate_delay + $branch_delay_per_um * $distance }] $x $y $distance]
+    }
+    set ranked [lsort -real -index 1 $ranked]
+    set best [lindex $ranked 0]
+    foreach tap $ranked {
+      if { [lindex $tap 1] <= $target } {
         set best $tap
       }
     }
-    if { [$clock_pin getNet] ne "NULL" } {
-      $clock_pin disconnect
+    lassign $best tap_net estimate tap_x tap_y distance
+    if { $branch ne "" } {
+      [$branch findITerm A] disconnect
+      [$branch findITerm A] connect $tap_net
+    } else {
+      if { [$clock_pin getNet] ne "NULL" } {
+        $clock_pin disconnect
+      }
+      $clock_pin connect $tap_net
+      insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins [list $gate_name/CLK] \
+        -buffer_name macro_clock_branch -net_name macro_clock_branch
+      foreach iterm [[$clock_pin getNet] getITerms] {
+        if { [$iterm isOutputSignal] } {
+          set branch [$iterm getInst]
+        }
+      }
     }
-    $clock_pin connect [lindex $best 0]
+    $branch setLocation [expr { int($tap_x * $dbu) }] [expr { int($tap_y * $dbu) }]
+    $branch setPlacementStatus PLACED
+
+    # Repeat a long branch
+    # A branch longer than the repeater pitch gets buffers along the way from the tap to
+    # the gate, so that its delay grows with the distance and not with its square.
+    foreach repeater $repeaters {
+      if { [llength [get_cells -quiet [$repeater getName]]] == 1 } {
+        remove_buffers [$repeater getName]
+      }
+    }
+    set repeaters {}
+    set count [expr { int($distance / $repeater_pitch) }]
+    for { set index 1 } { $index <= $count } { incr index } {
+      set share [expr { double($index) / ($count + 1) }]
+      insert_buffer -buffer_cell BUFx16f_ASAP7_75t_L -load_pins [list $gate_name/CLK] \
+        -buffer_name macro_clock_repeater -net_name macro_clock_repeater
+      foreach iterm [[$clock_pin getNet] getITerms] {
+        if { [$iterm isOutputSignal] } {
+          set repeater [$iterm getInst]
+        }
+      }
+      $repeater setLocation [expr { int(($tap_x + $share * ($gate_x - $tap_x)) * $dbu) }] \
+        [expr { int(($tap_y + $share * ($gate_y - $tap_y)) * $dbu) }]
+      $repeater setPlacementStatus PLACED
+      lappend repeaters $repeater
+    }
     estimate_parasitics -placement
     set arrival [clock_arrival [lindex $macro_pins 0]]
-    if { $arrival <= $target + $tolerance || $best eq [lindex $nearby 0] } {
+    if { $arrival <= $target + $tolerance || $best eq [lindex $ranked 0] } {
       break
     }
-    set gate_delay [expr { $arrival - [lindex $best 1] + 1.0 }]
+    set gate_delay [expr { $gate_delay + $arrival - $estimate + 1.0 }]
   }
 
   # Add delay in front of the gate
@@ -153,32 +201,47 @@ foreach gate_name $::macro_clock_gates {
     set arrival [clock_arrival [lindex $macro_pins 0]]
     incr added
   }
-  puts [format "post_cts: %s %s target %.1f arrival %.1f, %d delay buffers" \
-    $gate_name $kind $target $arrival $added]
+  puts [format "post_cts: %s %s target %.1f arrival %.1f, tap %.0f um away, %d delay buffers" \
+    $gate_name $kind $target $arrival $distance $added]
 }
+
+# Buffer every port
+# Sign-off wants a buffer at each port that switches. The placement's port buffers leave
+# out the clock inputs and the test controls under case analysis, and repair removed a few
+# others. The clock ports get one strong buffer each, which delays every sink alike.
+set added 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if { $net eq "NULL" || [$net getSigType] ne "SIGNAL" } {
+    continue
+  }
+  set iterms [$net getITerms]
+  if { [llength $iterms] == 1 && [regexp {^(BUF|HB)} [[[[lindex $iterms 0] getInst] getMaster] getName]] } {
+    continue
+  }
+  set cell BUFx4f_ASAP7_75t_L
+  if { [$bterm getName] in {clk_mc pclk scan_clk} } {
+    set cell BUFx16f_ASAP7_75t_L
+  }
+  set box [$bterm getBBox]
+  insert_buffer -buffer_cell $cell -net [$net getName] \
+    -location [list [expr { [$box xCenter] / double($dbu) }] [expr { [$box yCenter] / double($dbu) }]] \
+    -buffer_name port_buffer -net_name port_buffer
+  incr added
+}
+puts "post_cts: buffered $added ports"
+estimate_parasitics -placement
 
 # Read the constraints against the tree
 # The port delays count from the mean clock arrival of the registers, which exists only once
-# the tree is built, so the flow's own repair before this hook is skipped.
-set ::clock_tree_built 1
-read_sdc $::env(FUNCTIONAL_SDC)
+# the tree is built, so the flow's own repair before this hook is skipped. Both modes are
+# read, so that repair covers the shift paths too.
+source [file join [file dirname [info script]] modes.tcl]
 estimate_parasitics -placement
 
 # Free the delay cells
 # The platform bars them from every step, but they pad hold in fewer cells than buffers do.
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
-
-# Delay the scan inputs
-# Functional mode drops the hold checks of scan_in, so repair never sees them, but in shift
-# mode each chain head needs about 60 ps at FF after a port that arrives at the mean.
-foreach bterm [$block getBTerms] {
-  if { [string match scan_in* [$bterm getName]] && [$bterm getNet] ne "NULL" } {
-    for { set stage 0 } { $stage < 3 } { incr stage } {
-      insert_buffer -buffer_cell HB4xp67_ASAP7_75t_L -net [$bterm getNet] \
-        -buffer_name scan_in_delay -net_name scan_in_delay
-    }
-  }
-}
 
 # Keep the buffers beside the ports
 # Setup repair removes buffers that it finds useless, and sign-off wants one at every port.

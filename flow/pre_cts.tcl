@@ -2,11 +2,12 @@
 
 set block [ord::get_db_block]
 
-# Estimate clock wires on M5
-# The tree is routed on M5 to M7 (MIN_CLK_ROUTING_LAYER), and the platform's default clock
-# resistance is over twice that of M5, which would make the builder stack needless levels.
-set_wire_rc -clock -layer M5
-set_routing_layers -clock M5-M7
+# Estimate clock wires on M6
+# The tree is routed on M6 and M7 (MIN_CLK_ROUTING_LAYER), which have under two thirds of
+# the resistance of M5. The platform's default clock resistance is four times that of M6,
+# which would make the builder stack needless levels.
+set_wire_rc -clock -layer M6
+set_routing_layers -clock M6-M7
 
 # Detach the macro clock gates
 # The read and write gates of the register files are hung back on the built tree at the
@@ -45,6 +46,69 @@ foreach gate_name $::macro_clock_gates {
   $gate setLocation [expr { $sum_x / $count }] [expr { $sum_y / $count }]
   $gate setPlacementStatus PLACED
 }
+
+# Split the wide clock gates by location
+# A gate of a wide register drives up to a few hundred flops, under which the builder puts
+# two more levels of buffers, and every ungated register is then delayed to match. Each
+# gate is copied so that every copy drives one cluster of at most 32 nearby flops, and the
+# copies stand at the leaf level of the tree.
+source [file join [file dirname [info script]] clusters.tcl]
+
+set copies 0
+set split_gates 0
+foreach inst [$block getInsts] {
+  if { ![string match ICG* [[$inst getMaster] getName]] || [regexp {\.u_(read|write)_gate\.} [$inst getName]] } {
+    continue
+  }
+  set gated_net [[$inst findITerm GCLK] getNet]
+  if { $gated_net eq "NULL" } {
+    continue
+  }
+  set sinks {}
+  foreach iterm [$gated_net getITerms] {
+    if { [$iterm getInst] eq $inst } {
+      continue
+    }
+    set box [[$iterm getInst] getBBox]
+    lappend sinks [list $iterm [$box xCenter] [$box yCenter]]
+  }
+  if { [llength $sinks] <= 32 } {
+    continue
+  }
+  set clusters [split_by_location $sinks 32]
+  incr split_gates
+  set first [lindex $clusters 0]
+  set sum_x [tcl::mathop::+ {*}[lmap sink $first { lindex $sink 1 }]]
+  set sum_y [tcl::mathop::+ {*}[lmap sink $first { lindex $sink 2 }]]
+  $inst setLocation [expr { $sum_x / [llength $first] }] [expr { $sum_y / [llength $first] }]
+  $inst setPlacementStatus PLACED
+  set index 0
+  foreach cluster [lrange $clusters 1 end] {
+    incr index
+    set copy [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_copy$index"]
+    foreach pin {CLK ENA SE} {
+      set net [[$inst findITerm $pin] getNet]
+      if { $net ne "NULL" } {
+        [$copy findITerm $pin] connect $net
+      }
+    }
+    set copy_net [odb::dbNet_create $block "[$gated_net getName]_copy$index"]
+    [$copy findITerm GCLK] connect $copy_net
+    set sum_x 0
+    set sum_y 0
+    foreach sink $cluster {
+      lassign $sink iterm x y
+      $iterm disconnect
+      $iterm connect $copy_net
+      incr sum_x $x
+      incr sum_y $y
+    }
+    $copy setLocation [expr { $sum_x / [llength $cluster] }] [expr { $sum_y / [llength $cluster] }]
+    $copy setPlacementStatus PLACED
+    incr copies
+  }
+}
+puts "pre_cts: split $split_gates clock gates, adding $copies copies"
 
 # Swap the clock gates to LVT by load
 # The gates of the wide registers sit on the longest branches, so their drive sets the

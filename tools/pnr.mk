@@ -33,7 +33,7 @@ PNR_CTS_ARGS = -max_skew 40 -useful_skew 0 -max_slew 60 -clone_clock_gates
 
 LAYOUT_DIR = $(PROJECT_ROOT)/build/hagfish_chr/layout
 
-.PHONY: pnr-synth pnr-floorplan pnr-place pnr-cts pnr-grt pnr-route pnr-final pnr-def pnr-check pnr-check-clock pnr-check-cells pnr-timing pnr-picture pnr-clean
+.PHONY: pnr-synth pnr-floorplan pnr-place pnr-cts pnr-grt pnr-route pnr-final pnr-def pnr-check pnr-check-clock pnr-check-cells pnr-timing pnr-picture pnr-picture-routed pnr-clean
 pnr-synth:     $(PNR_RESULTS)/1_synth.odb
 pnr-floorplan: $(PNR_RESULTS)/2_floorplan.odb
 pnr-place:     $(PNR_RESULTS)/3_place.odb
@@ -127,6 +127,12 @@ pnr-picture: $(PROJECT_ROOT)/doc/placed.png
 $(PROJECT_ROOT)/doc/placed.png: $(PNR_RESULTS)/3_place.def
 	DEF_FILE=$< IMAGE_FILE=$@ FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit $(PNR_HOOKS)/picture.tcl
+
+pnr-picture-routed: $(PROJECT_ROOT)/doc/routed.png
+
+$(PROJECT_ROOT)/doc/routed.png: $(LAYOUT_DIR)/final.def
+	DEF_FILE=$< IMAGE_FILE=$@ FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit $(PNR_HOOKS)/picture_routed.tcl
 
 pnr-clean:
 	rm -rf $(PNR_WORK)

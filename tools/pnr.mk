@@ -49,7 +49,7 @@ $(PNR_RESULTS)/1_synth.odb: $(call content,$(PNR_NETLIST) $(PNR_SDC) $(PNR_CONFI
 	cp $(PNR_SDC) $(PNR_RESULTS)/1_2_yosys.sdc
 	$(PNR_FLOW) do-1_synth
 
-$(PNR_RESULTS)/2_1_floorplan.odb: $(PNR_RESULTS)/1_synth.odb $(call content,$(PNR_HOOKS)/floorplan.tcl $(PNR_HOOKS)/scan_swap.tcl)
+$(PNR_RESULTS)/2_1_floorplan.odb: $(PNR_RESULTS)/1_synth.odb $(call content,$(PNR_HOOKS)/floorplan.tcl $(PNR_HOOKS)/scan_swap.tcl $(PNR_HOOKS)/fastroute.tcl)
 	$(PNR_FLOW) do-2_1_floorplan
 
 $(PNR_RESULTS)/2_2_floorplan_macro.odb: $(PNR_RESULTS)/2_1_floorplan.odb
@@ -64,7 +64,7 @@ $(PNR_RESULTS)/2_floorplan.odb: $(PNR_RESULTS)/2_3_floorplan_tapcell.odb $(call 
 $(PNR_RESULTS)/3_2_place_iop.odb: $(PNR_RESULTS)/2_floorplan.odb
 	$(PNR_FLOW) do-3_1_place_gp_skip_io do-3_2_place_iop
 
-$(PNR_RESULTS)/3_3_place_gp.odb: $(PNR_RESULTS)/3_2_place_iop.odb $(call content,$(PNR_HOOKS)/scan_stitch.tcl $(PNR_HOOKS)/fastroute.tcl)
+$(PNR_RESULTS)/3_3_place_gp.odb: $(PNR_RESULTS)/3_2_place_iop.odb $(call content,$(PNR_HOOKS)/scan_stitch.tcl)
 	$(PNR_FLOW) do-3_3_place_gp
 
 $(PNR_RESULTS)/3_4_place_resized.odb: $(PNR_RESULTS)/3_3_place_gp.odb
@@ -76,7 +76,7 @@ $(PNR_RESULTS)/3_place.odb: $(PNR_RESULTS)/3_4_place_resized.odb
 $(PNR_RESULTS)/4_cts.odb: $(PNR_RESULTS)/3_place.odb $(call content,$(PNR_HOOKS)/pre_cts.tcl $(PNR_HOOKS)/post_cts.tcl $(PNR_HOOKS)/clusters.tcl $(PNR_HOOKS)/modes.tcl $(PNR_SHIFT_SDC))
 	$(PNR_FLOW) do-cts
 
-$(PNR_RESULTS)/5_1_grt.odb: $(PNR_RESULTS)/4_cts.odb $(call content,$(PNR_HOOKS)/fastroute.tcl)
+$(PNR_RESULTS)/5_1_grt.odb: $(PNR_RESULTS)/4_cts.odb $(call content,$(PNR_HOOKS)/modes.tcl)
 	$(PNR_FLOW) do-5_1_grt
 
 $(PNR_RESULTS)/5_2_route.odb: $(PNR_RESULTS)/5_1_grt.odb $(call content,$(PNR_HOOKS)/route_repair.tcl)

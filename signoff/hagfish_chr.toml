@@ -47,3 +47,19 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the layout swaps every flop for its scan twin and stitches the chains, and functional mode holds scan_en low"
+
+[[allow]]
+what = "unread_input"
+names = ["axi*_araddr[0]", "axi*_araddr[1]", "axi*_araddr[2]", "axi*_araddr[3]",
+         "axi*_awaddr[0]", "axi*_awaddr[1]", "axi*_awaddr[2]", "axi*_awaddr[3]"]
+reason = "bursts are of 16-byte beats aligned to the beat (the specification's supported bursts), so the byte offset within a beat selects nothing"
+
+[[allow]]
+what = "unread_input"
+names = ["axi*_wlast"]
+reason = "each piece's beats are counted from AWLEN, as AXI4 allows a slave to do, so WLAST carries nothing new"
+
+[[allow]]
+what = "unread_input"
+names = ["ch*_btag[5]", "ch*_btag[6]"]
+reason = "a write acknowledgement is routed by the port field (bits 9 to 7) and the write-table entry (bits 4 to 0) of its tag; bits 6 and 5 of a write tag are always zero"

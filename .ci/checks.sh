@@ -25,8 +25,8 @@ step() {
   fi
 }
 
-# Check the bench and the limits
-step bench signoff run signoff/hagfish_chr.toml --only lock,design,bench,mutants --out build/signoff/ci-bench
+# Check the bench, the limits, the mutants and, from RTL freeze on, coverage
+step bench signoff run signoff/hagfish_chr.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci-bench
 
 # Build the placed design and hold it to the floorplan
 step synthesis make --no-print-directory synth

@@ -304,11 +304,11 @@ Size
    * - Figure
      - Run 01
      - Run 02
-     - Latest ``make synth``
+     - RTL freeze
    * - Logic cells, buffers and ties aside
      - 166,093
      - 128,255
-     - 128,556
+     - 132,416
    * - Flops
      - 39,222
      - 38,269
@@ -316,7 +316,7 @@ Size
    * - Cell area
      - 24,322 um2
      - 20,532 um2
-     - 20,606 um2
+     - 20,821 um2
    * - Macro area
      - 6,238 um2
      - 6,238 um2
@@ -331,8 +331,16 @@ wide registers. No value of ``TRACKED_IDS`` from 8 to 32 brings the count near
 52,000, so the synthesized count replaces that estimate.
 
 The planned size in the sign-off limits is 104,000 cells, and the limits
-allow 1.5 times that, which is 156,000 logic cells. Run 02 and the latest
-synthesis are within it.
+allow 1.5 times that, which is 156,000 logic cells. Run 02 and the frozen
+netlist are within it.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit f060fc9, whose synthesis gives the right-hand
+column above. From then on, an RTL change needs a reason from a report, a
+review finding or a failing test, and its commit names that reason. The
+outline below is the one that the frozen netlist gives.
 
 Floorplan
 =========
@@ -343,27 +351,30 @@ Outline
 The outline is a rectangle twice as wide as tall, sized for 47% utilization
 of the core by cells and macros. The utilization is low because the
 crossbars are bound by wiring. The floorplan sizes it from the netlist, with
-every flop counted as the scan flop that replaces it, so the outline follows
-each synthesis. The figures below are those of run 02.
+every flop counted as the scan flop that replaces it. The figures below are
+those of the frozen netlist, and the die adds a margin of 2.16 um on each
+side of the core.
 
 .. list-table::
    :header-rows: 1
    :widths: 60 40
 
    * - Item
-     - Run 02
+     - RTL freeze
    * - Standard cells
-     - 20,532 um2
+     - 20,821 um2
    * - Growth from the scan flops
-     - 2,790 um2
+     - 2,797 um2
    * - Macros, 8 x 234.1 + 16 x 280.9 um2
      - 6,367 um2
    * - Cells and macros
-     - 29,689 um2
+     - 29,985 um2
    * - Core at 47%
-     - 63,170 um2
+     - 63,798 um2
    * - Core outline, width = 2 x height, on the site grid
-     - 356.0 x 177.7 um (46.9%)
+     - 355.968 x 178.740 um (63,626 um2, 47.1%)
+   * - Die outline
+     - 360.288 x 183.060 um (65,954 um2, 0.066 mm2)
 
 Columns and bands
 -----------------

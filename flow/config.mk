@@ -51,7 +51,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_TCL_DIR)/post_cts.tcl
 export FUNCTIONAL_SDC        ?= $(abspath $(FLOW_TCL_DIR)/../constraints/func.sdc)
 export SHIFT_SDC             ?= $(abspath $(FLOW_TCL_DIR)/../constraints/shift.sdc)
-export HOLD_SLACK_MARGIN      = 1
+export HOLD_SLACK_MARGIN      = 5
 
 # Global route and repair
 # Repair after global routing times the shift mode too.

@@ -232,6 +232,52 @@ foreach bterm [$block getBTerms] {
 puts "post_cts: buffered $added ports"
 estimate_parasitics -placement
 
+# Rebuild the buffer trees of the test controls
+# scan_en and test_mode are constant in both modes, so repair leaves their slew alone, and
+# the placement's buffers and inverter pairs drove up to 26 scan enables each at 0.6 ns.
+# Every load that sees the port's own polarity moves to the port buffer, the buffers and
+# inverters left without loads are deleted from the leaves up, and a tree of clusters of 16
+# loads is built.
+source [file join [file dirname [info script]] clusters.tcl]
+foreach port {scan_en test_mode} {
+  set port_buffer [[lindex [[[$block findBTerm $port] getNet] getITerms] 0] getInst]
+  set root [[$port_buffer findITerm Y] getNet]
+  set pending [list [list $root 0]]
+  set repeaters {}
+  set moved 0
+  while { [llength $pending] } {
+    lassign [lindex $pending 0] net parity
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if { [regexp {^(BUF|HB|INV)} $master] } {
+        lappend repeaters $inst
+        lappend pending [list [[$inst findITerm Y] getNet] [expr { $parity ^ [string match INV* $master] }]]
+      } elseif { $parity == 0 && $net ne $root } {
+        $iterm disconnect
+        $iterm connect $root
+        incr moved
+      }
+    }
+  }
+  set removed 0
+  foreach inst [lreverse $repeaters] {
+    set net [[$inst findITerm Y] getNet]
+    if { $net ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0 } {
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      incr removed
+    }
+  }
+  set levels [build_fanout_tree $root {BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} 16 ${port}_fanout]
+  puts "post_cts: $port moved $moved loads, removed $removed buffers and inverters, built $levels levels"
+}
+estimate_parasitics -placement
+
 # Read the constraints against the tree
 # The port delays count from the mean clock arrival of the registers, which exists only once
 # the tree is built, so the flow's own repair before this hook is skipped. Both modes are

@@ -26,10 +26,10 @@ step() {
   grep -E '^(PASS|FAIL|SIGNOFF|RESET_X|SCAN)' "$log" | tail -30 | sed 's/^/   | /'
 }
 
-# Run the sign-off command on the whole design
+# Run the sign-off command on the whole design (SIGNOFF_ARGS=--record renews runs/signoff.csv)
 # Only SIGNOFF PASS counts here, although the command itself exits 0 with items open.
 signed_off() {
-  signoff run signoff/hagfish_chr.toml -j "$cores" | tee build/signoff-logs/verdict.txt
+  signoff run signoff/hagfish_chr.toml -j "$cores" ${SIGNOFF_ARGS:-} | tee build/signoff-logs/verdict.txt
   [ "${PIPESTATUS[0]}" -eq 0 ] && tail -1 build/signoff-logs/verdict.txt | grep -q '^SIGNOFF PASS'
 }
 step signoff signed_off

@@ -212,7 +212,7 @@ foreach gate_name $::macro_clock_gates {
 set added 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
-  if { $net eq "NULL" || [$net getSigType] ne "SIGNAL" } {
+  if { $net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK} } {
     continue
   }
   set iterms [$net getITerms]
@@ -293,7 +293,7 @@ unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_A
 # Setup repair removes buffers that it finds useless, and sign-off wants one at every port.
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
-  if { $net eq "NULL" || [$net getSigType] ne "SIGNAL" } {
+  if { $net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK} } {
     continue
   }
   foreach iterm [$net getITerms] {

@@ -1,5 +1,8 @@
 include = "signoff/hagfish_chr.limits.toml"
 design = "design.json"
+# the flat design of 130,000 logic cells takes longer than the default time-outs
+# (the clock audit of run 06 was cut off at 25 minutes)
+patience = 3
 
 [files]
 synth = "build/hagfish_chr/synth/hagfish_chr.v"

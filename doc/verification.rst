@@ -128,8 +128,11 @@ The runs are named by their plusargs, and ``random`` runs with
      - 256-beat bursts with slow masters, and read tags across the slot wrap.
    * - ``+test=return``
      - All channels returning to one port at once, and a return buffer that
-       holds another port's beat ahead of the oldest one. It prints
-       ``FIGURE oldest_beat_latency`` and ``FIGURE head_beat_latency``.
+       holds another port's beat ahead of the oldest one. Contention rounds
+       then make two and then three rival beats in channel 0 head-slot beats
+       just as port 0's oldest beat arrives there. It prints
+       ``FIGURE oldest_beat_latency``, ``FIGURE head_beat_latency`` and
+       ``FIGURE contention_latency``.
    * - ``+test=ordering``
      - The tracker case (16 reads held by rready, then a write on a new ID,
        and the same with writes held by bready), two writes with one ID to
@@ -151,7 +154,7 @@ Bench results
 -------------
 
 All 12 runs pass on commit 2d1883f and later. The bench printed these
-figures on commit 2d1883f.
+figures in the whole sign-off run of run 07 (RTL of commit f060fc9).
 
 .. list-table::
    :header-rows: 1
@@ -162,7 +165,7 @@ figures on commit 2d1883f.
      - Run
      - Target
    * - ``beats_per_cycle``
-     - 6.70
+     - 6.88
      - ``workload``
      - 7.0, not met
    * - ``w_before_aw_latency``
@@ -174,11 +177,15 @@ figures on commit 2d1883f.
      - ``write_data``
      - 8 cycles
    * - ``oldest_beat_latency``
-     - 7 cycles
+     - 5 cycles
      - ``return``
      - 8 cycles
    * - ``head_beat_latency``
-     - 7 cycles
+     - 5 cycles
+     - ``return``
+     - 8 cycles
+   * - ``contention_latency``
+     - 8 cycles
      - ``return``
      - 8 cycles
 
@@ -188,7 +195,7 @@ Coverage
 Sign-off measures line and branch coverage of the RTL over all runs
 together, and counts each module once however many instances it has. Both
 arms of every ``if`` and ``?:`` and every ``case`` item are branches. The
-coverage run gave these figures.
+whole sign-off run of run 07 gave these figures.
 
 .. list-table::
    :header-rows: 1
@@ -245,7 +252,7 @@ bench, not yet a whole mutation run), and the table gives the state of the rest.
    * - ``hc_sram_64x64.v:14``, channel 2's queue write enable stuck at 1
      - Not reachable in function mode: the queue's write clock is gated by the same
        enable, so the stuck pin matters only with ``scan_en`` high.
-   * - ``hc_rob.v:323``, the tracker release flag losing its reset
+   * - ``hc_rob.v:339``, the tracker release flag losing its reset
      - Not reachable: it can be 1 for at most one cycle in reset, while its only load
        is in reset too.
    * - ``hc_wpend.v:212`` and ``hc_wpend.v:187``, the beat valid and the W drop
@@ -313,8 +320,10 @@ a bad input when it is written, and that case is recorded in runs/.
      - Reads the core utilization of the placed design
      - near 47%
 
-A further script runs in CI on the placed design. It checks the utilization,
-the macro keep-outs, the pin edges, the macro orientation, the 16 scan
+A further script runs in CI on the placed design. It checks the utilization
+that the netlist's cells and the macros give (47% within 3 points; the taps
+and the placement's port and repair buffers are reported apart), the macro
+keep-outs, the pin edges, the macro orientation, the 16 scan
 chains and the routing layers against the floorplan.
 
 Two of the usual checks do not apply. The SDC sets no slew limit on clock
@@ -362,6 +371,8 @@ Each project check that runs today was seen to fail on a bad input:
    * - Floorplan check (``make check-floorplan``)
      - The placed DEF with pin ``axi3_awaddr[5]`` moved into column 5: ``FAIL pin
        axi3_awaddr[5] ... expected north edge on M5 or M7 in column 3``.
+       A copy of the placed DEF with every SDFHx1 scan flop renamed to SDFHx4:
+       ``FAIL utilization of the netlist's cells 52.4%``.
    * - Scan shift simulation (``make scan-shift``)
      - A copy of the routed netlist with one flop's SE tied low:
        ``SCAN_SHIFT FAIL 1 of 16 chains``, with ``scan_out[5]`` unknown.

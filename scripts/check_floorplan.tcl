@@ -25,7 +25,7 @@ foreach line [split [read $config] "\n"] {
 }
 close $config
 foreach { name expected } {
-  MIN_ROUTING_LAYER M2 MAX_ROUTING_LAYER M7 MIN_CLK_ROUTING_LAYER M5
+  MIN_ROUTING_LAYER M2 MAX_ROUTING_LAYER M7 MIN_CLK_ROUTING_LAYER M6
   SCAN_CHAINS 16 CORE_UTILIZATION 47 CORE_ASPECT_RATIO 0.5
 } {
   set value [expr { [dict exists $settings $name] ? [dict get $settings $name] : "unset" }]
@@ -60,20 +60,31 @@ result [expr { abs($ratio - 2.0) < 0.05 }] [format "core is %.2f x %.2f um, widt
   $core_width $core_height $ratio]
 
 # Check the utilization
+# The outline is sized for 47% from the netlist's cells, each flop counted as its scan
+# flop, and the macros. The cells that the placement adds (tap and boundary cells, port
+# buffers, repair buffers) come on top of that, so they are counted apart and reported.
 set cell_area 0.0
+set added_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr { double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu) }]
   if { [$master isBlock] } {
     set macro_area [expr { $macro_area + $area }]
-  } elseif { ![$master isFiller] && ![regexp {^(FILLER|DECAP)} [$master getName]] } {
+  } elseif { [$master isFiller] || [regexp {^(FILLER|DECAP)} [$master getName]] } {
+    continue
+  } elseif { [regexp {^(TAP_|PHY_|input[0-9]|output[0-9]|rebuffer[0-9]|split[0-9]|wire[0-9]|max_length[0-9]|max_cap[0-9]|load_slew[0-9])} [$inst getName]] } {
+    set added_area [expr { $added_area + $area }]
+  } else {
     set cell_area [expr { $cell_area + $area }]
   }
 }
-set utilization [expr { 100.0 * ($cell_area + $macro_area) / ($core_width * $core_height) }]
-result [expr { abs($utilization - 47.0) <= 3.0 }] [format "utilization %.1f%% (cells %.0f um2, macros %.0f um2), expected 47%% within 3 points" \
+set core_area [expr { $core_width * $core_height }]
+set utilization [expr { 100.0 * ($cell_area + $macro_area) / $core_area }]
+result [expr { abs($utilization - 47.0) <= 3.0 }] [format "utilization of the netlist's cells %.1f%% (cells %.0f um2, macros %.0f um2), expected 47%% within 3 points" \
   $utilization $cell_area $macro_area]
+set placed [expr { 100.0 * ($cell_area + $added_area + $macro_area) / $core_area }]
+puts [format "NOTE  placement added %.0f um2 of taps and buffers, %.1f%% with them" $added_area $placed]
 
 # Check the macros
 # A macro's pins are on its left edge in R0, so R0 and MX face west and MY and R180 east.

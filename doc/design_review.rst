@@ -116,7 +116,9 @@ First review
        which saves 7,680 flops. The floorplan now sizes the outline from
        each netlist. The cell count is followed up in SR-9.
      - Run 02: 20,532 um2 of cells and a core of 356.0 x 177.7 um at
-       46.9%.
+       46.9%. Run 07, on the frozen netlist: 20,821 um2 of cells and a
+       core of 355.968 x 178.740 um at 47.1%, and 55.5% once the tree and
+       repair are in.
    * - DR-10
      - About 2,860 crossbar wires cross each column boundary, against about
        2,270 adjusted M4 and M6 tracks in the middle band.
@@ -126,13 +128,17 @@ First review
        each data crossbar is split into two 4x4 halves.
      - Decided by run 02. The tightest area (110%) lies beside the south
        band, not in the crossbar band, so the data crossbars stay whole.
+       Run 07 routed them whole: global routing leaves one edge over its
+       derated capacity and none short of tracks, and detailed routing ends
+       with no violation.
    * - DR-11
      - Seven younger beats for one port arrived together and round-robin
        served them first, so the oldest beat took 12 cycles.
      - Missed bound
      - The beat for the port's reorder head wins the response crossbar.
      - ``+test=return``, all channels returning to one port at once, with
-       the oldest-beat latency assertion (7 cycles).
+       the oldest-beat latency assertion (7 cycles then, 5 since the
+       reorder bypass of SR-5).
    * - DR-12
      - A four-beat write counted from its AW reached the channel in 10
        cycles.

@@ -158,9 +158,9 @@ Realized arrivals
 
 The realized figures come from the routed database with ``make pnr-check-clock``,
 which fails when a group misses its plan by more than 15 ps at SS or a sink exceeds a
-limit. The table gives run 06 (the routed trial, ``runs/r06_clock_route.rst``), where the
-register mean was 339.1 ps instead of 290 ps. Offsets are against that mean. The FF
-corner was not measured.
+limit. The table gives run 07 (the first full pass, ``runs/r07_full_pass.rst``), where
+the register mean was 382.6 ps instead of 290 ps. Offsets are against that mean. The
+FF corner was not measured by this check.
 
 .. list-table::
    :header-rows: 1
@@ -172,33 +172,46 @@ corner was not measured.
      - Realized offset
    * - Reorder read clock
      - 230 ps (-60)
-     - 356 ps
-     - +17.0 ps, missed
+     - 321 ps
+     - -61.7 ps, met
    * - Reorder write clock
      - 250 ps (-40)
-     - 363 ps
-     - +24.0 ps, missed
+     - 332 ps
+     - -50.5 ps, met
    * - Queue read clock
      - 230 ps (-60)
-     - 306 ps
-     - -33.3 ps, missed
+     - 316 ps
+     - -67.0 ps, met
    * - Queue write clock
      - 250 ps (-40)
-     - 311 ps
-     - -28.1 ps, met
+     - 331 ps
+     - -51.9 ps, met
    * - Reorder head loop
      - 290 ps (0)
-     - 338 ps
-     - -0.7 ps, met
+     - 384 ps
+     - +1.1 ps, met
    * - Port registers, range
      - 250 to 330 ps
-     - 324 to 366 ps
-     - 12,274 of 12,747 outside, missed
+     - 366 to 408 ps
+     - 12,603 of 12,603 outside, missed
    * - All sinks, maximum
      - at most 350 ps
-     - 399 ps
+     - 408 ps
      - missed
 
-Each reorder clock gate, an ICGx5 driving two 25 fF macro clock pins, adds 90 to 130 ps,
-and no tap early enough lies within 45 um of it, so the reorder macros arrive late. The
-next tree feeds the macro gates from an early branch of the trunk.
+Each macro clock gate hangs on a branch buffer of its own, placed at the tap of the
+register tree that feeds it, with repeaters every 90 um on a long branch. The tap is
+chosen from an estimate that the timer then corrects, and delay buffers in front of
+the gate make up the rest, so every group now lands within 15 ps of its offset.
+
+The offsets are met, but the tree as a whole is about 90 ps later than planned. The
+path to a gated register crosses five levels of buffers and the clock gate, each of 40
+to 80 ps at SS, from the west edge to the far side of a 356 um core. Splitting every
+clock gate with over 32 flops into copies that stand at the leaf level, and routing the
+clock on M6 and M7 instead of M5, brought the mean from 379 ps to 349 ps. Marking the
+gates as leaves of the tree and laying an own trunk to the middle of the core made it
+later (skew of 106 ps, and a mean of 368 ps). The strong buffers that the clock ports
+now carry, which sign-off asks for at every port, made the whole tree 26 ps later
+(356.8 ps before them). Meeting 290 ps needs a different tree, such as an H-tree from
+the middle of the core, and is open.
+

@@ -184,6 +184,18 @@ if { [llength $port_times] < 1000 } {
     [llength $port_times] [tcl::mathfunc::min {*}$port_times] [tcl::mathfunc::max {*}$port_times] $outside]
 }
 
+# Check the port registers against the register mean
+# Sign-off holds the registers on port paths within 5% of the period (or 30 ps, whichever
+# is more) of the mean arrival that the port budgets count from.
+set period 937.0
+set window [expr { max(0.05 * $period, 30.0) }]
+if { [llength $port_times] >= 1000 } {
+  set early [expr { [tcl::mathfunc::min {*}$port_times] - $register_mean }]
+  set late [expr { [tcl::mathfunc::max {*}$port_times] - $register_mean }]
+  result [expr { -$early <= $window && $late <= $window }] \
+    [format "port registers from %+.1f to %+.1f ps of the register mean (window %.1f ps)" $early $late $window]
+}
+
 # Check each skew plan group against its offset
 set groups {
   {reorder_read  -60 {^g_port\[[0-7]\]\.u_port\.u_rob\.u_ram_(low|high)\.u_macro/rclk$}}

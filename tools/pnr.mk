@@ -33,7 +33,7 @@ PNR_CTS_ARGS = -max_skew 40 -useful_skew 0 -max_slew 60 -clone_clock_gates
 
 LAYOUT_DIR = $(PROJECT_ROOT)/build/hagfish_chr/layout
 
-.PHONY: pnr-synth pnr-floorplan pnr-place pnr-cts pnr-grt pnr-route pnr-final pnr-def pnr-check pnr-check-clock pnr-check-cells pnr-timing pnr-picture pnr-picture-routed pnr-clean
+.PHONY: pnr-synth pnr-floorplan pnr-place pnr-cts pnr-grt pnr-route pnr-final pnr-def pnr-check pnr-check-clock pnr-check-clock-slew pnr-check-constraints pnr-check-cells pnr-timing pnr-picture pnr-picture-routed pnr-clean
 pnr-synth:     $(PNR_RESULTS)/1_synth.odb
 pnr-floorplan: $(PNR_RESULTS)/2_floorplan.odb
 pnr-place:     $(PNR_RESULTS)/3_place.odb
@@ -113,6 +113,21 @@ pnr-check: $(PNR_RESULTS)/3_place.def
 pnr-check-clock: $(LAYOUT_DIR)/final.def
 	DEF_FILE=$< SPEF_FILE=$(PNR_RESULTS)/6_final.spef FLOW_HOME=$(FLOW_HOME) \
 	  openroad -no_init -exit -threads $(PNR_NUM_CORES) $(PROJECT_ROOT)/scripts/check_clock.tcl
+
+# Check the clock pin slew at TT in both modes, on the extracted routed design
+pnr-check-clock-slew: $(LAYOUT_DIR)/final.def
+	status=0; \
+	for mode in func shift; do \
+	  DEF_FILE=$< SPEF_FILE=$(PNR_RESULTS)/6_final.spef SDC_FILE=$(PROJECT_ROOT)/constraints/$$mode.sdc \
+	    MODE=$$mode CORNER=TT FLOW_HOME=$(FLOW_HOME) \
+	    openroad -no_init -exit -threads $(PNR_NUM_CORES) $(PROJECT_ROOT)/scripts/check_clock_slew.tcl || status=1; \
+	done; \
+	exit $$status
+
+# Check that every path of the routed design in functional mode is constrained or bounded
+pnr-check-constraints: $(LAYOUT_DIR)/final.def
+	DEF_FILE=$< SDC_FILE=$(PNR_SDC) MODE=func FLOW_HOME=$(FLOW_HOME) \
+	  openroad -no_init -exit -threads $(PNR_NUM_CORES) $(PROJECT_ROOT)/scripts/check_constraints.tcl
 
 pnr-check-cells: $(LAYOUT_DIR)/final.def
 	DEF_FILE=$< FLOW_HOME=$(FLOW_HOME) openroad -no_init -exit $(PROJECT_ROOT)/scripts/check_cells.tcl

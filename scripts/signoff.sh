@@ -38,6 +38,8 @@ step signoff signed_off
 step scan-shift make --no-print-directory scan-shift
 step reset-x make --no-print-directory reset-x
 step clock-tree make --no-print-directory pnr-check-clock
+step clock-slew make --no-print-directory pnr-check-clock-slew
+step constraints make --no-print-directory pnr-check-constraints
 step cells make --no-print-directory pnr-check-cells
 
 echo

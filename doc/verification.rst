@@ -309,7 +309,18 @@ a bad input when it is written, and that case is recorded in runs/.
    * - Insertion delay and skew plan
      - Reads the clock arrival at every clk_mc sink of the routed database
        at SS
-     - the limits of the Useful Skew Plan document
+     - the limits of the Useful Skew Plan document, and the port registers
+       within 5% of the period of the register mean
+   * - Clock pin slew
+     - Reads the longest slew at the flops' clock pins, the clock gates and
+       the register files' clocks on the extracted routed design at TT, in
+       both modes
+     - 60 ps, the sign-off command's bar for ASAP7
+   * - Constraint coverage
+     - Lists unconstrained endpoints, ports without a delay, unclocked
+       registers, loops and crossings without a bound on the routed design
+       in functional mode, counting what a ``set_max_delay`` bounds
+     - none
    * - Hold-fix share
      - Sums the area of the cells that hold repair inserted
      - under 10% of standard-cell area
@@ -326,10 +337,18 @@ and the placement's port and repair buffers are reported apart), the macro
 keep-outs, the pin edges, the macro orientation, the 16 scan
 chains and the routing layers against the floorplan.
 
+The clock pin slew and constraint coverage checks stand in for the sign-off
+command's clocks, sdc, constrained and exceptions checks, whose shared timing
+audit could not finish on this design (``signoff/pending``). The constraint
+check leaves out shift mode: there the timer passes no clock edge through a
+clock gate whose test enable is held at 1, so the registers behind the gates
+show as unconstrained. ``signoff --early`` in CI judges both modes with ideal
+clocks.
+
 Two of the usual checks do not apply. The SDC sets no slew limit on clock
-paths, so no clock-path slew measurement is made beyond the electrical
-check. Flat timing across a hierarchy does not apply to this single flat
-level.
+paths, so there is no SDC limit to hold the clock-path slew to; the clock pin
+slew check above holds it to the sign-off command's own bar. Flat timing
+across a hierarchy does not apply to this single flat level.
 
 Scan shift simulation
 ---------------------
@@ -381,6 +400,13 @@ Each project check that runs today was seen to fail on a bad input:
    * - Clock tree check (``make pnr-check-clock``)
      - The routed trial of run 06, whose register mean, port registers and
        reorder clocks miss the plan: ``FAIL`` on each of those items.
+   * - Clock pin slew (``make pnr-check-clock-slew``)
+     - The routed design of run 07 itself: ``FAIL`` at the register files'
+       clocks (80.7 ps) and a clock-gate copy (62.2 ps) in both modes.
+   * - Constraint coverage (``make pnr-check-constraints``)
+     - A copy of the functional SDC without the channel input delays: ``FAIL
+       func: no_input_delay 1248 pins`` and ``FAIL func: unconstrained 4560
+       pins``.
    * - Cell-share check (``make pnr-check-cells``)
      - A copy of the final DEF with every RVT cell renamed to SLVT:
        ``FAIL SLVT cells 129153, 71.2%``.

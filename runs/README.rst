@@ -4,7 +4,8 @@ Runs
 
 Each row is a run that decided something; its record is the file named in the first column.
 Times are in ps at SS with placement parasitics unless the stage says otherwise. Hold is the
-number of hold buffers that repair inserted, since no run has reached hold sign-off yet.
+number of hold buffers that repair inserted, or the worst hold slack once a run has reached
+sign-off timing.
 
 .. list-table::
    :header-rows: 1
@@ -72,3 +73,12 @@ number of hold buffers that repair inserted, since no run has reached hold sign-
      - 1,274
      - 0
      - 34,400 (design area)
+   * - ``r07_full_pass.rst``
+     - 6c66b72 (layout of 914f351)
+     - whole sign-off (routed, GDS)
+     - +47.0
+     - 0
+     - +12.5 (FF)
+     - 1 edge, 1 track
+     - 0 beyond stock
+     - 28,957

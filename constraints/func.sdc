@@ -23,8 +23,8 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
-# Hold the idle scan_clk low. The test clock muxes are built hazard-free, so scan_clk
-# keeps an arc into both clock trees even while test_mode deselects it.
+# Hold the idle scan_clk low
+# With test_mode low, each test clock mux (one AO22 cell) blocks scan_clk's arc anyway.
 set_case_analysis 0 [get_ports scan_clk]
 
 # Derates

@@ -18,8 +18,8 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 
-# Hold the functional clocks low. The test clock muxes are built hazard-free, so each
-# keeps an arc into its clock tree even while test_mode deselects it.
+# Hold the functional clocks low
+# With test_mode high, each test clock mux (one AO22 cell) blocks the functional clock's arc.
 set_case_analysis 0 [get_ports clk_mc]
 set_case_analysis 0 [get_ports pclk]
 

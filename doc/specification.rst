@@ -515,6 +515,15 @@ both are 1, and a test clock mux at the west edge replaces clk_mc and pclk
 with scan_clk. The block has full scan in 16 chains stitched by location,
 and one chain holds only pclk registers.
 
+Each test clock mux is one AO22x2 cell, instantiated in ``hc_clock_mux`` with
+an inverter on its select (``u_cell`` and ``u_select_inverter``). The
+functional clock enters at pin A1 and scan_clk at pin B1, so each clock has
+exactly one arc into its tree, and synthesis can neither merge the two roots
+nor copy them. The clock pin drives this cell alone, which is the port's
+buffer. The cell is not free of hazards on its select, so ``test_mode`` must
+change only while clk_mc, pclk and scan_clk are low, as a tester does between
+the modes.
+
 clk_mc enters at the west edge. A trunk runs to the center of the block, and
 a balanced tree serves the registers at a mean insertion delay near 290 ps.
 The macro clocks hang on separate branches with early offsets, as the

@@ -3,8 +3,8 @@ Run 04: the landing checks on a clean clone
 ===========================================
 
 ``bash .ci/run`` ran on a fresh clone of commit 7979328, with an empty HOME, as CI runs it.
-The lock check had no ``../shared/lock`` beside that clone and printed N/A; everything else
-ran as in CI.
+The lock check had nothing to compare the limits with on that lone clone and printed N/A;
+everything else ran as in CI.
 
 .. list-table::
    :header-rows: 1
@@ -59,6 +59,6 @@ Both worst paths are within the 5% bar (-47 ps). The first runs from a copy of t
 heads through the head-slot compare into the return buffer's credit count, and the second
 from the W valid pin through the piece-complete test.
 
-The landing checks ran again on a fresh clone of commit b282154, with the lock in place
-beside it, and ended ``9 passed, 0 failed``: bench and mutants 297 s, synthesis 57 s,
+The landing checks ran again on a fresh clone of commit b282154, where the lock check had
+the locked limits to compare with, and ended ``9 passed, 0 failed``: bench and mutants 297 s, synthesis 57 s,
 placement 51 s, ``signoff --early`` 599 s.

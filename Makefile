@@ -13,6 +13,7 @@ include tools/pnr.mk
 include tools/netlist.mk
 include tools/sim.mk
 include tools/scan.mk
+include tools/handoff.mk
 
 PLACED_DEF := $(PNR_RESULTS)/3_place.def
 PLACED_NETLIST := $(PNR_RESULTS)/3_place.v

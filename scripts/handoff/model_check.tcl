@@ -91,7 +91,7 @@ foreach row $sample {
     dict incr judged $group,$direction
     if { $result eq "FAIL" } {
       incr failures
-      puts [format "FAIL  %-24s %-22s design %s ps, model %s ps" $port $check $design_slack $model_slack]
+      puts [format "FAIL  %-24s %-22s slack %s ps in the design, %s ps in the model" $port $check $design_slack $model_slack]
     }
     puts $report "$group,$port,$direction,$check,$design_slack,$model_slack,$difference,$result"
   }

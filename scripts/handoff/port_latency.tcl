@@ -17,8 +17,9 @@ proc is_register { inst } {
   return [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]
 }
 
+# Repair also buffers data with the clock inverters (CKINVDC), so they count as repeaters.
 proc is_repeater { inst } {
-  return [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]
+  return [regexp {^(BUF|HB|INV|CKINVDC)} [[$inst getMaster] getName]]
 }
 
 # Trace each port through its buffers to its registers

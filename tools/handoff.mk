@@ -47,7 +47,7 @@ define handoff_step
 	done
 	@echo "handoff: $(1)"
 	@set -o pipefail; start=$$SECONDS; \
-	{ $(3); } 2>&1 | tee $(HANDOFF_WORK)/$(1).log | sed -u -n -E '/^(FAIL|PASS|[a-z_]+: )/s/^/  /p'; \
+	{ $(3); } 2>&1 | tee $(HANDOFF_WORK)/$(1).log | sed -u -n -E '/^(FAIL|PASS|[A-Za-z_]+: )/s/^/  /p'; \
 	status=$$?; \
 	echo "handoff: $(1) $$([ $$status -eq 0 ] && echo done || echo FAILED) in $$((SECONDS - start)) s, log in $(HANDOFF_WORK)/$(1).log"; \
 	exit $$status

@@ -9,39 +9,113 @@ edge, and APB, scan, clocks and resets enter on the west edge. The bridge,
 the controllers and the block share ``clk_mc``. The pins and their behavior
 are specified in the Interface document.
 
+Measured figures below come from run 11 unless another run is named (run
+record "Run 11: hand-off views of a routed layout").
+
 Hand-off views
 ==============
 
-``make views`` builds all views from the routed database into
-``build/hagfish_chr/views/``.
+``make handoff`` writes the views from the routed layout in
+``build/hagfish_chr/layout/`` and the flow's parasitics into
+``build/hagfish_chr/handoff/``, and then checks the timing models. Set
+``HANDOFF_LAYOUT`` and ``HANDOFF_SPEF`` to take a layout from another folder.
+The views are generated and never committed. The whole target took about
+2 minutes on 4 threads in run 11.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 76
+   :widths: 34 66
 
-   * - View
+   * - File
      - Contents
-   * - GDS
-     - Layout of the block with the macros merged in
-   * - LEF
-     - Abstract with pins, obstructions and the M7 supply straps
-   * - Liberty, SS and FF
-     - Timing models of the block at the slow and fast corners, made from
-       the routed layout
-   * - Netlist
-     - Final Verilog netlist after routing, with the scan chains
-   * - SPEF
-     - Parasitics at maximum RC (for SS) and minimum RC (for FF)
-   * - SDC
-     - Constraints of the functional and the shift mode
-   * - Clock latency table
-     - Clock arrival at every port register, at SS and FF
-   * - Skew plan
-     - The Useful Skew Plan document, with its realized figures
+   * - ``hagfish_chr.gds``
+     - The flow's final GDS with the standard cells merged in. The register
+       files are empty cells, because the kit ships no layout for them
+   * - ``hagfish_chr.lef``
+     - Abstract with the signal pins on their edges, the VDD and VSS pins on
+       the M7 straps, and M1 to M7 blocked over the whole block
+   * - ``hagfish_chr_SS.lib``, ``hagfish_chr_FF.lib``
+     - Timing models in the functional mode, one written per session and corner
+   * - ``hagfish_chr.v``
+     - Final netlist after routing, with the scan chains
+   * - ``hagfish_chr_SS.spef``, ``hagfish_chr_FF.spef``
+     - Parasitics of the routed design for each corner
+   * - ``func.sdc``, ``shift.sdc``
+     - The block's constraints of both modes, as committed
+   * - ``func_propagated.sdc``, ``shift_propagated.sdc``
+     - The same constraints as the timer writes them after the tree at SS,
+       with the clocks propagated and each port delay tied to its reference
+       register
+   * - ``port_latency.csv``, ``port_latency_summary.csv``
+     - Clock latency at every port register at SS and FF, and its summary by
+       interface
+   * - ``model_check_SS.csv``, ``model_check_FF.csv``
+     - Each model against the routed design on a sample of ports
 
-The macros have a typical-only Liberty view, so every timing figure that
-passes through them, including those of the block's Liberty models, is an
-estimate. Sign-off derates the macros by 10% for that reason.
+The committed constraints source the sign-off command's helper for the mean
+clock arrival, so read the ``_propagated`` files if you do not have it. The
+ASAP7 platform has one set of extraction rules, so both SPEF files carry the
+same RC. The fast one is extracted again from the DEF with the platform's
+rules, and its total capacitance equals the flow's (345.204 pF) in run 11.
+
+Timing models
+-------------
+
+Each model is written from the extracted routed design at its corner, from
+``func.sdc`` without ``set_driving_cell`` and without the port budgets. The
+clocks are ideal edges at the block's pins, and ``test_mode``, ``scan_en`` and
+``scan_clk`` are held at 0. A model holds:
+
+* the clock pins ``clk_mc`` and ``pclk``, with the insertion delay of the block's
+  tree and the minimum period and pulse width,
+* setup and hold arcs of every input against its clock, by clock and data slew,
+* early and late clock to output arcs of every output, by clock slew and load,
+* the capacitance of every pin.
+
+The setup and hold arcs include the block's own derates (5%, and 10% on the
+register files). The clock to output arcs include none, so derate the block's
+instances like any other cell (5% early and late on cell delays), and leave
+its check arcs as they are. The models leave out every exception with
+``-through`` or ``-to``, which is every exception of the block. The reset
+pins, ``scan_in`` and ``scan_out`` therefore carry ordinary setup, hold and
+clock to output arcs against their clocks. Time them at the chip as
+the block does, with a one-period ``set_max_delay`` and no hold check,
+because they are asynchronous or used in the shift mode only.
+
+Model check
+-----------
+
+``make handoff-check`` (part of ``make handoff``) times 12 inputs and 12
+outputs of each group (``axi*``, ``ch*``, ``apb_*``), evenly spaced in name
+order, in each model and in the routed design at the same corner, from an
+ideal clock edge at the pins with the SDC's loads and derates. It holds the
+setup and hold slack of each input and the late and early clock to output of
+each output to the routed design within 5 ps, and fails on any figure outside
+that or on a group with fewer than four figures. ``axi0_araddr[0]`` is
+unread and has no path.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Run 11
+     - Setup, 35 inputs
+     - Hold, 35 inputs
+     - Late clock to output, 36 outputs
+     - Early clock to output, 36 outputs
+   * - SS model, largest difference
+     - 0.0 ps
+     - 0.0 ps
+     - 0.5 ps
+     - 0.3 ps
+   * - FF model, largest difference
+     - 0.0 ps
+     - 0.0 ps
+     - 0.3 ps
+     - 0.3 ps
+
+The check failed, as it must, when the SS model was held to the routed
+design at FF: 139 of the 142 figures were outside 5 ps.
 
 Port timing
 ===========
@@ -84,59 +158,97 @@ Inputs are taken as driven by ``BUFx4_ASAP7_75t_R``. A neighbor's output to
 the block must therefore arrive within 420 ps (AXI) or 375 ps (channels) of
 the mean clock arrival at the block's port registers. It may spend the same
 420 or 375 ps between an output pin of the block and its capturing
-register.
+register. The timing models replace these budgets by their own arcs.
 
-Clock latency at the port registers
-===================================
+Clocks and latency at the port registers
+========================================
 
-The block's port registers see clk_mc between 250 and 330 ps after the clock
-pin at SS, so that they match the neighbors' trees. The clock latency table
-gives the arrival at each port register at SS and FF. It is written by
-``make pnr-check-clock`` from the routed database, and ``make views`` copies it
-into the views. The summary below is taken from the same run.
+``clk_mc``, ``pclk`` and ``scan_clk`` enter on the west edge. In the timing
+models, ``clk_mc`` loads 0.76 fF at SS and 0.88 fF at FF, and ``pclk`` 0.94 and
+1.07 fF. The skew plan
+places the port registers 250 to 330 ps after the clock pin at SS, so that
+they match the neighbors' trees.
+
+The latency below is the midpoint of the early and late arrival at each port
+register, from an ideal edge at the clock pin, as the timing models count it.
+A port bit that loads several registers, such as the four beats of a W buffer
+or of a return buffer, gives the whole range. The full table, one row per
+port bit with its registers, is ``port_latency.csv``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 22 22 22
+   :widths: 28 18 18 18 18
 
-   * - Port registers
-     - Window at SS
-     - SS, minimum to maximum
-     - FF, minimum to maximum
+   * - Port registers, run 11
+     - Port bits
+     - Registers
+     - SS
+     - FF
    * - AXI ports, ``axi0_`` to ``axi7_``
-     - 250 to 330 ps
-     - ``make pnr-check-clock``
-     - ``make pnr-check-clock``
+     - 394 each
+     - 826 each
+     - 256.8 to 286.5 ps
+     - 181.9 to 207.8 ps
    * - Channel links, ``ch0_`` to ``ch7_``
-     - 250 to 330 ps
-     - ``make pnr-check-clock``
-     - ``make pnr-check-clock``
-   * - APB, on pclk
-     - none
-     - ``make pnr-check-clock``
-     - ``make pnr-check-clock``
+     - 354 each
+     - 774 each
+     - 254.9 to 288.1 ps
+     - 180.5 to 209.8 ps
+   * - APB outputs, on pclk
+     - 34
+     - 34
+     - 271.5 to 272.6 ps
+     - 165.8 to 167.0 ps
+
+Every interface lies within the plan's window at SS. The widest interface
+spreads over 33 ps at SS (``ch4_``) and 28 ps at FF. The 287 port bits
+without a register are inputs. They are the unread bits (``araddr[3:0]``,
+``awaddr[3:0]``, ``wlast`` and ``btag[6:5]``) and the inputs that pass through
+logic before their register: the valids, readies and credits, the burst
+types and sizes, and the APB inputs. Their timing is in the models.
 
 Resets
 ======
 
 A clk_mc reset of the block drops every transaction in flight, so the
 network-on-chip bridge and the channel controllers that share clk_mc must be
-reset with it, from the same ``mc_rst_n`` assertion. The following rules
-apply to them:
+reset with it, from the same ``mc_rst_n`` assertion. Bring the block up in
+this order:
 
-* ``mc_rst_n`` lasts at least 16 clk_mc cycles and at least 4 pclk cycles,
-  and both clocks run during it.
-* Each controller leaves reset within 3 cycles of the rising edge. The block
-  leaves it 2 to 3 cycles after the edge.
-* Each controller sends its initial command and write credits no earlier
-  than 8 cycles after the rising edge. Pulses that arrive while the block is
-  in reset are lost.
-* After the reset the block uses the reset channel map until software
-  applies a new one, and STATUS.LOADED reads 0 until then.
+#. Start ``clk_mc`` and ``pclk``, with ``test_mode`` and ``scan_en`` at 0.
+#. Assert ``mc_rst_n`` and ``presetn``. Hold ``mc_rst_n`` low for at least 16
+   clk_mc cycles and at least 4 pclk cycles, and ``presetn`` for at least 4
+   pclk cycles, with both clocks running.
+#. Release both. The block leaves reset 2 to 3 cycles after each rising edge.
+   Each controller must leave reset within 3 cycles of the rising edge of
+   ``mc_rst_n``.
+#. Each controller sends its initial command and write credits no earlier
+   than 8 cycles after that edge. Pulses that arrive while the block is in
+   reset are lost.
+#. Program the channel map over APB as described below. Until then the block
+   uses the reset channel map, and STATUS.LOADED reads 0.
 
 ``presetn`` may be asserted alone at any time, for at least 4 pclk cycles.
 Traffic and the active channel map are not affected. Both reset pins are
 synchronized inside the block, so you can drive them from any domain.
+
+APB programming
+===============
+
+The APB port has no wait states, and ``apb_pready`` is 0 while the pclk domain
+is in reset. To load a channel map:
+
+#. Write GRANULE (0x008) and MASK0 to MASK2 (0x00C to 0x014).
+#. Write 1 to CTRL.APPLY (0x000).
+#. Poll STATUS (0x004) until BUSY (bit 0) reads 0.
+#. Check that LOADED (bit 1) reads 1.
+
+Traffic may keep flowing during an apply. Each hash lane of each port takes
+the new map at its next burst boundary, so the apply waits for any long burst
+in progress. A write of 1 to CTRL.APPLY while BUSY is 1, a write of 7 to
+GRANULE and any access to another offset get PSLVERR and change nothing.
+After a clk_mc reset alone, LOADED reads 0 and you must apply again. If
+``presetn`` cuts an apply short, apply again as well.
 
 Pins
 ====
@@ -147,31 +259,53 @@ Pins
 
    * - Edge
      - Pins
-     - Placement
+     - Placement in run 11
    * - North
      - 3,344
-     - Port p above column p, 418 pins in 44.5 um, on M5 and M7
+     - 1,912 on M5 and 1,432 on M7. Port p above column p, 418 pins in
+       44.5 um
    * - South
      - 2,880
-     - Channel p under column p, 360 pins in 44.5 um, on M5 and M7, lined up
-       with the abutting controller
+     - 1,616 on M5 and 1,264 on M7. Channel p under column p, 360 pins in
+       44.5 um, lined up with the abutting controller
    * - West
      - 120
-     - APB, scan, ``test_mode``, ``scan_en``, clocks and resets, on M4 and M6
+     - 88 on M4 and 32 on M6. APB, scan, ``test_mode``, ``scan_en``, clocks and
+       resets
 
 Column p spans 44.5p to 44.5(p + 1) um from the west edge of the core in
 run 02. The outline follows each synthesis, so the LEF gives the final
-positions.
+positions. The abstract blocks M1 to M7 over the whole block, so route over
+it on M8 and M9 and reach the pins from outside the edges.
 
 Power
 =====
 
-The supply pins are the M7 straps. The block's static IR drop is held within
-3% per rail measured from those pins, so the chip's grid must deliver the
-supply to them within its share of the chip's limit, because the drops
-add. The macros alone draw 52 mW (16 reorder macros at 2.5 mW and 8 queue
-macros at 1.5 mW). The block's total power at the sustained workload is
-reported by ``make signoff``.
+The supply pins are the block's M7 straps. In run 11 there are 34 VDD and 34
+VSS straps, each 0.544 um wide, running north to south over the core at a
+pitch of 10.8 um per net, with each VSS strap 0.8 um west of its VDD strap.
+Lay the chip's horizontal M8 straps across the block and connect them to
+the M7 straps with vias at every crossing, for example as a macro grid with
+``add_pdn_connect -layers {M7 M8}`` on the block's instances. The ASAP7
+platform gives M8 and M9 no resistance, so set their layer RC before you
+analyze the chip's drop.
+
+The block's static IR drop budget is 3% per rail (21 mV at the typical
+corner's 0.7 V), measured from its M7 pins. The drops add, so the chip's grid
+must bring the supply to those pins within the chip's limit less that 3%.
+The macros alone draw 52 mW (16 reorder macros at 2.5 mW and 8 queue macros
+at 1.5 mW), three quarters of it in the reorder row under the north edge.
+Run 11 did not analyze the drop.
+
+Register-file timing
+====================
+
+The register files have a typical-only Liberty view, so every timing figure
+that passes through them is an estimate, and the block's timing derates them
+by 10%. The port arcs of the timing models start and end at port registers,
+so they pass through no register file. The block's own slack, the read and
+write paths of the register files, the skew plan's offsets and the hold
+margins at FF rest on that view and are estimates.
 
 Scan
 ====
@@ -180,3 +314,17 @@ The block has 16 scan chains, each from ``scan_in[i]`` to ``scan_out[i]``.
 One of them holds only the pclk registers. In the shift mode, ``test_mode``
 and ``scan_en`` are 1 and ``scan_clk`` shifts at up to 100 MHz. Tie both to 0
 for functional operation. The chain lengths come with the netlist.
+
+Open items
+==========
+
+* The block is not signed off, and run 11 judged no sign-off check. Its
+  layout came from a build of flow settings that had not been committed.
+* The timing models carry no arc for the functional mode's exceptions at the
+  reset and scan pins. Those pins must be constrained at the chip by hand.
+* Both SPEF files carry the one RC corner of the ASAP7 rules, with no maximum
+  or minimum RC.
+* The static IR drop of this layout was not analyzed.
+* On this layout the project's clock check puts three skew-plan groups off
+  their offsets (reorder read, queue read and queue write clocks), although
+  every port register lies within its window.

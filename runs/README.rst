@@ -82,3 +82,12 @@ sign-off timing.
      - 1 edge, 1 track
      - 0 beyond stock
      - 28,957
+   * - ``r11_handoff.rst``
+     - 051f79b (layout of b747128 with uncommitted flow settings)
+     - hand-off views of the routed layout, extracted
+     - +23.8
+     - 0
+     - +24.0 (SS); +8.7 (flow, both corners)
+     - 7 edges, 7 tracks (flow)
+     - 0 (flow)
+     - 27,438

@@ -34,6 +34,9 @@ HANDOFF_VIEWS = \
 
 .PHONY: handoff handoff-views handoff-check handoff-clean
 
+# Each session takes HANDOFF_THREADS threads, so the sessions run one at a time even under -j.
+.NOTPARALLEL: handoff handoff-views handoff-check
+
 handoff: handoff-views handoff-check
 
 handoff-views: $(HANDOFF_VIEWS)

@@ -501,6 +501,7 @@ module hc_tb;
   localparam bit [11:0] GRANULE = 12'h008;
   localparam bit [11:0] MASK0 = 12'h00C;
   localparam int RESET_CYCLES = 43;
+  localparam int RETURN_SPREAD = 14;
   localparam bit [11:0] spare_offsets [4] = '{12'h018, 12'h009, 12'h100, 12'hFFC};
 
   // Bench state
@@ -565,6 +566,7 @@ module hc_tb;
   // Request shares on one channel
   int share_channel = -1;
   int share_count [8];
+  bit [2:0] share_order [$];
 
   // Response stability
   bit r_waiting [8];
@@ -620,8 +622,10 @@ module hc_tb;
     for (int c = 0; c < 8; c++)
       link_observe(c);
     check_outputs();
-    if (share_channel >= 0 && ch_cmd_valid[share_channel] === 1'b1)
+    if (share_channel >= 0 && ch_cmd_valid[share_channel] === 1'b1) begin
       share_count[ch_cmd_tag[share_channel][9:7]]++;
+      share_order.push_back(ch_cmd_tag[share_channel][9:7]);
+    end
     if (cycle >= window_start && cycle < window_end)
       count_window();
   endfunction
@@ -1863,6 +1867,124 @@ module hc_tb;
       $display("[%0d] port %0d mean request wait %0.1f cycles over %0d reads", cycle, p, real'(wait_sum[p]) / wait_count[p], wait_count[p]);
   endtask
 
+  // Every port offers four reads to one channel in the same cycle
+  // Each port refills its holding register well within a round of eight grants, so under round robin
+  // any eight consecutive commands on the channel come from eight different ports.
+  task automatic request_order(int channel);
+    hc_map map;
+    int when;
+    map = model.active_map();
+    wait_idle(2000);
+    $display("[%0d] four reads from every port to channel %0d in one cycle", cycle, channel);
+    share_order.delete();
+    share_count = '{default: 0};
+    share_channel = channel;
+    when = cycle + 4;
+    for (int k = 0; k < 4; k++)
+      for (int p = 0; p < 8; p++) begin
+        hc_burst read;
+        read = make_burst(0, p, 40 + k, address_on(map, channel, p), 1);
+        read.issue_cycle = when;
+        send(read);
+      end
+    wait_idle(2000);
+    share_channel = -1;
+    $display("[%0d] command order on channel %0d: %p", cycle, channel, share_order);
+    if (share_order.size() != 32)
+      model.fail("request_order", $sformatf("channel %0d took %0d commands, expected 32", channel, share_order.size()));
+    for (int i = 0; i + 8 <= share_order.size(); i++) begin
+      bit [7:0] seen;
+      seen = 0;
+      for (int k = i; k < i + 8; k++)
+        seen[share_order[k]] = 1;
+      if (seen != 8'hFF) begin
+        model.fail("request_order", $sformatf("commands %0d to %0d on channel %0d come from ports %b only", i, i + 7, channel, seen));
+        break;
+      end
+    end
+  endtask
+
+  // Seven channels stream eight beats each to one port while its head beat waits in another
+  // None of the streamed beats is for the head slot, so the port takes them round-robin, and every
+  // channel sends its last beat within two rounds of the others, whatever the buffer depth.
+  task automatic return_order(int port, int head_channel, output int spread);
+    hc_map map;
+    hc_burst head;
+    hc_burst reads [8][2];
+    int first;
+    int last;
+    int start;
+    spread = 0;
+    map = model.active_map();
+    wait_idle(2000);
+    $display("[%0d] seven channels returning eight beats each to port %0d, head beat held in channel %0d", cycle, port, head_channel);
+    for (int c = 0; c < 8; c++)
+      controller[c].hold_reads = 1;
+    head = make_burst(0, port, 20, address_on(map, head_channel, port), 1);
+    send(head);
+    for (int k = 0; k < 2; k++)
+      for (int c = 0; c < 8; c++)
+        if (c != head_channel) begin
+          reads[c][k] = make_burst(0, port, 21 + 2 * c + k, address_on(map, c, port), 4);
+          send(reads[c][k]);
+        end
+
+    // release the streaming channels once each holds a whole read
+    start = cycle;
+    while (cycle - start < 300) begin
+      bit ready;
+      ready = controller[head_channel].returns.size() >= 1;
+      for (int c = 0; c < 8; c++)
+        if (c != head_channel && controller[c].returns.size() < 4)
+          ready = 0;
+      if (ready)
+        break;
+      @(posedge clk_mc);
+    end
+    for (int c = 0; c < 8; c++)
+      if (c != head_channel)
+        controller[c].hold_reads = 0;
+
+    // hold the head beat until every streamed beat has left its channel
+    start = cycle;
+    while (cycle - start < 400) begin
+      bit returned;
+      returned = 1;
+      for (int c = 0; c < 8; c++)
+        if (c != head_channel)
+          for (int k = 0; k < 2; k++)
+            if (reads[c][k].pieces.size() == 0 || !reads[c][k].pieces[0].returned[3])
+              returned = 0;
+      if (returned)
+        break;
+      @(posedge clk_mc);
+    end
+    controller[head_channel].hold_reads = 0;
+    wait_idle(2000);
+
+    // compare the channels' last beats
+    first = 1 << 30;
+    last = 0;
+    for (int c = 0; c < 8; c++) begin
+      int sent;
+      if (c == head_channel)
+        continue;
+      if (!reads[c][1].done()) begin
+        model.fail("return_order", $sformatf("%s did not complete", reads[c][1].text()));
+        return;
+      end
+      sent = reads[c][1].pieces[0].return_cycle[3];
+      if (sent < first)
+        first = sent;
+      if (sent > last)
+        last = sent;
+    end
+    spread = last - first;
+    $display("[%0d] port %0d: last beats %0d cycles apart", cycle, port, spread);
+    if (spread > RETURN_SPREAD)
+      model.fail("return_order", $sformatf("channels finished %0d cycles apart streaming to port %0d", spread, port));
+  endtask
+
   // All channels returning to one port
   task automatic test_return();
     hc_map map;
@@ -1941,6 +2063,17 @@ module hc_tb;
     test_contention();
 
     request_fairness(6);
+    for (int c = 0; c < 8; c++)
+      request_order(c);
+    worst = 0;
+    for (int p = 0; p < 8; p++)
+      for (int k = 1; k <= 2; k++) begin
+        int spread;
+        return_order(p, (p + k) % 8, spread);
+        if (spread > worst)
+          worst = spread;
+      end
+    $display("FIGURE return_spread %0d", worst);
 
     traffic_lengths = 1;
     traffic_percent = 20;

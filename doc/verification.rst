@@ -132,7 +132,15 @@ The runs are named by their plusargs, and ``random`` runs with
        then make two and then three rival beats in channel 0 head-slot beats
        just as port 0's oldest beat arrives there. It prints
        ``FIGURE oldest_beat_latency``, ``FIGURE head_beat_latency`` and
-       ``FIGURE contention_latency``.
+       ``FIGURE contention_latency``. Two order checks follow. On each
+       channel, every port offers four reads in one cycle, and every eight
+       consecutive commands must come from eight different ports. For each
+       port, seven channels then return eight beats each while the port's
+       head beat waits in the eighth channel (twice, with two different
+       channels holding the head). None of these beats is for the head
+       slot, so the port takes them round-robin, and the channels' last
+       beats must leave within 14 cycles of each other. It prints
+       ``FIGURE return_spread``.
    * - ``+test=ordering``
      - The tracker case (16 reads held by rready, then a write on a new ID,
        and the same with writes held by bready), two writes with one ID to
@@ -189,6 +197,9 @@ figures in the whole sign-off run of run 07 (RTL of commit f060fc9).
      - ``return``
      - 8 cycles
 
+Since run 10 the ``return`` run also prints ``FIGURE return_spread``, which
+was 6 cycles against the 14 that its check allows.
+
 Coverage
 ========
 
@@ -229,10 +240,31 @@ No code is excluded from the figures, and nothing stays uncovered.
 Mutants
 =======
 
-The first mutation run (run 03) caught 26 of the 30 mutants drawn over all modules and 14 of
-the 20 in control logic, which meets both bars. The bench was then extended for the ten
-survivors. Two are caught since (a port-level simulation of each mutant on the extended
-bench, not yet a whole mutation run), and the table gives the state of the rest.
+The mutation check of the sign-off command draws 30 mutants over all modules
+and 20 more in control logic, and the bench must catch 26 and 14 of them. The
+first mutation run (run 03) caught 26 and 14, with ten survivors. The bench
+was then extended for them, and the whole mutation run of run 10 (commit
+8beb9dc) gave these figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - Draw
+     - Caught
+     - Bar
+     - Survivors
+   * - All modules
+     - 27 of 30
+     - 26 of 30
+     - 3 (``hc_sram_64x64.v:14``, ``hc_clock_mux.v:16``, ``hc_rob.v:339``)
+   * - Control logic
+     - 17 of 20
+     - 14 of 20
+     - 3, all proved equivalent below (``hc_wpend.v:212``, ``:180``, ``:187``)
+
+The table gives the state of each survivor of run 03, and of the one that
+the test clock mux brought into the draw since.
 
 .. list-table::
    :header-rows: 1
@@ -244,24 +276,79 @@ bench, not yet a whole mutation run), and the table gives the state of the rest.
      - Caught by the tracker case in ``ordering``.
    * - ``hc_cfg_sync.v:104``, the staging copy loaded every cycle
      - Caught in ``apply`` by a second apply right after one that presetn cut short.
-   * - ``hc_req_xbar.v:142``, one bit of the round-robin pointer update
-     - Not caught. The fairness check in ``return`` sees the same shares with and
-       without it, because each port offers one command at a time.
-   * - ``hc_tracker.v:236``, one entry's write count never rising
-     - Not caught yet by the write-fill case.
+   * - ``hc_req_xbar.v:142``, bit 0 of ``winner - 8'd1`` stuck at 0, so port 0
+       stays above the pointer and wins whenever it requests
+     - Caught in ``return`` by the request order check, on every channel
+       (``commands 0 to 7 on channel 0 come from ports 00000011 only``). The
+       older fairness check ran on channel 6 alone and passed any share
+       above a sixteenth.
+   * - ``hc_tracker.v:236``, port 1's entry 11 counting a write and a B on
+       its ID in one cycle as a B alone
+     - Caught in ``workload``, where the count runs out early and a B comes
+       back with no outstanding write on port 1.
    * - ``hc_sram_64x64.v:14``, channel 2's queue write enable stuck at 1
      - Not reachable in function mode: the queue's write clock is gated by the same
        enable, so the stuck pin matters only with ``scan_en`` high.
    * - ``hc_rob.v:339``, the tracker release flag losing its reset
      - Not reachable: it can be 1 for at most one cycle in reset, while its only load
        is in reset too.
-   * - ``hc_wpend.v:212`` and ``hc_wpend.v:187``, the beat valid and the W drop
-     - Not caught. By reading, the write-data crossbar's owner window masks both.
-   * - ``hc_wpend.v:180``, the request length loaded more often
-     - Not simulated or analysed yet.
-   * - ``hc_resp_xbar.v:100``, the response pointer update inverted
-     - Not caught. Beats leave the reorder buffer in order, so the arbiter changes only
-       when a beat arrives, not what leaves.
+   * - ``hc_wpend.v:212``, port 0's ``left != 2'd0`` stuck at 1 in
+       ``wbeat_valid``, and ``hc_wpend.v:187``, port 1's ``dropping``
+       stuck at 0
+     - Equivalent, proved. ``wbeat_valid`` goes only to the write-data
+       crossbar, which reads it only in the port's owner window, and the
+       mutants change it only outside that window.
+   * - ``hc_wpend.v:180``, port 5's ``wreq_len`` loaded in every cycle
+     - Equivalent, proved. A value loaded while the request is up equals
+       the one it replaces, and the crossbar reads ``wreq_len`` only under
+       ``wreq_valid``.
+   * - ``hc_resp_xbar.v:100``, the condition of the pointer update inverted,
+       so the pointer stays at 0 and the lowest channel always wins
+     - Caught in ``return`` by the return order check (``channels finished
+       46 cycles apart streaming to port 0``). Beats leave the reorder buffer
+       in order, so the check measures the arbiter at the channel pins.
+   * - ``hc_clock_mux.v:16``, the select inverter's input stuck at 0 in the
+       clk_mc mux
+     - Not caught. With ``test_mode`` at 1 the clk_mc domain is then clocked
+       by clk_mc as well as scan_clk, and in the test-mode case of
+       ``reset_both`` that domain is idle, so the extra edges change
+       nothing. No test has been written for it yet.
+
+Each proof puts the original and the mutated ``hc_wpend`` side by side in
+one miter (``tb/formal/hc_wpend_miter.sv``) and proves with PDR that all
+outputs match from reset in every cycle, except ``wreq_channel`` and
+``wreq_len``, which must match while ``wreq_valid`` is 1, and
+``wbeat_valid``, which must match in the crossbar's owner window. The owner
+window is modeled as the crossbar sets it: from the cycle after the grant
+pulse, for the granted length plus one cycle. The miter also holds the
+inputs to what the rest of the port gives: the W buffer count with wready
+low at four beats, a stamp only from a full hash register and only with
+FIFO space, a stamp in the cycle after each promise, and grants only to a
+request that was up and never in two cycles running. Clock-gated registers
+are read as enable registers. ``python3 tb/formal/wpend_mutants.py`` runs
+the proofs, and it fails unless each gives the verdict below. The same check
+fails on mutant 97
+(``hc_wpend.v:212``, ``left != 2'd0`` stuck at 0), which the bench catches.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - Mutant
+     - Verdict
+     - Time
+   * - 91, ``hc_wpend.v:212``, ``left != 2'd0`` stuck at 1, port 0
+     - proved
+     - 106 s
+   * - 104, ``hc_wpend.v:187``, ``dropping`` stuck at 0, port 1
+     - proved
+     - 154 s
+   * - 98, ``hc_wpend.v:180``, load of ``wreq_len`` in every cycle, port 5
+     - proved
+     - 244 s
+   * - 97, ``hc_wpend.v:212``, ``left != 2'd0`` stuck at 0, port 1
+     - difference found
+     - 16 s
 
 Protocol models
 ===============

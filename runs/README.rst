@@ -82,6 +82,15 @@ sign-off timing.
      - 1 edge, 1 track
      - 0 beyond stock
      - 28,957
+   * - ``r10_mutants.rst``
+     - 8beb9dc
+     - bench and mutants
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
    * - ``r11_handoff.rst``
      - 051f79b (layout of b747128 with uncommitted flow settings)
      - hand-off views of the routed layout, extracted

@@ -524,10 +524,12 @@ buffer. The cell is not free of hazards on its select, so ``test_mode`` must
 change only while clk_mc, pclk and scan_clk are low, as a tester does between
 the modes.
 
-clk_mc enters at the west edge. A trunk runs to the center of the block, and
-a balanced tree serves the registers at a mean insertion delay near 290 ps.
-The macro clocks hang on separate branches with early offsets, as the
-Useful Skew Plan document describes.
+clk_mc enters at the west edge, and its test clock mux is the root of two
+trees. The register tree is built by the tree builder behind one delay buffer,
+which sets the mean insertion delay near 290 ps. A spine of three buffers
+along the middle of the core feeds the register files' clock gates on
+branches of their own, so that the macro clocks arrive early by the offsets
+that the Useful Skew Plan document gives.
 
 All flops use a synchronous reset, because ASAP7 has no scan flop with an
 asynchronous reset. Each reset pin is synchronized in its domain by two

@@ -41,12 +41,13 @@ export POST_GLOBAL_PLACE_TCL  = $(FLOW_TCL_DIR)/scan_stitch.tcl
 export SCAN_CHAINS            = 16
 
 # Clock tree
-# The tree is built of large LVT buffers with leaves of 32 registers at most. The router's
-# own limits on skew and slew are added from the tool folder. The skew plan's offsets are
-# made in the post-tree hook, where the macro clock gates are hung back.
+# The tree is built of large SLVT buffers with leaves of 32 registers at most. LVT buffers
+# put the latest register at 405 ps, over the 350 ps limit. The router's own limits on skew
+# and slew are added from the tool folder. The skew plan's offsets are made in the
+# post-tree hook, where the macro clock gates are hung back.
 export PRE_CTS_TCL            = $(FLOW_TCL_DIR)/pre_cts.tcl
-export CTS_ARGS               = -buf_list {BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-                                -root_buf BUFx24_ASAP7_75t_L -sink_clustering_size 32 $(CTS_TOOL_ARGS)
+export CTS_ARGS               = -buf_list {BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
+                                -root_buf BUFx24_ASAP7_75t_SL -sink_clustering_size 32 $(CTS_TOOL_ARGS)
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_TCL_DIR)/post_cts.tcl
 export FUNCTIONAL_SDC        ?= $(abspath $(FLOW_TCL_DIR)/../constraints/func.sdc)

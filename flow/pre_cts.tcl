@@ -24,6 +24,37 @@ if { [llength $::macro_clock_gates] != 32 } {
   utl::error FLW 40 "Expected 32 macro clock gates, found [llength $::macro_clock_gates]."
 }
 
+# Give each register file a clock gate of its own
+# A reorder buffer's gate drove both of its register files, two 25 fF clock pins 20 um
+# apart, and the pin slew at TT came to 80 ps. Each register file now gets its own copy,
+# with the same enable, beside its clock pin.
+set gate_copies {}
+foreach gate_name $::macro_clock_gates {
+  set gate [$block findInst $gate_name]
+  set gated_net [[$gate findITerm GCLK] getNet]
+  set macro_pins {}
+  foreach iterm [$gated_net getITerms] {
+    if { [$iterm getInst] ne $gate } {
+      lappend macro_pins $iterm
+    }
+  }
+  set index 0
+  foreach iterm [lrange $macro_pins 1 end] {
+    incr index
+    set copy [odb::dbInst_create $block [$gate getMaster] "${gate_name}_copy$index"]
+    foreach pin {ENA SE} {
+      [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    set copy_net [odb::dbNet_create $block "[$gated_net getName]_copy$index"]
+    [$copy findITerm GCLK] connect $copy_net
+    $iterm disconnect
+    $iterm connect $copy_net
+    lappend gate_copies [$copy getName]
+  }
+}
+set ::macro_clock_gates [concat $::macro_clock_gates $gate_copies]
+puts "pre_cts: [llength $gate_copies] copies of the macro clock gates, one for each register file"
+
 # Move each macro clock gate beside its macro pins
 # Placement leaves a gate near the logic of its enable, up to 100 um from the pins, and
 # the register file's clock pin is then at the end of a long unbuffered wire.
@@ -110,11 +141,12 @@ foreach inst [$block getInsts] {
 }
 puts "pre_cts: split $split_gates clock gates, adding $copies copies"
 
-# Swap the clock gates to LVT by load
+# Swap the clock gates and muxes to SLVT
 # The gates of the wide registers sit on the longest branches, so their drive sets the
 # insertion delay of the whole tree, and a register file's clock pin is too large a load
 # for the smallest gate. The builder may not size them, because the platform bars every
-# clock gate from new use.
+# clock gate from new use. SLVT cells cut the insertion delay by about a sixth at SS, and
+# the clock network's few thousand cells leave the SLVT share far below its limit.
 set db [ord::get_db]
 set swapped 0
 foreach inst [$block getInsts] {
@@ -126,12 +158,23 @@ foreach inst [$block getInsts] {
     continue
   }
   set loads [expr { [llength [$gated_net getITerms]] - 1 }]
-  if { $loads <= 8 && ![regexp {\.u_(read|write)_gate\.} [$inst getName]] } {
-    set master [$db findMaster ICGx3_ASAP7_75t_L]
+  if { [regexp {\.u_(read|write)_gate\.} [$inst getName]] } {
+    set master [$db findMaster ICGx8DC_ASAP7_75t_SL]
+  } elseif { $loads <= 8 } {
+    set master [$db findMaster ICGx3_ASAP7_75t_SL]
   } else {
-    set master [$db findMaster ICGx5_ASAP7_75t_L]
+    set master [$db findMaster ICGx5_ASAP7_75t_SL]
   }
   $inst swapMaster $master
   incr swapped
 }
-puts "pre_cts: swapped $swapped clock gates to LVT"
+puts "pre_cts: swapped $swapped clock gates to SLVT"
+
+foreach mux {u_clk_mc_mux.u_cell u_pclk_mux.u_cell} {
+  set inst [$block findInst $mux]
+  if { $inst eq "NULL" } {
+    utl::error FLW 41 "No test clock mux $mux."
+  }
+  $inst swapMaster [$db findMaster AO22x2_ASAP7_75t_SL]
+}
+set_dont_touch [get_cells {u_clk_mc_mux.u_cell u_pclk_mux.u_cell}]

@@ -1,10 +1,18 @@
 # Clock insertion and skew plan check
 
+# The limits hold at SS. At another corner, set by CORNER, the same figures are reported
+# against no limit.
 set failures 0
+set corner SS
+if { [info exists ::env(CORNER)] } {
+  set corner $::env(CORNER)
+}
 
 proc result { passed message } {
-  global failures
-  if { $passed } {
+  global failures corner
+  if { $corner ne "SS" } {
+    puts "INFO  $corner $message"
+  } elseif { $passed } {
     puts "PASS  $message"
   } else {
     puts "FAIL  $message"
@@ -12,7 +20,7 @@ proc result { passed message } {
   }
 }
 
-# Read the layout at the slow corner
+# Read the layout at the chosen corner
 foreach name {DEF_FILE FLOW_HOME} {
   if { ![info exists ::env($name)] } {
     puts "FAIL  $name is not set"
@@ -25,15 +33,24 @@ if { ![file exists $::env(DEF_FILE)] } {
 }
 set project [file normalize [file join [file dirname [info script]] ..]]
 set platform [file join $::env(FLOW_HOME) platforms asap7]
-puts "check_clock: reading $::env(DEF_FILE)"
+puts "check_clock: reading $::env(DEF_FILE) at $corner"
 read_lef [file join $platform lef asap7_tech_1x_201209.lef]
 foreach tag {R L SL} {
   read_lef [file join $platform lef asap7sc7p5t_28_${tag}_1x_220121a.lef]
 }
-foreach library [glob [file join $platform lib NLDM asap7sc7p5t_*_SS_nldm_*]] {
-  if { [regexp {_(AO|OA|INVBUF|SIMPLE|SEQ)_(L|R|SL)VT_} $library] } {
-    read_liberty $library
+set read 0
+foreach {group issue suffix} {AO 211120 .gz INVBUF 220122 .gz OA 211120 .gz SIMPLE 211120 .gz SEQ 220123 ""} {
+  foreach vt {LVT RVT SLVT} {
+    set library [file join $platform lib NLDM asap7sc7p5t_${group}_${vt}_${corner}_nldm_${issue}.lib$suffix]
+    if { [file exists $library] } {
+      read_liberty $library
+      incr read
+    }
   }
+}
+if { $read != 15 } {
+  puts "FAIL  $read Liberty files for $corner, expected 15"
+  exit 1
 }
 foreach macro {fakeregfile_128x64 fakeregfile_64x64} {
   read_lef [file join $platform lef $macro.lef]
@@ -126,7 +143,7 @@ proc is_register { inst } {
   return [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]
 }
 proc is_repeater { inst } {
-  return [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]
+  return [regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]
 }
 set port_registers [dict create]
 foreach bterm [$block getBTerms] {
@@ -237,5 +254,9 @@ if { $failures } {
   puts "check_clock: $failures checks failed"
   exit 1
 }
-puts "check_clock: all checks passed"
+if { $corner ne "SS" } {
+  puts "check_clock: figures at $corner reported, no limit applied"
+} else {
+  puts "check_clock: all checks passed"
+}
 exit 0

@@ -1,11 +1,7 @@
-# Clock pin slew of the routed design in one mode and corner
-#
-# Reads the final DEF with the extracted parasitics and the mode's SDC, as the clock tree
-# is built, and finds the longest rising and falling slew at every clock pin: the
-# registers' clock pins, the clock gates' inputs and the register files' read and write
-# clocks. The limit is the sign-off command's bar for ASAP7, 60 ps at TT; the SDC sets no
-# clock-path slew limit of its own.
+# Clock pin slew of the routed design
 
+# The limit is the sign-off command's bar for ASAP7, 60 ps at TT. At SS and FF the figures
+# are reported against no limit, so that the tree is seen at every corner.
 set failures 0
 
 proc result { passed message } {
@@ -40,12 +36,14 @@ read_lef [file join $platform lef asap7_tech_1x_201209.lef]
 foreach tag {R L SL} {
   read_lef [file join $platform lef asap7sc7p5t_28_${tag}_1x_220121a.lef]
 }
-set libraries [glob -nocomplain [file join $platform lib NLDM asap7sc7p5t_*_${corner}_nldm_*]]
 set read 0
-foreach library $libraries {
-  if { [regexp {_(AO|OA|INVBUF|SIMPLE|SEQ)_(L|R|SL)VT_} $library] && ![string match *FAKE* $library] } {
-    read_liberty $library
-    incr read
+foreach {group issue suffix} {AO 211120 .gz INVBUF 220122 .gz OA 211120 .gz SIMPLE 211120 .gz SEQ 220123 ""} {
+  foreach vt {LVT RVT SLVT} {
+    set library [file join $platform lib NLDM asap7sc7p5t_${group}_${vt}_${corner}_nldm_${issue}.lib$suffix]
+    if { [file exists $library] } {
+      read_liberty $library
+      incr read
+    }
   }
 }
 if { $read != 15 } {
@@ -103,6 +101,10 @@ foreach {name pins} $groups {
   lassign [worst_slew $pins] worst where timed
   if { $timed < [dict get $minimum $name] } {
     result 0 "$mode $corner: only $timed $name clock pins have a slew"
+    continue
+  }
+  if { $corner ne "TT" } {
+    puts [format "INFO  %s %s: %s, %d pins, longest slew %.1f ps at %s" $mode $corner $name $timed $worst $where]
     continue
   }
   result [expr { $worst <= $limit }] [format "%s %s: %s, %d pins, longest slew %.1f ps (limit %.0f) at %s" \

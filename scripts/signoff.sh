@@ -23,7 +23,7 @@ step() {
     failures+=("$name")
     echo "   FAILED in $((SECONDS - start)) s"
   fi
-  grep -E '^(PASS|FAIL|SIGNOFF|RESET_X|SCAN)' "$log" | tail -30 | sed 's/^/   | /'
+  grep -E '^(PASS|FAIL|INFO|SIGNOFF|RESET_X|SCAN)' "$log" | tail -30 | sed 's/^/   | /'
 }
 
 # Run the sign-off command on the whole design (SIGNOFF_ARGS=--record renews runs/signoff.csv)
@@ -41,6 +41,9 @@ step clock-tree make --no-print-directory pnr-check-clock
 step clock-slew make --no-print-directory pnr-check-clock-slew
 step constraints make --no-print-directory pnr-check-constraints
 step cells make --no-print-directory pnr-check-cells
+
+# Build the hand-off views from the same layout and check the timing models
+step handoff make --no-print-directory handoff
 
 echo
 if [ $failed -gt 0 ]; then

@@ -107,30 +107,35 @@ $(PNR_RESULTS)/%.def: $(PNR_RESULTS)/%.odb
 
 # Check the placed design against the floorplan and scan targets
 pnr-check: $(PNR_RESULTS)/3_place.def
-	DEF_FILE=$< FLOW_HOME=$(FLOW_HOME) openroad -no_init -exit $(PROJECT_ROOT)/scripts/check_floorplan.tcl
+	DEF_FILE=$< FLOW_HOME=$(FLOW_HOME) laypnr -no_init -exit $(PROJECT_ROOT)/scripts/check_floorplan.tcl
 
-# Check the routed clock tree against the skew plan, and the hold-fix and SLVT shares
+# Check the routed clock tree against the skew plan at SS, and report the same figures at FF
 pnr-check-clock: $(LAYOUT_DIR)/final.def
-	DEF_FILE=$< SPEF_FILE=$(PNR_RESULTS)/6_final.spef FLOW_HOME=$(FLOW_HOME) \
-	  openroad -no_init -exit -threads $(PNR_NUM_CORES) $(PROJECT_ROOT)/scripts/check_clock.tcl
+	for corner in SS FF; do \
+	  DEF_FILE=$< SPEF_FILE=$(PNR_RESULTS)/6_final.spef FLOW_HOME=$(FLOW_HOME) CORNER=$$corner \
+	    laypnr -no_init -exit -threads $(PNR_NUM_CORES) $(PROJECT_ROOT)/scripts/check_clock.tcl || exit 1; \
+	done
 
-# Check the clock pin slew at TT in both modes, on the extracted routed design
+# Check the clock pin slew at TT in both modes, and report it at SS and FF, on the
+# extracted routed design
 pnr-check-clock-slew: $(LAYOUT_DIR)/final.def
 	status=0; \
-	for mode in func shift; do \
-	  DEF_FILE=$< SPEF_FILE=$(PNR_RESULTS)/6_final.spef SDC_FILE=$(PROJECT_ROOT)/constraints/$$mode.sdc \
-	    MODE=$$mode CORNER=TT FLOW_HOME=$(FLOW_HOME) \
-	    openroad -no_init -exit -threads $(PNR_NUM_CORES) $(PROJECT_ROOT)/scripts/check_clock_slew.tcl || status=1; \
+	for corner in SS TT FF; do \
+	  for mode in func shift; do \
+	    DEF_FILE=$< SPEF_FILE=$(PNR_RESULTS)/6_final.spef SDC_FILE=$(PROJECT_ROOT)/constraints/$$mode.sdc \
+	      MODE=$$mode CORNER=$$corner FLOW_HOME=$(FLOW_HOME) \
+	      laypnr -no_init -exit -threads $(PNR_NUM_CORES) $(PROJECT_ROOT)/scripts/check_clock_slew.tcl || status=1; \
+	  done; \
 	done; \
 	exit $$status
 
 # Check that every path of the routed design in functional mode is constrained or bounded
 pnr-check-constraints: $(LAYOUT_DIR)/final.def
 	DEF_FILE=$< SDC_FILE=$(PNR_SDC) MODE=func FLOW_HOME=$(FLOW_HOME) \
-	  openroad -no_init -exit -threads $(PNR_NUM_CORES) $(PROJECT_ROOT)/scripts/check_constraints.tcl
+	  laypnr -no_init -exit -threads $(PNR_NUM_CORES) $(PROJECT_ROOT)/scripts/check_constraints.tcl
 
 pnr-check-cells: $(LAYOUT_DIR)/final.def
-	DEF_FILE=$< FLOW_HOME=$(FLOW_HOME) openroad -no_init -exit $(PROJECT_ROOT)/scripts/check_cells.tcl
+	DEF_FILE=$< FLOW_HOME=$(FLOW_HOME) laypnr -no_init -exit $(PROJECT_ROOT)/scripts/check_cells.tcl
 
 # Report setup timing of the placed design at the slow corner
 pnr-timing: $(PNR_RESULTS)/3_place.odb
@@ -147,7 +152,7 @@ pnr-picture-routed: $(PROJECT_ROOT)/doc/routed.png
 
 $(PROJECT_ROOT)/doc/routed.png: $(LAYOUT_DIR)/final.def
 	DEF_FILE=$< IMAGE_FILE=$@ FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen \
-	  openroad -no_init -exit $(PNR_HOOKS)/picture_routed.tcl
+	  openroad -gui -no_init -exit $(PNR_HOOKS)/picture_routed.tcl
 
 pnr-clean:
 	rm -rf $(PNR_WORK)

@@ -2,10 +2,11 @@
 hagfish-chr useful skew plan
 ============================
 
-clk_mc enters the block at the west edge. A trunk carries it to the center,
-and a balanced tree serves the registers at a mean insertion delay near
-290 ps at SS. The macro clocks are then hung on separate branches, so
-that they arrive earlier than the mean by the offsets below. The offsets buy
+clk_mc enters the block at the west edge, where its test clock mux is the
+root of two trees. The register tree serves the registers at a mean insertion
+delay near 290 ps at SS. A spine of three buffers along the middle of the core
+feeds the register files' clock gates on branches of their own, so that the
+macro clocks arrive earlier than the mean by the offsets below. The offsets buy
 time on the macro paths, and each of them has a cost in setup on the paths
 into the macro and in hold elsewhere. pclk and scan_clk have no offsets.
 
@@ -151,67 +152,185 @@ cells of 0.073 um2, which is about eight for each clk_mc input.
 
 The trial layouts used the stock clock tree, which puts the macros and the
 flops on one tree. In run 02 it gave 502 ps of skew and 31,314 hold buffers,
-more than that allowance. Run 06 built the tree of this plan, with the results below.
+more than that allowance. Run 07 built a tree of this plan whose registers sat
+90 ps later than planned, and repair then added 33,574 hold cells (9.0% of cell
+area). With the tree of run 08d, 297.5 ps at the mean, repair added 15,870
+(4.3%), because the uncommon part of each path, which the 5% derate acts on,
+is shorter.
+
+Insertion budget
+================
+
+The table follows two paths of the routed design at SS (run 08d), from the
+clock pin to a register at the mean and to the latest register. Each row gives
+the stage's cell and the arrival at its output, so the difference between rows
+is the cell's delay with the wire ahead of it. The farthest corner of the core
+lies about 450 um of Manhattan wire from the clock pin, and the tree reaches
+it in five buffer levels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 24 16 16
+
+   * - Stage
+     - Cell
+     - Register at the mean (ps)
+     - Latest register (ps)
+   * - Clock pin and test clock mux
+     - AO22x2 (SLVT)
+     - 31
+     - 31
+   * - Root delay buffer
+     - BUFx16f (SLVT)
+     - 52
+     - 52
+   * - Tree root at the mux
+     - BUFx24 (SLVT)
+     - 75
+     - 75
+   * - Trunk to x = 156 um
+     - BUFx12f
+     - 124
+     - 124
+   * - Distribution, level 3
+     - BUFx24 or BUFx16f
+     - 165
+     - 173
+   * - Distribution, level 4
+     - BUFx16f or BUFx24
+     - 221
+     - 229
+   * - Leaf buffer
+     - BUFx12f
+     - 262
+     - 266
+   * - Clock gate
+     - ICGx5 (SLVT)
+     - (none)
+     - 296
+   * - Buffer below the gate
+     - BUFx12f or BUFx24
+     - 294
+     - 322
+   * - Register clock pin
+     -
+     - 298
+     - 328
+
+Each level costs 40 to 50 ps at SS, of which the wire to it is 5 to 20 ps. The
+tree without the root delay buffer gave a register mean of 273 ps, which leaves
+the register files' gates too little time: a branch from the spine to a
+register file at the east end takes about 240 ps however it is buffered, since
+the spine itself reaches three quarters of the core width only at 184 ps.
+The delay buffer brings the mean to the plan's 290 ps at placement (297.5 ps
+routed), and the plan keeps 290 ps. The register files' clocks then run as
+follows (run 08d):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 24 16 16
+
+   * - Stage
+     - Cell
+     - West reorder macro (ps)
+     - East reorder macro (ps)
+   * - Test clock mux
+     - AO22x2 (SLVT)
+     - 31
+     - 31
+   * - Spine, west, middle and east taps
+     - BUFx24 (SLVT)
+     - 69
+     - 69, 140, 184
+   * - Branch buffer at the tap
+     - BUFx12f (SLVT)
+     - 96
+     - 206
+   * - Repeater on the branch
+     - BUFx16f (SLVT)
+     - 118
+     - 236
+   * - Delay buffers before the gate
+     - BUFx2
+     - 205 after four
+     - none
+   * - Clock gate
+     - ICGx8DC (SLVT)
+     - 232
+     - 273
+   * - Macro clock pin
+     -
+     - 235
+     - 276
+
+A macro near the clock entry gets delay buffers until it lands at its
+target, and the last buffer is taken out again where it would overshoot by
+more than it closes. The macros of the east quarter arrive 20 to 40 ps after
+their targets, so each group meets its offset on its mean with the spread
+that the next section gives.
 
 Realized arrivals
 =================
 
 The realized figures come from the routed database with ``make pnr-check-clock``,
 which fails when a group misses its plan by more than 15 ps at SS or a sink exceeds a
-limit. The table gives run 07 (the first full pass, ``runs/r07_full_pass.rst``), where
-the register mean was 382.6 ps instead of 290 ps. Offsets are against that mean. The
-FF corner was not measured by this check.
+limit, and reports the same figures at FF. The table gives run 08d
+(``runs/r08_clock_tree.rst``), on the layout that the sign-off run rebuilds. Offsets
+are against the register mean of each corner, 297.5 ps at SS and 204.1 ps at FF.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 22 22 22
+   :widths: 28 18 18 18 18
 
    * - Group
      - Plan at SS
      - Realized at SS
-     - Realized offset
+     - Offset at SS
+     - Offset at FF
    * - Reorder read clock
      - 230 ps (-60)
-     - 321 ps
-     - -61.7 ps, met
+     - 226 to 276 ps
+     - -53.0 ps, met
+     - -41.6 ps
    * - Reorder write clock
      - 250 ps (-40)
-     - 332 ps
-     - -50.5 ps, met
+     - 238 to 278 ps
+     - -40.4 ps, met
+     - -34.8 ps
    * - Queue read clock
      - 230 ps (-60)
-     - 316 ps
-     - -67.0 ps, met
+     - 232 to 263 ps
+     - -49.8 ps, met
+     - -41.9 ps
    * - Queue write clock
      - 250 ps (-40)
-     - 331 ps
-     - -51.9 ps, met
+     - 254 to 273 ps
+     - -34.0 ps, met
+     - -31.8 ps
    * - Reorder head loop
      - 290 ps (0)
-     - 384 ps
-     - +1.1 ps, met
-   * - Port registers, range
+     - 1,080 sinks
+     - -0.6 ps, met
+     - +2.8 ps
+   * - Port registers
      - 250 to 330 ps
-     - 366 to 408 ps
-     - 12,603 of 12,603 outside, missed
+     - 272.1 to 326.4 ps
+     - -25.4 to +28.9 ps, met
+     - 182.8 to 227.0 ps
    * - All sinks, maximum
      - at most 350 ps
-     - 408 ps
-     - missed
+     - 327.5 ps
+     - met
+     - 227.3 ps
 
-Each macro clock gate hangs on a branch buffer of its own, placed at the tap of the
-register tree that feeds it, with repeaters every 90 um on a long branch. The tap is
-chosen from an estimate that the timer then corrects, and delay buffers in front of
-the gate make up the rest, so every group now lands within 15 ps of its offset.
+At FF every delay shrinks by about a third, and the offsets with it, so the
+read clocks land about 42 ps early there. The hold exposure that the offsets
+cause is therefore smaller at FF than the SS figures suggest.
 
-The offsets are met, but the tree as a whole is about 90 ps later than planned. The
-path to a gated register crosses five levels of buffers and the clock gate, each of 40
-to 80 ps at SS, from the west edge to the far side of a 356 um core. Splitting every
-clock gate with over 32 flops into copies that stand at the leaf level, and routing the
-clock on M6 and M7 instead of M5, brought the mean from 379 ps to 349 ps. Marking the
-gates as leaves of the tree and laying an own trunk to the middle of the core made it
-later (skew of 106 ps, and a mean of 368 ps). The strong buffers that the clock ports
-now carry, which sign-off asks for at every port, made the whole tree 26 ps later
-(356.8 ps before them). Meeting 290 ps needs a different tree, such as an H-tree from
-the middle of the core, and is open.
-
+The spread within a group comes from the distance to the clock entry. The macros
+of the west half land within 10 ps of their targets, and those of the east
+quarter 20 to 40 ps after them, because the spine and its branches cost about
+0.4 ps a micron at SS. A group's mean meets its offset, but an east macro gains
+only 20 to 40 ps of its planned 60 ps. That costs little: at SS the paths from
+and to the four macros of the east quarter keep at least 89 ps of setup slack,
+and their read data paths over 400 ps (run 08d).

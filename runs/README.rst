@@ -82,6 +82,15 @@ sign-off timing.
      - 1 edge, 1 track
      - 0 beyond stock
      - 28,957
+   * - ``r08_clock_tree.rst``
+     - 93fa1e8 (trial d)
+     - final (routed, GDS), extracted
+     - +23.2
+     - 0
+     - 15,870 cells
+     - 4 edges, 4 tracks
+     - 0
+     - 27,885
    * - ``r10_mutants.rst``
      - 8beb9dc
      - bench and mutants

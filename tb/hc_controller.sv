@@ -27,6 +27,9 @@ class hc_write_ack;
   bit [1:0] resp;
 endclass
 
+// Data bus states, with the causes of an idle cycle
+typedef enum int {BUS_BEAT, BUS_EMPTY, BUS_WRITE, BUS_RETURN, BUS_PORT, BUS_CREDIT} hc_bus_state;
+
 class hc_controller;
   int channel;
   hc_model model;
@@ -57,6 +60,7 @@ class hc_controller;
   int read_credits_received;
   int beats_sent;
   int link_beats;
+  int bus_state;
 
   hc_command queue [$];
   hc_write_entry entries [int];
@@ -264,12 +268,15 @@ class hc_controller;
   endfunction
 
   // Perform one command when the data bus is free
+  // bus_state tells why the bus moved no beat in this cycle, or BUS_BEAT
   function void perform(int cycle);
     int choice;
     hc_command command;
+    bus_state = BUS_EMPTY;
     if (in_reset)
       return;
     if (busy > 0) begin
+      bus_state = BUS_BEAT;
       busy--;
       return;
     end
@@ -290,10 +297,13 @@ class hc_controller;
       choice = eligible[random.below(eligible.size())];
     end
     command = queue[choice];
+    bus_state = BUS_RETURN;
     if (!command.write && returns.size() > 2)
       return;
+    bus_state = BUS_WRITE;
     if (command.write && !entries.exists(command.tag))
       return;
+    bus_state = BUS_BEAT;
     queue.delete(choice);
     command_credit_due++;
     busy = command.length;

@@ -561,6 +561,9 @@ module hc_tb;
   longint window_reads;
   longint window_stalls [4];
   longint window_starved;
+  longint window_idle [8][6];
+  bit port_full [8];
+  int report_interval = 3000;
 
   // Request shares on one channel
   int share_channel = -1;
@@ -827,10 +830,14 @@ module hc_tb;
 
   // Count beats in the throughput window
   function automatic void count_window();
+    for (int p = 0; p < 8; p++)
+      port_full[p] = model.ports[p].read_beats > 124 || model.ports[p].read_pieces > 31 ||
+                     model.distinct_ids(p, null) >= model.tracked_ids;
     for (int c = 0; c < 8; c++) begin
       window_beats += (ch_wvalid[c] === 1'b1) + (ch_rvalid[c] === 1'b1);
       window_reads += ch_rvalid[c] === 1'b1;
       window_starved += controller[c].queue.size() == 0 && controller[c].busy == 0;
+      window_idle[c][idle_cause(c)]++;
     end
     for (int p = 0; p < 8; p++) begin
       window_stalls[0] += axi_awvalid[p] === 1'b1 && axi_awready[p] !== 1'b1;
@@ -838,6 +845,54 @@ module hc_tb;
       window_stalls[2] += axi_arvalid[p] === 1'b1 && axi_arready[p] !== 1'b1;
       window_stalls[3] += axi_rvalid[p] !== 1'b1;
     end
+  endfunction
+
+  // Tell why a channel's data bus moved no beat in this cycle
+  // The bench sees the block only at its pins, so a port counts as full from the
+  // bursts it has accepted and not yet answered.
+  function automatic int idle_cause(int c);
+    hc_map map;
+    int state;
+    state = controller[c].bus_state;
+    if (state != BUS_EMPTY)
+      return state;
+    map = model.active_map();
+
+    // write pieces held for their data or a write credit
+    for (int p = 0; p < 8; p++)
+      foreach (model.ports[p].waiting_write[i]) begin
+        hc_piece piece;
+        piece = model.ports[p].waiting_write[i];
+        if (map.channel(piece.address) == c && !piece.entered)
+          return BUS_WRITE;
+        if (map.channel(piece.address) == c && !model.write_credit[c])
+          return BUS_CREDIT;
+      end
+
+    // reads held by a full reorder buffer, piece FIFO or tracker
+    for (int p = 0; p < 8; p++) begin
+      hc_port_state port;
+      port = model.ports[p];
+      if (!port_full[p])
+        continue;
+      if (axi_arvalid[p] === 1'b1 && axi_arready[p] !== 1'b1 && map.channel(axi_araddr[p]) == c)
+        return BUS_PORT;
+      foreach (port.waiting_read[i])
+        if (map.channel(port.waiting_read[i].address) == c)
+          return BUS_PORT;
+    end
+    return BUS_EMPTY;
+  endfunction
+
+  function automatic void idle_report(string label);
+    longint total [6];
+    foreach (total[k])
+      total[k] = 0;
+    for (int c = 0; c < 8; c++)
+      for (int k = 0; k < 6; k++)
+        total[k] += window_idle[c][k];
+    $display("[%0d] %s idle channel cycles: no command %0d, write data %0d, write credit %0d, read credits out %0d, port full %0d",
+             cycle, label, total[BUS_EMPTY], total[BUS_WRITE], total[BUS_CREDIT], total[BUS_RETURN], total[BUS_PORT]);
   endfunction
 
   function automatic void apb_step();
@@ -1424,6 +1479,10 @@ module hc_tb;
     window_end = window_start + 12000;
     wait_until(window_start);
     $display("[%0d] measuring", cycle);
+    while (cycle + report_interval < window_end) begin
+      wait_cycles(report_interval);
+      idle_report("so far");
+    end
     wait_until(window_end);
     traffic_on = 0;
     wait_idle(4000);
@@ -1435,6 +1494,12 @@ module hc_tb;
       $display("[%0d] ports waiting on awready %0.1f%%, wready %0.1f%%, arready %0.1f%%, with no R beat %0.1f%%", cycle,
                100.0 * window_stalls[0] / (8 * span), 100.0 * window_stalls[1] / (8 * span),
                100.0 * window_stalls[2] / (8 * span), 100.0 * window_stalls[3] / (8 * span));
+      $display("[%0d] idle cycles of each channel's data bus, by cause, over %0d cycles:", cycle, window_end - window_start);
+      $display("  channel  no command  write data  write credit  read credits out  port full");
+      for (int c = 0; c < 8; c++)
+        $display("  %7d  %10d  %10d  %12d  %16d  %9d", c, window_idle[c][BUS_EMPTY], window_idle[c][BUS_WRITE],
+                 window_idle[c][BUS_CREDIT], window_idle[c][BUS_RETURN], window_idle[c][BUS_PORT]);
+      idle_report("window");
       $display("FIGURE beats_per_cycle %0.2f", window_beats / span);
     end
   endtask

@@ -209,10 +209,14 @@ Second review
        behind older head-slot beats of other ports, one cycle each, and took
        9 cycles behind two and 10 behind three. A head-slot beat that finds
        the reorder buffer's read stage and R register empty now goes straight
-       into the R register, which takes 5 cycles, or 8 behind three.
+       into the R register, which takes 5 cycles, or 8 behind three. Since
+       run 09 the return buffer holds six beats, and a beat that arrives for
+       its port's reorder head bids ahead of older head-slot beats, so it
+       takes 5 cycles whatever the buffer holds.
      - ``+test=return`` with that pattern, 5 cycles. Its contention rounds
        turn two and then three rival beats into head-slot beats in channel
-       0 just as port 0's oldest beat arrives, and take 8 cycles at most.
+       0 just as port 0's oldest beat arrives. They took 8 cycles at most
+       with four entries and take 5 since run 09.
    * - SR-6
      - A write whose AW came after its data took 9 cycles to reach the
        channel.

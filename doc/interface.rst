@@ -301,9 +301,10 @@ A credit is a one-cycle pulse, and n credits are n pulses on n cycles.
      - once, when the entry is freed
    * - ``rcredit``
      - from the block
-     - one entry of the block's return buffer, holding one beat
+     - room for one beat in the block's return buffer
      - 4
-     - when the block frees the entry
+     - when the buffer has room for one more beat than the credits out
+       allow, which can be before the beat that used the credit has left
 
 Ordering at the controller
 --------------------------
@@ -353,9 +354,10 @@ for the same channel, and for read data the master holds rready high.
      - 8 cycles
 
 The read-data bound also holds when the beat finds older beats of other
-ports in its channel's return buffer. At most three of them can go ahead of
-it, one a cycle, so the beat takes at most 8 cycles, against 5 with nothing
-ahead.
+ports in its channel's return buffer. A beat that arrives for its port's
+reorder head goes ahead of all of them, so it takes 5 cycles. Note that the
+controller can hold all four credits while beats still wait in the buffer, so
+four credits returned do not mean that the buffer is empty.
 
 With evenly hashed addresses, half reads and half writes, four-beat bursts,
 and every master and controller always ready, the block is to sustain 7.0

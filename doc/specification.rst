@@ -44,11 +44,15 @@ cycle. The command is offered one cycle before the last beat and reaches the
 channel pins in the same cycle as the last beat at the earliest, so a
 controller always holds the data of any write command that it receives.
 
-Read beats load from the channel pins straight into the channel's four-beat
+Read beats load from the channel pins straight into the channel's six-beat
 return buffer and pass through the response crossbar into the port's reorder
-buffer, which is two 128x64 macros holding 128 beats. Any of the four
-buffered beats may bid, beats for a port's reorder head first and then the
-oldest, and a head-slot beat wins at its port. The head
+buffer, which is two 128x64 macros holding 128 beats. Any of the six
+buffered beats may bid. A beat that arrives for its port's reorder head bids
+in the next cycle, ahead of every other beat. Otherwise beats for a reorder
+head bid first and then the oldest, and a head-slot beat wins at its port.
+The controller holds four read credits, and the block returns a credit as
+soon as the buffer has room for every beat that the credits out allow, so it
+does not wait for the response crossbar to take a beat. The head
 pointer steps one slot a cycle and feeds the R output register, so reads
 leave in the order they were stamped. A beat for the head slot that finds the
 read stage and the R register empty goes straight into the R register, and
@@ -116,9 +120,9 @@ Units
    * - ``hc_channel``
      - 8
      - Link registers on all channel pins, the ingress queue with its
-       bypass, command and write credit counters, and the four-beat return
-       buffer with its read credits. Each return-buffer entry loads from the
-       pins through its own clock gate.
+       bypass, command and write credit counters, and the six-beat return
+       buffer with its four read credits. Each return-buffer entry loads from
+       the pins through its own clock gate.
    * - ``hc_apb_regs``, ``hc_cfg_sync``
      - 1
      - APB registers in the pclk domain, and the apply handshake to clk_mc
@@ -170,13 +174,14 @@ arbiter reads the ports' request registers directly, which is why the grant
 follows the request by one cycle.
 
 The oldest read beat competes only with beats already in its channel's
-return buffer, because any of the four buffered beats may bid. The channel
-still sends one beat a cycle, so a beat for a port's reorder head can wait
-behind older head-slot beats of other ports in the same buffer, one cycle for
-each. There are at most three of them, which gives 5 + 3 = 8 cycles and meets
-the bound with no margin. Before the bypass, which saves the macro
-write-to-read cycle and the read stage, the case took 9 cycles behind two such
-beats and 10 behind three (Design Review document, SR-5).
+return buffer, because any of the six buffered beats may bid. It arrives as
+a beat for its port's reorder head, and such a beat bids in the cycle after
+it arrives, ahead of older head-slot beats of other ports, so it takes 5
+cycles whatever the buffer holds. Head-slot beats that were not at the head
+when they arrived give way to it for that one cycle. With the four-beat
+buffer of the RTL freeze, a beat for a reorder head waited behind up to three
+older head-slot beats, one cycle each, which took 8 cycles with the reorder
+bypass and 10 without it (Design Review document, SR-5).
 
 Memories
 ========
@@ -273,11 +278,32 @@ read beat and 7/16 of a write beat a cycle.
      - 64 commands
      - About 256 cycles of a channel's data bus with four-beat pieces.
    * - Return buffer
-     - 4 beats
-     - A read credit loop of four cycles. The block's part of the loop is two
-       cycles (the freed entry and the registered rcredit pulse), which
-       leaves two cycles for the controller to answer with the next beat at
-       the full rate.
+     - 6 beats
+     - Four read credits and the beats that wait for the response crossbar,
+       as derived below.
+
+Return buffer and read credits
+------------------------------
+
+The controller can answer a credit with a beat two cycles at the earliest
+after the block decides to send it, so a credit is out for two cycles. A beat
+for a reorder head frees its entry as it bids and keeps it busy for two
+cycles. Any other beat keeps its entry for four cycles, until the response
+crossbar's grant comes back. The block sends a credit while fewer than four
+are out and the credits out plus the busy entries are fewer than six. An entry
+that frees in the same cycle is not counted, so the decision uses only
+registers and the ``rvalid`` pin. Each beat thus holds one of the six places
+for about seven cycles, and a stream of other beats runs at six beats in seven
+cycles, while head-slot beats run at one a cycle. With four entries and a
+credit returned only when an entry freed, other beats ran at four beats in six
+cycles, and the controller held reads back for want of credits.
+
+The bench's ``workload`` run counts the cycles in which a channel's data bus
+moves no beat, by cause. In run 09, reads held at the controller for read
+credits took 6,115 of the 96,000 channel cycles of the window with the
+four-beat buffer, and 1,307 with six entries. The table of run 09 gives the
+other causes. Eight entries gave 7.41 beats a cycle against 7.23 for six, with
+twice the added entries, so the buffer stays at six.
 
 Command credits stand for the controller's command queue and write credits
 for its write-buffer entries, each holding one piece. Their depths are the
@@ -299,25 +325,30 @@ Size
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 32 17 17 17 17
 
    * - Figure
      - Run 01
      - Run 02
      - RTL freeze
+     - Run 09
    * - Logic cells, buffers and ties aside
      - 166,093
      - 128,255
      - 132,416
+     - 133,749
    * - Flops
      - 39,222
      - 38,269
      - 38,373
+     - 40,885
    * - Cell area
      - 24,322 um2
      - 20,532 um2
      - 20,821 um2
+     - 21,767 um2
    * - Macro area
+     - 6,238 um2
      - 6,238 um2
      - 6,238 um2
      - 6,238 um2
@@ -331,8 +362,13 @@ wide registers. No value of ``TRACKED_IDS`` from 8 to 32 brings the count near
 52,000, so the synthesized count replaces that estimate.
 
 The planned size in the sign-off limits is 104,000 cells, and the limits
-allow 1.5 times that, which is 156,000 logic cells. Run 02 and the frozen
-netlist are within it.
+allow 1.5 times that, which is 156,000 logic cells. Run 02, the frozen
+netlist and the netlist of run 09 are within it.
+
+Run 09 added two return-buffer entries to each channel, which account for
+the 2,512 added flops. The outline below stays as frozen. By the same count
+as in the Outline table, the cells and macros of run 09 fill 48.9% of the
+core instead of 47.1%.
 
 RTL freeze
 ----------

@@ -91,7 +91,10 @@ The runs are named by their plusargs, and ``random`` runs with
      - Evenly hashed four-beat bursts, half reads and half writes, with every
        master and controller ready. It prints ``FIGURE beats_per_cycle`` over
        a steady window of 12,000 cycles and ``FIGURE cycles``, and its
-       activity gives the power figure.
+       activity gives the power figure. It also counts, for each channel,
+       the window cycles in which the controller model's data bus moves no
+       beat, by cause, and prints the totals every 3,000 cycles and a table
+       per channel at the end.
    * - ``+test=reset_clock``
      - ``mc_rst_n`` alone at its minimum length in mid-traffic, five times,
        with the controller models released 2 and 1 cycles early, 1 and 2
@@ -154,7 +157,9 @@ Bench results
 -------------
 
 All 12 runs pass on commit 2d1883f and later. The bench printed these
-figures in the whole sign-off run of run 07 (RTL of commit f060fc9).
+figures in run 09 (``make bench`` with the six-beat return buffer). The whole
+sign-off run of run 07 (RTL of commit f060fc9) gave the same figures, except
+6.88 beats a cycle and a contention latency of 8 cycles.
 
 .. list-table::
    :header-rows: 1
@@ -165,9 +170,9 @@ figures in the whole sign-off run of run 07 (RTL of commit f060fc9).
      - Run
      - Target
    * - ``beats_per_cycle``
-     - 6.88
+     - 7.23
      - ``workload``
-     - 7.0, not met
+     - 7.0
    * - ``w_before_aw_latency``
      - 8 cycles
      - ``write_data``
@@ -185,7 +190,7 @@ figures in the whole sign-off run of run 07 (RTL of commit f060fc9).
      - ``return``
      - 8 cycles
    * - ``contention_latency``
-     - 8 cycles
+     - 5 cycles
      - ``return``
      - 8 cycles
 
@@ -195,7 +200,9 @@ Coverage
 Sign-off measures line and branch coverage of the RTL over all runs
 together, and counts each module once however many instances it has. Both
 arms of every ``if`` and ``?:`` and every ``case`` item are branches. The
-whole sign-off run of run 07 gave these figures.
+figures below are from ``make coverage`` in run 09, with the six-beat return
+buffer. The whole sign-off run of run 07 gave 840 of 840 lines and 322 of 322
+branches on the frozen RTL.
 
 .. list-table::
    :header-rows: 1
@@ -206,11 +213,11 @@ whole sign-off run of run 07 gave these figures.
      - Share
      - Bar
    * - Lines
-     - 840 of 840
+     - 850 of 850
      - 100%
      - 90%
    * - Branches
-     - 322 of 322
+     - 323 of 323
      - 100%
      - 90%
 

@@ -226,38 +226,44 @@ module hc_channel (
     end
 
     // hold the return buffer entries
-    reg [3:0]   entry_valid;
-    reg [3:0]   entry_pending;
-    wire [511:0] entry_data;
-    wire [7:0]   entry_resp;
-    wire [11:0]  entry_port;
-    wire [27:0]  entry_slot;
-    reg [15:0]  entry_older;
-    reg [3:0]   bid_entry;
+    // The buffer holds two beats more than the controller's four read credits, so a
+    // credit can go back before the response crossbar has taken the beat.
+    localparam ENTRIES = 6;
+    localparam CREDITS = 4;
+
+    reg  [ENTRIES-1:0]         entry_valid;
+    reg  [ENTRIES-1:0]         entry_pending;
+    reg  [ENTRIES-1:0]         entry_new;
+    wire [ENTRIES*128-1:0]     entry_data;
+    wire [ENTRIES*2-1:0]       entry_resp;
+    wire [ENTRIES*3-1:0]       entry_port;
+    wire [ENTRIES*7-1:0]       entry_slot;
+    reg  [ENTRIES*ENTRIES-1:0] entry_older;
+    reg  [ENTRIES-1:0]         bid_entry;
 
     // pick the entry that the next read beat will fill
     // The pick depends on registered state only, so the beat fields load from the
     // pins into that entry every cycle and only entry_valid waits for ch_rvalid.
-    reg [3:0] target;
+    reg [ENTRIES-1:0] target;
 
     always @(*) begin : pick_free
         integer i;
-        target = 4'd0;
-        for (i = 3; i >= 0; i = i - 1) begin
+        target = {ENTRIES{1'b0}};
+        for (i = ENTRIES - 1; i >= 0; i = i - 1) begin
             if (!entry_valid[i] && !bid_entry[i]) begin
-                target = 4'd1 << i;
+                target = {{(ENTRIES-1){1'b0}}, 1'b1} << i;
             end
         end
     end
 
-    wire [3:0] allocate = ch_rvalid ? target : 4'd0;
+    wire [ENTRIES-1:0] allocate = ch_rvalid ? target : {ENTRIES{1'b0}};
 
     // gate each entry's clock, so the beat loads with no mux in front of the flops
-    wire [3:0] entry_clk;
+    wire [ENTRIES-1:0] entry_clk;
 
     genvar entry;
     generate
-        for (entry = 0; entry < 4; entry = entry + 1) begin : g_entry
+        for (entry = 0; entry < ENTRIES; entry = entry + 1) begin : g_entry
             hc_clock_gate u_entry_gate (
                 .clk         (clk),
                 .enable      (target[entry]),
@@ -283,37 +289,44 @@ module hc_channel (
     endgenerate
 
     // flag beats for their port's head slot
-    reg [3:0] candidate;
-    reg [3:0] candidate_head;
+    reg [ENTRIES-1:0] candidate;
+    reg [ENTRIES-1:0] candidate_head;
 
     always @(*) begin : flag_head
         integer i;
-        for (i = 0; i < 4; i = i + 1) begin
+        for (i = 0; i < ENTRIES; i = i + 1) begin
             candidate[i] = entry_valid[i] & ~entry_pending[i];
             candidate_head[i] = entry_slot[i*7 +: 7] == head_copy[entry_port[i*3 +: 3]*7 +: 7];
         end
     end
 
-    // choose the bid, head slot first and then oldest
-    reg [3:0] older_any;
-    reg [3:0] older_head;
-    reg [3:0] choice;
-    reg       head_present;
+    // choose the bid, a new head-slot beat first, then other head-slot beats, then oldest
+    // A beat that arrives for its port's head bids at once, ahead of older head-slot
+    // beats, so the two extra entries never add to its latency. A new entry is always a
+    // candidate, because it is neither pending nor released in its first cycle.
+    reg [ENTRIES-1:0] older_any;
+    reg [ENTRIES-1:0] older_head;
+    reg [ENTRIES-1:0] choice;
+    reg               head_present;
+    reg               head_new;
 
     always @(*) begin : choose_bid
         integer i;
         integer j;
         head_present = |(candidate & candidate_head);
-        for (i = 0; i < 4; i = i + 1) begin
+        head_new = |(entry_new & candidate_head);
+        for (i = 0; i < ENTRIES; i = i + 1) begin
             older_any[i] = 1'b0;
             older_head[i] = 1'b0;
-            for (j = 0; j < 4; j = j + 1) begin
+            for (j = 0; j < ENTRIES; j = j + 1) begin
                 if (j != i) begin
-                    older_any[i] = older_any[i] | (candidate[j] & entry_older[j*4 + i]);
-                    older_head[i] = older_head[i] | (candidate[j] & entry_older[j*4 + i] & candidate_head[j]);
+                    older_any[i] = older_any[i] | (candidate[j] & entry_older[j*ENTRIES + i]);
+                    older_head[i] = older_head[i] | (candidate[j] & entry_older[j*ENTRIES + i] & candidate_head[j]);
                 end
             end
-            if (head_present) begin
+            if (head_new) begin
+                choice[i] = entry_new[i] & candidate_head[i];
+            end else if (head_present) begin
                 choice[i] = candidate[i] & candidate_head[i] & ~older_head[i];
             end else begin
                 choice[i] = candidate[i] & ~older_any[i];
@@ -322,18 +335,18 @@ module hc_channel (
     end
 
     // register the bid and delay its entry select
-    reg [3:0] return_entry;
-    reg [3:0] result_entry;
-    reg       return_head;
-    reg       result_head;
-    reg [2:0] choice_port;
-    reg       choice_head;
+    reg [ENTRIES-1:0] return_entry;
+    reg [ENTRIES-1:0] result_entry;
+    reg               return_head;
+    reg               result_head;
+    reg [2:0]         choice_port;
+    reg               choice_head;
 
     always @(*) begin : bid_fields
         integer i;
         choice_port = 3'd0;
         choice_head = 1'b0;
-        for (i = 0; i < 4; i = i + 1) begin
+        for (i = 0; i < ENTRIES; i = i + 1) begin
             choice_port = choice_port | ({3{choice[i]}} & entry_port[i*3 +: 3]);
             choice_head = choice_head | (choice[i] & candidate_head[i]);
         end
@@ -343,9 +356,9 @@ module hc_channel (
         if (!rst_n) begin
             bid_valid <= 1'b0;
             bid_head <= 1'b0;
-            bid_entry <= 4'd0;
-            return_entry <= 4'd0;
-            result_entry <= 4'd0;
+            bid_entry <= {ENTRIES{1'b0}};
+            return_entry <= {ENTRIES{1'b0}};
+            result_entry <= {ENTRIES{1'b0}};
             return_head <= 1'b0;
             result_head <= 1'b0;
         end else begin
@@ -369,7 +382,7 @@ module hc_channel (
         return_data = 128'd0;
         return_resp = 2'd0;
         return_slot = 7'd0;
-        for (i = 0; i < 4; i = i + 1) begin
+        for (i = 0; i < ENTRIES; i = i + 1) begin
             return_data = return_data | ({128{return_entry[i]}} & entry_data[i*128 +: 128]);
             return_resp = return_resp | ({2{return_entry[i]}} & entry_resp[i*2 +: 2]);
             return_slot = return_slot | ({7{return_entry[i]}} & entry_slot[i*7 +: 7]);
@@ -380,19 +393,21 @@ module hc_channel (
     // A head-slot bid always wins, so its entry is freed as it bids. The beat is
     // still read from the entry two cycles later, in the same edge that can first
     // overwrite it, which is why the pick skips bid_entry.
-    wire [3:0] head_release = choice_head ? choice : 4'd0;
-    wire [3:0] taken_release = (bid_taken && !result_head) ? result_entry : 4'd0;
-    wire [3:0] release_entry = head_release | taken_release;
-    wire [3:0] pending_set = choice_head ? 4'd0 : choice;
-    wire [3:0] pending_clear = result_head ? 4'd0 : result_entry;
+    wire [ENTRIES-1:0] head_release = choice_head ? choice : {ENTRIES{1'b0}};
+    wire [ENTRIES-1:0] taken_release = (bid_taken && !result_head) ? result_entry : {ENTRIES{1'b0}};
+    wire [ENTRIES-1:0] release_entry = head_release | taken_release;
+    wire [ENTRIES-1:0] pending_set = choice_head ? {ENTRIES{1'b0}} : choice;
+    wire [ENTRIES-1:0] pending_clear = result_head ? {ENTRIES{1'b0}} : result_entry;
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            entry_valid <= 4'd0;
-            entry_pending <= 4'd0;
+            entry_valid <= {ENTRIES{1'b0}};
+            entry_pending <= {ENTRIES{1'b0}};
+            entry_new <= {ENTRIES{1'b0}};
         end else begin
             entry_valid <= (entry_valid | allocate) & ~release_entry;
             entry_pending <= (entry_pending & ~pending_clear) | pending_set;
+            entry_new <= allocate;
         end
     end
 
@@ -400,36 +415,49 @@ module hc_channel (
     always @(posedge clk) begin : entry_order
         integer i;
         integer j;
-        for (i = 0; i < 4; i = i + 1) begin
+        for (i = 0; i < ENTRIES; i = i + 1) begin
             if (allocate[i]) begin
-                for (j = 0; j < 4; j = j + 1) begin
+                for (j = 0; j < ENTRIES; j = j + 1) begin
                     if (j != i) begin
-                        entry_older[i*4 + j] <= 1'b0;
-                        entry_older[j*4 + i] <= 1'b1;
+                        entry_older[i*ENTRIES + j] <= 1'b0;
+                        entry_older[j*ENTRIES + i] <= 1'b1;
                     end
                 end
             end
         end
     end
 
-    // return credits, four after reset and one per freed entry
-    // The first pulse leaves 9 cycles after reset, so a controller that leaves
-    // reset up to 3 cycles later still counts all four.
+    // count the entries that a beat cannot load
+    reg [2:0] busy_count;
+
+    always @(*) begin : count_busy
+        integer i;
+        busy_count = 3'd0;
+        for (i = 0; i < ENTRIES; i = i + 1) begin
+            busy_count = busy_count + {2'd0, entry_valid[i] | bid_entry[i]};
+        end
+    end
+
+    // return read credits
+    // credits_out counts the credits sent and not yet used by a beat. A credit goes
+    // back while fewer than four are out and every beat that they allow still finds
+    // a free entry. The first pulse leaves 9 cycles after reset, so a controller that
+    // leaves reset up to 3 cycles later still counts all four.
     reg  [3:0] startup_count;
-    reg  [2:0] credits_owed;
-    wire [2:0] credits_due = credits_owed + (startup_count == 4'd8 ? 3'd4 : 3'd0) + {2'd0, |head_release} + {2'd0, |taken_release};
-    wire       credit_pulse = |credits_due;
+    reg  [2:0] credits_out;
+    wire       credit_room = ({1'b0, credits_out} + {1'b0, busy_count}) < ENTRIES;
+    wire       credit_pulse = startup_count[3] & ((credits_out != CREDITS) | ch_rvalid) & credit_room;
 
     always @(posedge clk) begin
         if (!rst_n) begin
             startup_count <= 4'd0;
-            credits_owed <= 3'd0;
+            credits_out <= 3'd0;
             ch_rcredit <= 1'b0;
         end else begin
             if (startup_count != 4'd9) begin
                 startup_count <= startup_count + 4'd1;
             end
-            credits_owed <= credits_due - {2'd0, credit_pulse};
+            credits_out <= credits_out + {2'd0, credit_pulse} - {2'd0, ch_rvalid};
             ch_rcredit <= credit_pulse;
         end
     end

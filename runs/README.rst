@@ -82,3 +82,12 @@ sign-off timing.
      - 1 edge, 1 track
      - 0 beyond stock
      - 28,957
+   * - ``r09_return_buffer.rst``
+     - f0a4515 (bench), six-beat return buffer
+     - bench workload, synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 21,767

@@ -1,0 +1,130 @@
+=================================
+Run 09: six-beat return buffer
+=================================
+
+The bench's ``workload`` run now counts, for each channel, the cycles of its
+12,000-cycle window in which the controller model's data bus moves no beat,
+and it sorts them by cause (bench of commit f0a4515). On the frozen RTL of
+commit f060fc9 it gave 6.88 beats a cycle, and the eight channels were idle
+for 13,404 of their 96,000 cycles.
+
+Cause
+=====
+
+Two causes account for all idle cycles. In 7,289 of them the channel had no
+command because the write data of its next piece had not reached the port,
+and in 6,115 its controller held a read back for want of read credits. No
+cycle was lost to an empty block, a missing write credit of the idle channel
+itself, or a full reorder buffer or tracker.
+
+The write data cycles are the head-of-line blocking that run 05 describes. A
+probe in the bench, which was not kept, looked at the port that held the
+waiting piece. Its master was offering W in every such cycle, so the port
+held wready low behind a piece for another channel. That channel was moving
+beats in 84% of these cycles, had no write credit in 41% and had more than
+two beats waiting for read credits in 44%. Run 05 tried the W path with a
+larger W buffer and a second piece offered, which gained at most 0.11 beats
+a cycle and broke the write bound. The read credits are the controller's
+own cause, and a fix there stays inside the channel unit, so this run
+changes the return buffer.
+
+With four entries, a beat that is not for a reorder head keeps its entry
+until the response crossbar's grant comes back, and its credit goes back
+only then. The loop from one beat to the next on that credit is then six
+cycles, so four credits carry four beats in six cycles, and the controller
+stops reading while more than two beats wait for credits.
+
+Fix
+===
+
+Each channel's return buffer has six entries and the controller keeps four
+credits. The block sends a credit while fewer than four are out and the
+credits out plus the entries that a beat cannot load are fewer than six, so a
+credit can go back before the crossbar has taken the beat. A beat that
+arrives for its port's reorder head bids in the next cycle, ahead of older
+head-slot beats, which keeps the read-data bound at 5 cycles whatever the two
+extra entries hold.
+
+Results
+=======
+
+The figures come from ``make bench``, with the bench of commit f0a4515 on
+each RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Idle channel cycles (of 96,000)
+     - Four entries
+     - Six entries
+   * - No command
+     - 0
+     - 5
+   * - Write data not at the port
+     - 7,289
+     - 7,865
+   * - No write credit
+     - 0
+     - 0
+   * - Read credits out
+     - 6,115
+     - 1,307
+   * - Reorder buffer, piece FIFO or tracker full
+     - 0
+     - 1
+   * - Total
+     - 13,404
+     - 9,178
+   * - ``beats_per_cycle``
+     - 6.88
+     - 7.23
+   * - ``contention_latency``
+     - 8 cycles
+     - 5 cycles
+
+The end of the workload log with six entries::
+
+    [13684] window idle channel cycles: no command 5, write data 7865, write credit 0, read credits out 1307, port full 1
+    FIGURE beats_per_cycle 7.23
+
+All 12 bench runs pass on both RTLs, and the other latency figures are
+unchanged (8 cycles for ``w_before_aw_latency``, 5 for the others).
+``make coverage`` gives 850 of 850 lines and 323 of 323 branches, and
+``make mutants`` passes with 27 of 30 mutants caught over all modules and 15
+of 20 in control logic. None of the survivors lies in the channel unit.
+
+Synthesis (``make synth``) gave these sizes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Four entries
+     - Six entries
+   * - Logic cells, buffers and ties aside
+     - 132,416
+     - 133,749
+   * - Flops
+     - 38,373
+     - 40,885
+   * - Cell area
+     - 20,820.7 um2
+     - 21,766.8 um2
+
+A trial with eight entries, in a copy outside the project and with the
+workload run alone, gave 7.41 beats a cycle, with 418 idle cycles for read
+credits and 6,692 for write data. It was not synthesized, and the buffer
+stays at six, which meets the goal with half the added entries.
+
+Synthesis estimates that the clock is met with 1 ps to spare, against 0 ps
+before, and its latest path does not pass through the channel units.
+
+Not run
+=======
+
+Placement and routing, gate-level simulation and the equivalence check were
+not run on this change, so no layout timing or utilization figure
+is measured. The outline stays as frozen, and by the specification's count
+the cells and macros now fill 48.9% of the core. The workload was run with its
+one seed only. Write data at the port is now the largest cause of idle
+cycles, and it is left open.

@@ -301,10 +301,9 @@ A credit is a one-cycle pulse, and n credits are n pulses on n cycles.
      - once, when the entry is freed
    * - ``rcredit``
      - from the block
-     - room for one beat in the block's return buffer
+     - one read beat that the controller may send
      - 4
-     - when the buffer has room for one more beat than the credits out
-       allow, which can be before the beat that used the credit has left
+     - by the block, so that the controller never holds more than 4
 
 Ordering at the controller
 --------------------------
@@ -354,10 +353,11 @@ for the same channel, and for read data the master holds rready high.
      - 8 cycles
 
 The read-data bound also holds when the beat finds older beats of other
-ports in its channel's return buffer. A beat that arrives for its port's
-reorder head goes ahead of all of them, so it takes 5 cycles. Note that the
-controller can hold all four credits while beats still wait in the buffer, so
-four credits returned do not mean that the buffer is empty.
+ports in its channel's return buffer, and it then takes 5 cycles. A beat of
+another port that waits at its port's head in that buffer is passed by at
+most four such beats before it is sent. The controller sends one read beat
+for each credit and never holds more than four. A returned credit says
+nothing about how full the block's buffer is.
 
 With evenly hashed addresses, half reads and half writes, four-beat bursts,
 and every master and controller always ready, the block is to sustain 7.0

@@ -177,8 +177,16 @@ The oldest read beat competes only with beats already in its channel's
 return buffer, because any of the six buffered beats may bid. It arrives as
 a beat for its port's reorder head, and such a beat bids in the cycle after
 it arrives, ahead of older head-slot beats of other ports, so it takes 5
-cycles whatever the buffer holds. Head-slot beats that were not at the head
-when they arrived give way to it for that one cycle. With the four-beat
+cycles whatever the buffer holds. A head-slot beat that was not at the head
+when it arrived, or that lost a bid as an other beat, waits while new head
+beats go ahead of it. The channel counts the cycles in which a new head beat
+passes a waiting head-slot beat, and clears the count only when no head-slot
+beat waits. After four such passes it turns the new-head priority off, so
+the head-slot beats bid oldest first, one a cycle, until none waits. A
+waiting head-slot beat is therefore passed at most four times and bids
+within 10 cycles, and a new head beat that arrives while the priority is off
+waits one cycle for each older head-slot beat. The switch is a register, so
+it adds no gate to the path from the reorder head copies. With the four-beat
 buffer of the RTL freeze, a beat for a reorder head waited behind up to three
 older head-slot beats, one cycle each, which took 8 cycles with the reorder
 bypass and 10 without it (Design Review document, SR-5).
@@ -291,8 +299,10 @@ for a reorder head frees its entry as it bids and keeps it busy for two
 cycles. Any other beat keeps its entry for four cycles, until the response
 crossbar's grant comes back. The block sends a credit while fewer than four
 are out and the credits out plus the busy entries are fewer than six. An entry
-that frees in the same cycle is not counted, so the decision uses only
-registers and the ``rvalid`` pin. Each beat thus holds one of the six places
+that frees in the same cycle is not counted. The next credit pulse and the next
+count of credits out are both computed from registers, once for a cycle with
+a beat and once without, and the ``rvalid`` pin only selects between them,
+because it arrives 375 ps into the 937 ps cycle. Each beat thus holds one of the six places
 for about seven cycles, and a stream of other beats runs at six beats in seven
 cycles, while head-slot beats run at one a cycle. With four entries and a
 credit returned only when an entry freed, other beats ran at four beats in six

@@ -302,19 +302,22 @@ module hc_channel (
 
     // choose the bid, a new head-slot beat first, then other head-slot beats, then oldest
     // A beat that arrives for its port's head bids at once, ahead of older head-slot
-    // beats, so the two extra entries never add to its latency. A new entry is always a
+    // beats, unless the pass limit below is reached. A new entry is always a
     // candidate, because it is neither pending nor released in its first cycle.
     reg [ENTRIES-1:0] older_any;
     reg [ENTRIES-1:0] older_head;
     reg [ENTRIES-1:0] choice;
     reg               head_present;
     reg               head_new;
+    reg               head_waiting;
+    reg               new_first_off;
 
     always @(*) begin : choose_bid
         integer i;
         integer j;
         head_present = |(candidate & candidate_head);
-        head_new = |(entry_new & candidate_head);
+        head_new = |(entry_new & candidate_head) & ~new_first_off;
+        head_waiting = |(candidate & candidate_head & ~entry_new);
         for (i = 0; i < ENTRIES; i = i + 1) begin
             older_any[i] = 1'b0;
             older_head[i] = 1'b0;
@@ -331,6 +334,28 @@ module hc_channel (
             end else begin
                 choice[i] = candidate[i] & ~older_any[i];
             end
+        end
+    end
+
+    // bound the passes of a waiting head-slot beat
+    // pass_count counts the cycles in which new head beats went ahead of a head-slot
+    // beat that was already waiting, and clears only when no such beat waits. At
+    // PASS_LIMIT the new-head priority stays off, so head-slot beats bid oldest first
+    // until none waits. The switch is a register to keep it off the head_copy path.
+    localparam PASS_LIMIT = 4;
+
+    reg [2:0] pass_count;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            pass_count <= 3'd0;
+            new_first_off <= 1'b0;
+        end else if (!head_waiting) begin
+            pass_count <= 3'd0;
+            new_first_off <= 1'b0;
+        end else if (head_new) begin
+            pass_count <= pass_count + 3'd1;
+            new_first_off <= pass_count == PASS_LIMIT - 1;
         end
     end
 
@@ -445,8 +470,15 @@ module hc_channel (
     // leaves reset up to 3 cycles later still counts all four.
     reg  [3:0] startup_count;
     reg  [2:0] credits_out;
-    wire       credit_room = ({1'b0, credits_out} + {1'b0, busy_count}) < ENTRIES;
-    wire       credit_pulse = startup_count[3] & ((credits_out != CREDITS) | ch_rvalid) & credit_room;
+    wire       credit_room = startup_count[3] & (({1'b0, credits_out} + {1'b0, busy_count}) < ENTRIES);
+
+    // prepare both outcomes from registers, and let ch_rvalid pick one
+    // ch_rvalid arrives late in the cycle, so it only selects between the two.
+    wire       pulse_idle = credit_room & (credits_out != CREDITS);
+    wire       pulse_beat = credit_room;
+    wire [2:0] credits_idle = credits_out + {2'd0, pulse_idle};
+    wire [2:0] credits_beat = credits_out + {2'd0, pulse_beat} - 3'd1;
+    wire       credit_pulse = ch_rvalid ? pulse_beat : pulse_idle;
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -457,8 +489,18 @@ module hc_channel (
             if (startup_count != 4'd9) begin
                 startup_count <= startup_count + 4'd1;
             end
-            credits_out <= credits_out + {2'd0, credit_pulse} - {2'd0, ch_rvalid};
+            credits_out <= ch_rvalid ? credits_beat : credits_idle;
             ch_rcredit <= credit_pulse;
+        end
+    end
+
+    // check the return buffer and the credit count
+    always @(posedge clk) begin
+        if (rst_n) begin
+            assert (!(ch_rvalid && target == {ENTRIES{1'b0}}));
+            assert (!(ch_rvalid && credits_out == 3'd0));
+            assert ({1'b0, credits_out} + {1'b0, busy_count} <= ENTRIES);
+            assert (pass_count <= PASS_LIMIT);
         end
     end
 

@@ -144,7 +144,7 @@ class hc_controller;
   endfunction
 
   // Drive the link outputs for this cycle
-  function void drive(int cycle, bit buffer_check);
+  function void drive(int cycle, bit credit_check);
     cmd_credit = 0;
     wcredit = 0;
     rvalid = 0;
@@ -171,9 +171,12 @@ class hc_controller;
     end
     if (!hold_reads && returns.size() > 0 && read_credits > 0) begin
       hc_return_beat beat;
-      bit clear;
+      bit credits_held;
       beat = returns.pop_front();
-      clear = buffer_check && read_credits_received >= return_depth + beats_sent;
+
+      // note that holding every credit no longer means an empty buffer, because a
+      // credit can come back while its beat still waits for the response crossbar
+      credits_held = credit_check && read_credits_received >= return_depth + beats_sent;
       rvalid = 1;
       rtag = beat.tag;
       rdata = beat.data;
@@ -181,7 +184,7 @@ class hc_controller;
       read_credits--;
       beats_sent++;
       link_beats++;
-      model.on_read_beat(channel, beat.tag, beat.data, beat.resp, clear);
+      model.on_read_beat(channel, beat.tag, beat.data, beat.resp, credits_held);
     end
     if (acks.size() > 0) begin
       hc_write_ack ack;

@@ -134,7 +134,7 @@ class hc_piece;
   bit [1:0] read_resp [4];
   bit returned [4];
   int return_cycle [4];
-  bit return_quiet [4];
+  bit return_credits_held [4];
   bit acked;
   bit [1:0] write_resp;
   bit error_expected;
@@ -692,7 +692,7 @@ class hc_model;
     end
   endfunction
 
-  function void on_read_beat(int channel, bit [9:0] tag, hc_beat data, bit [1:0] resp, bit buffer_clear);
+  function void on_read_beat(int channel, bit [9:0] tag, hc_beat data, bit [1:0] resp, bit credits_held);
     hc_port_state state;
     hc_piece piece;
     hc_burst burst;
@@ -712,7 +712,7 @@ class hc_model;
     piece.read_resp[n] = resp;
     piece.returned[n] = 1;
     piece.return_cycle[n] = cycle;
-    piece.return_quiet[n] = buffer_clear && state.reads.size() > 0 && state.reads[0] == burst && burst.beats_out == piece.first_beat + n;
+    piece.return_credits_held[n] = credits_held && state.reads.size() > 0 && state.reads[0] == burst && burst.beats_out == piece.first_beat + n;
   endfunction
 
   function void on_write_ack(int channel, bit [9:0] tag, bit [1:0] resp);
@@ -800,7 +800,7 @@ class hc_model;
           if (data !== expected)
             fail("read_memory", $sformatf("%s beat %0d data %h, memory holds %h", burst.text(), beat, data, expected));
         end
-        if (piece.return_quiet[n] && state.rready_low_cycle < piece.return_cycle[n]) begin
+        if (piece.return_credits_held[n] && state.rready_low_cycle < piece.return_cycle[n]) begin
           int latency;
           latency = cycle - piece.return_cycle[n];
           data_checked++;

@@ -2020,7 +2020,7 @@ module hc_tb;
   // from the channel after the lead's. The middle beat loses at its port first to the lead, which holds
   // the head slot, and then to the trail, which round-robin favours, so it turns into a head-slot beat
   // while it still waits in channel 0. Port 0's only beat arrives in the step given by arrival.
-  task automatic contention_round(hc_map map, int rivals, int arrival, output int latency);
+  task automatic contention_round(hc_map map, int rivals, int arrival, output int latency, output int rival_latency);
     hc_burst lead [3];
     hc_burst middle [3];
     hc_burst trail [3];
@@ -2085,23 +2085,41 @@ module hc_tb;
     $display("[%0d] contention: %0d rival beats, port 0 beat in step %0d took %0d cycles", cycle, rivals, arrival, latency);
     if (latency > 8)
       model.fail("contention_latency", $sformatf("port 0 oldest beat took %0d cycles behind %0d rival head-slot beats on channel 0", latency, rivals));
+
+    // measure each rival from its port's head beat to its own rvalid
+    rival_latency = 0;
+    for (int k = 0; k < rivals; k++) begin
+      int wait_cycles;
+      wait_cycles = middle[k].out_cycle[0] - lead[k].out_cycle[0];
+      $display("[%0d] contention: rival port %0d beat followed its head beat by %0d cycles", cycle, k + 1, wait_cycles);
+      if (wait_cycles > rival_latency)
+        rival_latency = wait_cycles;
+    end
+    if (rival_latency > 14)
+      model.fail("contention_rival_latency", $sformatf("a rival beat waited %0d cycles behind its port's head beat", rival_latency));
   endtask
 
   task automatic test_contention();
     hc_map map;
     int latency;
+    int rival_latency;
     int worst;
+    int rival_worst;
     map = model.active_map();
     worst = 0;
+    rival_worst = 0;
 
     // sweep port 0's arrival with two and then three rivals
     for (int rivals = 2; rivals <= 3; rivals++)
       for (int arrival = 7; arrival <= 9; arrival++) begin
-        contention_round(map, rivals, arrival, latency);
+        contention_round(map, rivals, arrival, latency, rival_latency);
         if (latency > worst)
           worst = latency;
+        if (rival_latency > rival_worst)
+          rival_worst = rival_latency;
       end
     $display("FIGURE contention_latency %0d", worst);
+    $display("FIGURE contention_rival_latency %0d", rival_worst);
   endtask
 
   // Tracker: one direction never starves the other

@@ -17,7 +17,7 @@ include tools/scan.mk
 PLACED_DEF := $(PNR_RESULTS)/3_place.def
 PLACED_NETLIST := $(PNR_RESULTS)/3_place.v
 
-.PHONY: all ci bench mutants coverage place early check-floorplan check-placed equiv-placed model docs signoff clean
+.PHONY: all ci bench mutants coverage formal place early check-floorplan check-placed equiv-placed model docs signoff clean
 
 all: place
 
@@ -30,6 +30,10 @@ mutants:
 
 coverage:
 	signoff run $(CONFIG) --only coverage --out build/signoff/coverage
+
+# Prove the return buffer's credit rule and bid bound on the channel unit
+formal:
+	bash formal/run.sh
 
 # Place the design and hold it to the floorplan
 place: $(PLACED_DEF)

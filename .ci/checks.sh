@@ -28,6 +28,9 @@ step() {
 # Check the bench, the limits, the mutants and, from RTL freeze on, coverage
 step bench signoff run signoff/hagfish_chr.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci-bench
 
+# Prove the return buffer rules on the channel unit
+step formal make --no-print-directory formal
+
 # Build the placed design and hold it to the floorplan
 step synthesis make --no-print-directory synth
 step placement make --no-print-directory place

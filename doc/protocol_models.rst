@@ -142,6 +142,10 @@ What the models leave out
 * Latency. The link model has no clock, and the port model's fabric answers at any time, so the
   8-cycle bounds are left to the testbench.
 * Resets and the start of credits after reset.
+* The return buffer of run 09. The link model keeps the rule of the RTL freeze, with as many
+  read credits as entries and a credit returned when an entry frees. It does not model six
+  entries with four credits returned early. That rule is proved on the channel unit instead
+  (Verification document, Return buffer proof).
 * The hash function itself. A map is a channel per address, and the second map swaps them.
 * The link model has no W timing (a piece's data is present when it is granted). The port model
   lets several read beats or acknowledgements land in one cycle, which is more than the crossbar

@@ -1,0 +1,19 @@
+// Formal stand-ins for the channel unit
+
+// pass the clock, so every entry loads every cycle and its tag is free
+module hc_clock_gate (input wire clk, input wire enable, input wire test_enable, output wire gated_clk);
+    assign gated_clk = clk;
+endmodule
+
+module hc_sram_64x64 (
+    input  wire        read_clk,
+    input  wire        read_enable,
+    input  wire [5:0]  read_address,
+    output wire [63:0] read_data,
+    input  wire        write_clk,
+    input  wire        write_enable,
+    input  wire [5:0]  write_address,
+    input  wire [63:0] write_data
+);
+    assign read_data = 64'd0;
+endmodule

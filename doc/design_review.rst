@@ -251,3 +251,60 @@ Second review
      - Fixed. Wide registers load through clock gates, and the synthesized
        count replaces the 52,000-cell estimate. ``TRACKED_IDS`` stays 16.
      - Run 02: 128,255 logic cells and 38,269 flops.
+
+Review of run 09
+================
+
+Run 09 was reviewed before its layout by an engineer who had no part in the
+change. The review covered the early read credit rule, the new bid priority,
+timing, verification and the documents. A proof on the channel unit, with a
+controller that sends a beat only against a credit, showed that the return
+buffer never overflows, that the controller never holds more than four
+credits, and that a beat arriving for its port's reorder head bids in the
+next cycle. No fault was found in the credit rule. The table gives the
+findings that needed a change and how each was resolved.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 38 33 22
+
+   * - ID
+     - Finding
+     - Resolution
+     - Covered by
+   * - R9-1
+     - A head-slot beat that was not at the head when it arrived could be
+       passed by new head beats for as long as they kept arriving (20
+       cycles in a row in one proof trace).
+     - The channel counts the passes and turns the new-head priority off
+       after four, until no head-slot beat waits. A waiting head-slot beat
+       bids within 10 cycles.
+     - ``make formal`` (at most four passes, and a trace that reaches the
+       limit), and the rival beats' wait in ``+test=return``.
+   * - R9-2
+     - The path from the reorder head copies into the bid select grew from
+       558 to 731 ps on an unsized netlist of the channel unit.
+     - The pass limit acts through a register, and the path is 648 ps on
+       the same kind of netlist.
+     - Placed timing is still to be run.
+   * - R9-3
+     - The rvalid pin reached the credit pulse and the credit count through
+       eight gate levels.
+     - Both next values are computed from registers, and the pin selects
+       between them. The pin's deepest path ends 506 ps into the cycle,
+       against 648 ps before.
+     - The unsized netlist of the channel unit.
+   * - R9-4
+     - The link model still returns a credit when an entry frees, with as
+       many credits as entries.
+     - The Protocol Models document says so. The new rule is proved on the
+       channel unit by ``make formal``.
+     - ``make formal``, which fails on a copy whose room rule allows one
+       beat more.
+   * - R9-5
+     - No check at the point of overflow or of credit underflow, no cover
+       point for the new rule, and one workload seed.
+     - The channel unit asserts both in simulation and in the proof. The
+       proof reaches the room limit, a full buffer, an overtake and the
+       pass limit. The workload ran with four seeds.
+     - All bench runs, ``make formal``.

@@ -71,6 +71,10 @@ Checks in every run
 * No credit overrun: one command per command credit, one piece per write
   credit, one read beat per read credit.
 * The latency bounds of the Interface document, under its conditions.
+* In each channel unit, assertions that fail a run when a read beat arrives
+  with no free return-buffer entry or with no read credit out, when the
+  credits out and the busy entries exceed six, and when a head-slot beat is
+  passed more than four times.
 * AXI and APB handshake rules on the block's outputs, with payload stable
   while valid waits.
 * No transfer accepted while the logic behind a port is in reset.
@@ -133,9 +137,11 @@ The runs are named by their plusargs, and ``random`` runs with
      - All channels returning to one port at once, and a return buffer that
        holds another port's beat ahead of the oldest one. Contention rounds
        then make two and then three rival beats in channel 0 head-slot beats
-       just as port 0's oldest beat arrives there. It prints
-       ``FIGURE oldest_beat_latency``, ``FIGURE head_beat_latency`` and
-       ``FIGURE contention_latency``.
+       just as port 0's oldest beat arrives there, and measure both port 0's
+       beat and each rival's wait after its port's head beat. It prints
+       ``FIGURE oldest_beat_latency``, ``FIGURE head_beat_latency``,
+       ``FIGURE contention_latency`` and ``FIGURE contention_rival_latency``,
+       and fails if a rival waits more than 14 cycles.
    * - ``+test=ordering``
      - The tracker case (16 reads held by rready, then a write on a new ID,
        and the same with writes held by bready), two writes with one ID to
@@ -193,6 +199,32 @@ sign-off run of run 07 (RTL of commit f060fc9) gave the same figures, except
      - 5 cycles
      - ``return``
      - 8 cycles
+   * - ``contention_rival_latency``
+     - 9 cycles
+     - ``return``
+     - 14 cycles
+
+The workload run was also repeated with other seeds (``+seed=N``) on the
+same build, since one seed left a margin of 0.23 beats a cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - ``beats_per_cycle``
+     - Idle cycles for read credits
+   * - 1
+     - 7.23
+     - 1,307
+   * - 2
+     - 7.17
+     - 1,324
+   * - 3
+     - 7.20
+     - 1,464
+   * - 4
+     - 7.11
+     - 1,316
 
 Coverage
 ========
@@ -213,11 +245,11 @@ branches on the frozen RTL.
      - Share
      - Bar
    * - Lines
-     - 850 of 850
+     - 868 of 868
      - 100%
      - 90%
    * - Branches
-     - 323 of 323
+     - 333 of 333
      - 100%
      - 90%
 
@@ -282,6 +314,44 @@ freedom from deadlock. ``make model`` runs them outside CI, and each must
 finish within five minutes. Their sizes, what they leave out and what they
 found are in the Protocol Models document. Each counterexample becomes a
 directed case in the bench.
+
+The link model keeps the read credit rule of the RTL freeze, with as many
+credits as return-buffer entries and a credit returned when an entry frees.
+It does not cover the six-entry buffer with four credits of run 09.
+
+Return buffer proof
+===================
+
+``make formal`` proves the return buffer's rules on the channel unit, with a
+controller that sends a read beat only against a credit that it holds. The
+proof is by induction at a depth of 24, and a cover run then reaches each
+cover point. It takes about 30 seconds and runs in CI.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Assertion
+     - Cover point
+   * - A read beat always finds a free entry.
+     - The credits out and the busy entries fill the buffer while fewer
+       than four credits are out (the room limit).
+   * - The controller never holds more than four credits, and the count of
+       credits out equals its credits plus a pulse in flight.
+     - All six entries busy.
+   * - The credits out and the busy entries never exceed six.
+     - A new head beat passes a waiting head-slot beat.
+   * - A new head beat bids at once unless the pass limit is reached, and
+       then no new beat bids ahead of a waiting one.
+     - The pass limit reached while a head-slot beat waits.
+   * - A waiting head-slot beat is passed at most four times.
+     -
+
+The entries' clock gates are replaced by the plain clock, so every entry
+loads every cycle and its tag is free, which allows more behaviour than the
+RTL has. The script then proves a copy whose room rule allows one beat more,
+and it fails unless that proof finds a counterexample (an overflow at step
+16).
 
 Sign-off
 ========

@@ -119,12 +119,105 @@ stays at six, which meets the goal with half the added entries.
 Synthesis estimates that the clock is met with 1 ps to spare, against 0 ps
 before, and its latest path does not pass through the channel units.
 
+Review fixes
+============
+
+A review of the change found no fault in the credit rule, but three things to
+mend before layout. A head-slot beat that was not at the head when it arrived
+could be passed by new head beats for as long as they kept arriving, because
+the new-head priority held in every cycle that such a beat came in. The rvalid
+pin reached the credit pulse and the credit count through eight gate levels,
+after its 375 ps input delay. The path from the reorder head copies into the
+bid select had grown from 558 to 731 ps on an unsized netlist of the channel
+unit.
+
+The channel now counts the cycles in which a new head beat passes a waiting
+head-slot beat, and after four it turns the new-head priority off through a
+register until no head-slot beat waits. Both next values of the credit pulse
+and of ``credits_out`` come from registers, and rvalid selects between them.
+The channel unit asserts that no beat arrives without a free entry or a
+credit out, and ``make formal`` proves the credit rule and the pass limit.
+
+The path figures come from an unsized, unbuffered netlist of the channel unit
+alone at SS RVT, with rvalid arriving at 375 ps. They are not a placed timing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before the fixes
+     - After
+   * - Head copy to bid select
+     - 731 ps
+     - 648 ps
+   * - rvalid to its latest flop
+     - 648 ps
+     - 506 ps
+   * - Passes of a waiting head-slot beat
+     - no limit
+     - at most 4 (proved)
+   * - ``contention_rival_latency``
+     - not measured
+     - 9 cycles
+   * - ``beats_per_cycle``, seed 1
+     - 7.23
+     - 7.23
+   * - Lines and branches covered
+     - 850 and 323
+     - 868 and 333
+   * - Logic cells, flops
+     - 133,749 and 40,885
+     - 134,412 and 40,917
+   * - Cell area
+     - 21,766.8 um2
+     - 21,814.3 um2
+   * - Estimated slack
+     - 1 ps
+     - 0 ps
+
+The synthesis estimate's latest path runs from a port's hash lane into its
+write pending table, outside the channel units::
+
+    Note: [FLOW-040] 134684 cells, 40917 of them registers, area 28051.9; the clock of 937 ps is met with 0 ps to spare, by an estimate of the layout (wires, clock tree, buffers at the ports)
+
+The workload run was repeated with three more seeds on the bench build of the
+change. Its window figures were these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - ``beats_per_cycle``
+     - Idle for write data
+     - Idle for read credits
+   * - 1
+     - 7.23
+     - 7,865
+     - 1,307
+   * - 2
+     - 7.17
+     - 8,652
+     - 1,324
+   * - 3
+     - 7.20
+     - 8,092
+     - 1,464
+   * - 4
+     - 7.11
+     - 9,355
+     - 1,316
+
+The lowest seed leaves a margin of 0.11 beats a cycle over the goal, and the
+spread comes from the write data cycles, not the read credits.
+
 Not run
 =======
 
-Placement and routing, gate-level simulation and the equivalence check were
-not run on this change, so no layout timing or utilization figure
-is measured. The outline stays as frozen, and by the specification's count
-the cells and macros now fill 48.9% of the core. The workload was run with its
-one seed only. Write data at the port is now the largest cause of idle
+Placement and routing, placed timing, gate-level simulation and the
+equivalence check were not run on this change, so no layout timing or
+utilization figure is measured. The review asked for placed timing of the
+path into the bid select, which is still open. The bench's assertions were
+not seen to fail in simulation on a faulty RTL, only the proof on its loosened
+copy. The outline stays as frozen, and by the specification's count
+the cells and macros now fill 48.9% of the core. Write data at the port is now the largest cause of idle
 cycles, and it is left open.

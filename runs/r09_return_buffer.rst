@@ -217,14 +217,18 @@ in control logic. The eight survivors are those of the table in the
 Verification document, and none lies in the channel unit. Three of the drawn
 mutants were in the channel unit, and the bench caught or hung on each.
 
+The assertions were seen to fail once. With the room rule loosened by one beat
+(``<= ENTRIES``) in a copy outside the project, all 12 bench runs failed on the
+assertion that the credits out and the busy entries never exceed six::
+
+    [83000] %Error: hc_channel.v:502: Assertion failed in hc_tb.dut.g_channel[0].u_channel: 'assert' failed.
+
 Not run
 =======
 
 Placement and routing, placed timing, gate-level simulation and the
 equivalence check were not run on this change, so no layout timing or
 utilization figure is measured. The review asked for placed timing of the
-path into the bid select, which is still open. The bench's assertions were
-not seen to fail in simulation on a faulty RTL, only the proof on its loosened
-copy. The outline stays as frozen, and by the specification's count
+path into the bid select, which is still open. The outline stays as frozen, and by the specification's count
 the cells and macros now fill 48.9% of the core. Write data at the port is now the largest cause of idle
 cycles, and it is left open.

@@ -301,9 +301,9 @@ A credit is a one-cycle pulse, and n credits are n pulses on n cycles.
      - once, when the entry is freed
    * - ``rcredit``
      - from the block
-     - one entry of the block's return buffer, holding one beat
+     - one read beat that the controller may send
      - 4
-     - when the block frees the entry
+     - by the block, so that the controller never holds more than 4
 
 Ordering at the controller
 --------------------------
@@ -353,9 +353,11 @@ for the same channel, and for read data the master holds rready high.
      - 8 cycles
 
 The read-data bound also holds when the beat finds older beats of other
-ports in its channel's return buffer. At most three of them can go ahead of
-it, one a cycle, so the beat takes at most 8 cycles, against 5 with nothing
-ahead.
+ports in its channel's return buffer, and it then takes 5 cycles. A beat of
+another port that waits at its port's head in that buffer is passed by at
+most four such beats before it is sent. The controller sends one read beat
+for each credit and never holds more than four. A returned credit says
+nothing about how full the block's buffer is.
 
 With evenly hashed addresses, half reads and half writes, four-beat bursts,
 and every master and controller always ready, the block is to sustain 7.0

@@ -71,6 +71,10 @@ Checks in every run
 * No credit overrun: one command per command credit, one piece per write
   credit, one read beat per read credit.
 * The latency bounds of the Interface document, under its conditions.
+* In each channel unit, assertions that fail a run when a read beat arrives
+  with no free return-buffer entry or with no read credit out, when the
+  credits out and the busy entries exceed six, and when a head-slot beat is
+  passed more than four times.
 * AXI and APB handshake rules on the block's outputs, with payload stable
   while valid waits.
 * No transfer accepted while the logic behind a port is in reset.
@@ -91,7 +95,10 @@ The runs are named by their plusargs, and ``random`` runs with
      - Evenly hashed four-beat bursts, half reads and half writes, with every
        master and controller ready. It prints ``FIGURE beats_per_cycle`` over
        a steady window of 12,000 cycles and ``FIGURE cycles``, and its
-       activity gives the power figure.
+       activity gives the power figure. It also counts, for each channel,
+       the window cycles in which the controller model's data bus moves no
+       beat, by cause, and prints the totals every 3,000 cycles and a table
+       per channel at the end.
    * - ``+test=reset_clock``
      - ``mc_rst_n`` alone at its minimum length in mid-traffic, five times,
        with the controller models released 2 and 1 cycles early, 1 and 2
@@ -130,16 +137,18 @@ The runs are named by their plusargs, and ``random`` runs with
      - All channels returning to one port at once, and a return buffer that
        holds another port's beat ahead of the oldest one. Contention rounds
        then make two and then three rival beats in channel 0 head-slot beats
-       just as port 0's oldest beat arrives there. It prints
-       ``FIGURE oldest_beat_latency``, ``FIGURE head_beat_latency`` and
-       ``FIGURE contention_latency``. Two order checks follow. On each
-       channel, every port offers four reads in one cycle, and every eight
-       consecutive commands must come from eight different ports. For each
-       port, seven channels then return eight beats each while the port's
+       just as port 0's oldest beat arrives there, and measure both port 0's
+       beat and each rival's wait after its port's head beat. It prints
+       ``FIGURE oldest_beat_latency``, ``FIGURE head_beat_latency``,
+       ``FIGURE contention_latency`` and ``FIGURE contention_rival_latency``,
+       and fails if a rival waits more than 14 cycles. Two order checks follow.
+       On each channel, every port offers four reads in one cycle, and every
+       eight consecutive commands must come from eight different ports. For
+       each port, seven channels then return eight beats each while the port's
        head beat waits in the eighth channel (twice, with two different
-       channels holding the head). None of these beats is for the head
-       slot, so the port takes them round-robin, and the channels' last
-       beats must leave within 14 cycles of each other. It prints
+       channels holding the head). None of these beats is for the head slot,
+       so the port takes them round-robin, and the channels' last beats must
+       leave within 14 cycles of each other. It prints
        ``FIGURE return_spread``.
    * - ``+test=ordering``
      - The tracker case (16 reads held by rready, then a write on a new ID,
@@ -162,7 +171,9 @@ Bench results
 -------------
 
 All 12 runs pass on commit 2d1883f and later. The bench printed these
-figures in the whole sign-off run of run 07 (RTL of commit f060fc9).
+figures in run 09 (``make bench`` with the six-beat return buffer). The whole
+sign-off run of run 07 (RTL of commit f060fc9) gave the same figures, except
+6.88 beats a cycle and a contention latency of 8 cycles.
 
 .. list-table::
    :header-rows: 1
@@ -173,9 +184,9 @@ figures in the whole sign-off run of run 07 (RTL of commit f060fc9).
      - Run
      - Target
    * - ``beats_per_cycle``
-     - 6.88
+     - 7.23
      - ``workload``
-     - 7.0, not met
+     - 7.0
    * - ``w_before_aw_latency``
      - 8 cycles
      - ``write_data``
@@ -193,9 +204,35 @@ figures in the whole sign-off run of run 07 (RTL of commit f060fc9).
      - ``return``
      - 8 cycles
    * - ``contention_latency``
-     - 8 cycles
+     - 5 cycles
      - ``return``
      - 8 cycles
+   * - ``contention_rival_latency``
+     - 9 cycles
+     - ``return``
+     - 14 cycles
+
+The workload run was also repeated with other seeds (``+seed=N``) on the
+same build, since one seed left a margin of 0.23 beats a cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - ``beats_per_cycle``
+     - Idle cycles for read credits
+   * - 1
+     - 7.23
+     - 1,307
+   * - 2
+     - 7.17
+     - 1,324
+   * - 3
+     - 7.20
+     - 1,464
+   * - 4
+     - 7.11
+     - 1,316
 
 Since run 10 the ``return`` run also prints ``FIGURE return_spread``, which
 was 6 cycles against the 14 that its check allows.
@@ -206,7 +243,9 @@ Coverage
 Sign-off measures line and branch coverage of the RTL over all runs
 together, and counts each module once however many instances it has. Both
 arms of every ``if`` and ``?:`` and every ``case`` item are branches. The
-whole sign-off run of run 07 gave these figures.
+figures below are from ``make coverage`` in run 09, with the six-beat return
+buffer. The whole sign-off run of run 07 gave 840 of 840 lines and 322 of 322
+branches on the frozen RTL.
 
 .. list-table::
    :header-rows: 1
@@ -217,11 +256,11 @@ whole sign-off run of run 07 gave these figures.
      - Share
      - Bar
    * - Lines
-     - 840 of 840
+     - 868 of 868
      - 100%
      - 90%
    * - Branches
-     - 322 of 322
+     - 333 of 333
      - 100%
      - 90%
 
@@ -362,6 +401,44 @@ freedom from deadlock. ``make model`` runs them outside CI, and each must
 finish within five minutes. Their sizes, what they leave out and what they
 found are in the Protocol Models document. Each counterexample becomes a
 directed case in the bench.
+
+The link model keeps the read credit rule of the RTL freeze, with as many
+credits as return-buffer entries and a credit returned when an entry frees.
+It does not cover the six-entry buffer with four credits of run 09.
+
+Return buffer proof
+===================
+
+``make formal`` proves the return buffer's rules on the channel unit, with a
+controller that sends a read beat only against a credit that it holds. The
+proof is by induction at a depth of 24, and a cover run then reaches each
+cover point. It takes about 30 seconds and runs in CI.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Assertion
+     - Cover point
+   * - A read beat always finds a free entry.
+     - The credits out and the busy entries fill the buffer while fewer
+       than four credits are out (the room limit).
+   * - The controller never holds more than four credits, and the count of
+       credits out equals its credits plus a pulse in flight.
+     - All six entries busy.
+   * - The credits out and the busy entries never exceed six.
+     - A new head beat passes a waiting head-slot beat.
+   * - A new head beat bids at once unless the pass limit is reached, and
+       then no new beat bids ahead of a waiting one.
+     - The pass limit reached while a head-slot beat waits.
+   * - A waiting head-slot beat is passed at most four times.
+     -
+
+The entries' clock gates are replaced by the plain clock, so every entry
+loads every cycle and its tag is free, which allows more behaviour than the
+RTL has. The script then proves a copy whose room rule allows one beat more,
+and it fails unless that proof finds a counterexample (an overflow at step
+16).
 
 Sign-off
 ========

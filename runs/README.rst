@@ -91,6 +91,15 @@ sign-off timing.
      - 4 edges, 4 tracks
      - 0
      - 27,885
+   * - ``r09_return_buffer.rst``
+     - 300ecb6, six-beat return buffer
+     - bench workload, synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 21,814
    * - ``r10_mutants.rst``
      - 8beb9dc
      - bench and mutants

@@ -27,6 +27,9 @@ class hc_write_ack;
   bit [1:0] resp;
 endclass
 
+// Data bus states, with the causes of an idle cycle
+typedef enum int {BUS_BEAT, BUS_EMPTY, BUS_WRITE, BUS_RETURN, BUS_PORT, BUS_CREDIT} hc_bus_state;
+
 class hc_controller;
   int channel;
   hc_model model;
@@ -57,6 +60,7 @@ class hc_controller;
   int read_credits_received;
   int beats_sent;
   int link_beats;
+  int bus_state;
 
   hc_command queue [$];
   hc_write_entry entries [int];
@@ -140,7 +144,7 @@ class hc_controller;
   endfunction
 
   // Drive the link outputs for this cycle
-  function void drive(int cycle, bit buffer_check);
+  function void drive(int cycle, bit credit_check);
     cmd_credit = 0;
     wcredit = 0;
     rvalid = 0;
@@ -167,9 +171,12 @@ class hc_controller;
     end
     if (!hold_reads && returns.size() > 0 && read_credits > 0) begin
       hc_return_beat beat;
-      bit clear;
+      bit credits_held;
       beat = returns.pop_front();
-      clear = buffer_check && read_credits_received >= return_depth + beats_sent;
+
+      // note that holding every credit no longer means an empty buffer, because a
+      // credit can come back while its beat still waits for the response crossbar
+      credits_held = credit_check && read_credits_received >= return_depth + beats_sent;
       rvalid = 1;
       rtag = beat.tag;
       rdata = beat.data;
@@ -177,7 +184,7 @@ class hc_controller;
       read_credits--;
       beats_sent++;
       link_beats++;
-      model.on_read_beat(channel, beat.tag, beat.data, beat.resp, clear);
+      model.on_read_beat(channel, beat.tag, beat.data, beat.resp, credits_held);
     end
     if (acks.size() > 0) begin
       hc_write_ack ack;
@@ -264,12 +271,15 @@ class hc_controller;
   endfunction
 
   // Perform one command when the data bus is free
+  // bus_state tells why the bus moved no beat in this cycle, or BUS_BEAT
   function void perform(int cycle);
     int choice;
     hc_command command;
+    bus_state = BUS_EMPTY;
     if (in_reset)
       return;
     if (busy > 0) begin
+      bus_state = BUS_BEAT;
       busy--;
       return;
     end
@@ -290,10 +300,13 @@ class hc_controller;
       choice = eligible[random.below(eligible.size())];
     end
     command = queue[choice];
+    bus_state = BUS_RETURN;
     if (!command.write && returns.size() > 2)
       return;
+    bus_state = BUS_WRITE;
     if (command.write && !entries.exists(command.tag))
       return;
+    bus_state = BUS_BEAT;
     queue.delete(choice);
     command_credit_due++;
     busy = command.length;

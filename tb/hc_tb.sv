@@ -562,6 +562,9 @@ module hc_tb;
   longint window_reads;
   longint window_stalls [4];
   longint window_starved;
+  longint window_idle [8][6];
+  bit port_full [8];
+  int report_interval = 3000;
 
   // Request shares on one channel
   int share_channel = -1;
@@ -831,10 +834,14 @@ module hc_tb;
 
   // Count beats in the throughput window
   function automatic void count_window();
+    for (int p = 0; p < 8; p++)
+      port_full[p] = model.ports[p].read_beats > 124 || model.ports[p].read_pieces > 31 ||
+                     model.distinct_ids(p, null) >= model.tracked_ids;
     for (int c = 0; c < 8; c++) begin
       window_beats += (ch_wvalid[c] === 1'b1) + (ch_rvalid[c] === 1'b1);
       window_reads += ch_rvalid[c] === 1'b1;
       window_starved += controller[c].queue.size() == 0 && controller[c].busy == 0;
+      window_idle[c][idle_cause(c)]++;
     end
     for (int p = 0; p < 8; p++) begin
       window_stalls[0] += axi_awvalid[p] === 1'b1 && axi_awready[p] !== 1'b1;
@@ -842,6 +849,54 @@ module hc_tb;
       window_stalls[2] += axi_arvalid[p] === 1'b1 && axi_arready[p] !== 1'b1;
       window_stalls[3] += axi_rvalid[p] !== 1'b1;
     end
+  endfunction
+
+  // Tell why a channel's data bus moved no beat in this cycle
+  // The bench sees the block only at its pins, so a port counts as full from the
+  // bursts it has accepted and not yet answered.
+  function automatic int idle_cause(int c);
+    hc_map map;
+    int state;
+    state = controller[c].bus_state;
+    if (state != BUS_EMPTY)
+      return state;
+    map = model.active_map();
+
+    // write pieces held for their data or a write credit
+    for (int p = 0; p < 8; p++)
+      foreach (model.ports[p].waiting_write[i]) begin
+        hc_piece piece;
+        piece = model.ports[p].waiting_write[i];
+        if (map.channel(piece.address) == c && !piece.entered)
+          return BUS_WRITE;
+        if (map.channel(piece.address) == c && !model.write_credit[c])
+          return BUS_CREDIT;
+      end
+
+    // reads held by a full reorder buffer, piece FIFO or tracker
+    for (int p = 0; p < 8; p++) begin
+      hc_port_state port;
+      port = model.ports[p];
+      if (!port_full[p])
+        continue;
+      if (axi_arvalid[p] === 1'b1 && axi_arready[p] !== 1'b1 && map.channel(axi_araddr[p]) == c)
+        return BUS_PORT;
+      foreach (port.waiting_read[i])
+        if (map.channel(port.waiting_read[i].address) == c)
+          return BUS_PORT;
+    end
+    return BUS_EMPTY;
+  endfunction
+
+  function automatic void idle_report(string label);
+    longint total [6];
+    foreach (total[k])
+      total[k] = 0;
+    for (int c = 0; c < 8; c++)
+      for (int k = 0; k < 6; k++)
+        total[k] += window_idle[c][k];
+    $display("[%0d] %s idle channel cycles: no command %0d, write data %0d, write credit %0d, read credits out %0d, port full %0d",
+             cycle, label, total[BUS_EMPTY], total[BUS_WRITE], total[BUS_CREDIT], total[BUS_RETURN], total[BUS_PORT]);
   endfunction
 
   function automatic void apb_step();
@@ -1428,6 +1483,10 @@ module hc_tb;
     window_end = window_start + 12000;
     wait_until(window_start);
     $display("[%0d] measuring", cycle);
+    while (cycle + report_interval < window_end) begin
+      wait_cycles(report_interval);
+      idle_report("so far");
+    end
     wait_until(window_end);
     traffic_on = 0;
     wait_idle(4000);
@@ -1439,6 +1498,12 @@ module hc_tb;
       $display("[%0d] ports waiting on awready %0.1f%%, wready %0.1f%%, arready %0.1f%%, with no R beat %0.1f%%", cycle,
                100.0 * window_stalls[0] / (8 * span), 100.0 * window_stalls[1] / (8 * span),
                100.0 * window_stalls[2] / (8 * span), 100.0 * window_stalls[3] / (8 * span));
+      $display("[%0d] idle cycles of each channel's data bus, by cause, over %0d cycles:", cycle, window_end - window_start);
+      $display("  channel  no command  write data  write credit  read credits out  port full");
+      for (int c = 0; c < 8; c++)
+        $display("  %7d  %10d  %10d  %12d  %16d  %9d", c, window_idle[c][BUS_EMPTY], window_idle[c][BUS_WRITE],
+                 window_idle[c][BUS_CREDIT], window_idle[c][BUS_RETURN], window_idle[c][BUS_PORT]);
+      idle_report("window");
       $display("FIGURE beats_per_cycle %0.2f", window_beats / span);
     end
   endtask
@@ -2088,7 +2153,7 @@ module hc_tb;
   // from the channel after the lead's. The middle beat loses at its port first to the lead, which holds
   // the head slot, and then to the trail, which round-robin favours, so it turns into a head-slot beat
   // while it still waits in channel 0. Port 0's only beat arrives in the step given by arrival.
-  task automatic contention_round(hc_map map, int rivals, int arrival, output int latency);
+  task automatic contention_round(hc_map map, int rivals, int arrival, output int latency, output int rival_latency);
     hc_burst lead [3];
     hc_burst middle [3];
     hc_burst trail [3];
@@ -2153,23 +2218,41 @@ module hc_tb;
     $display("[%0d] contention: %0d rival beats, port 0 beat in step %0d took %0d cycles", cycle, rivals, arrival, latency);
     if (latency > 8)
       model.fail("contention_latency", $sformatf("port 0 oldest beat took %0d cycles behind %0d rival head-slot beats on channel 0", latency, rivals));
+
+    // measure each rival from its port's head beat to its own rvalid
+    rival_latency = 0;
+    for (int k = 0; k < rivals; k++) begin
+      int wait_cycles;
+      wait_cycles = middle[k].out_cycle[0] - lead[k].out_cycle[0];
+      $display("[%0d] contention: rival port %0d beat followed its head beat by %0d cycles", cycle, k + 1, wait_cycles);
+      if (wait_cycles > rival_latency)
+        rival_latency = wait_cycles;
+    end
+    if (rival_latency > 14)
+      model.fail("contention_rival_latency", $sformatf("a rival beat waited %0d cycles behind its port's head beat", rival_latency));
   endtask
 
   task automatic test_contention();
     hc_map map;
     int latency;
+    int rival_latency;
     int worst;
+    int rival_worst;
     map = model.active_map();
     worst = 0;
+    rival_worst = 0;
 
     // sweep port 0's arrival with two and then three rivals
     for (int rivals = 2; rivals <= 3; rivals++)
       for (int arrival = 7; arrival <= 9; arrival++) begin
-        contention_round(map, rivals, arrival, latency);
+        contention_round(map, rivals, arrival, latency, rival_latency);
         if (latency > worst)
           worst = latency;
+        if (rival_latency > rival_worst)
+          rival_worst = rival_latency;
       end
     $display("FIGURE contention_latency %0d", worst);
+    $display("FIGURE contention_rival_latency %0d", rival_worst);
   endtask
 
   // Tracker: one direction never starves the other

@@ -396,8 +396,10 @@ Outline
 
 The outline is a rectangle twice as wide as tall, sized for 47% utilization
 of the core by cells and macros. The utilization is low because the
-crossbars are bound by wiring. The floorplan sizes it from the netlist, with
-every flop counted as the scan flop that replaces it. The figures below are
+crossbars are bound by wiring. It was sized from the frozen netlist, with
+every flop counted as the scan flop that replaces it, and the floorplan keeps
+it whatever the netlist, so a later change only raises the utilization. The
+six-beat return buffer of run 09 raised it to 48.9%. The figures below are
 those of the frozen netlist, and the die adds a margin of 2.16 um on each
 side of the core.
 

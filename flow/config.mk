@@ -20,8 +20,8 @@ export FAST_LIB_FILES   = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export GDS_ALLOW_EMPTY  = fake.*
 
 # Floorplan
-# CORE_UTILIZATION only seeds the first outline. The floorplan script replaces it with one
-# sized from the netlist and the scan flops that replace its flip-flops.
+# CORE_UTILIZATION only seeds the first outline. The floorplan script replaces it with the
+# outline fixed at RTL freeze.
 export CORE_UTILIZATION   = 47
 export CORE_ASPECT_RATIO  = 0.5
 export CORE_MARGIN        = 2.16

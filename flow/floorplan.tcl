@@ -17,7 +17,7 @@ proc master_area { master } {
 }
 
 # Sum cell and macro areas
-# Every flip-flop becomes a scan flop after this step, so the outline is sized for the scan
+# Every flip-flop becomes a scan flop after this step, so the utilization counts the scan
 # version of each one.
 set cell_area 0.0
 set macro_area 0.0
@@ -34,19 +34,17 @@ foreach inst [$block getInsts] {
     set scan_growth [expr { $scan_growth + [master_area $scan_master] - [master_area $master] }]
   }
 }
-set utilization [expr { $::env(CORE_UTILIZATION) / 100.0 }]
-set core_area [expr { ($cell_area + $scan_growth + $macro_area) / $utilization }]
 puts [format "Floorplan: cells %.0f um2, scan flops %.0f um2 more, macros %.0f um2" \
   $cell_area $scan_growth $macro_area]
 
 # Size the core
-# The height is a whole number of row pairs, so both supply rails end the core, and each
-# column is a whole number of 0.432 um steps, where the sites and the M5 tracks line up.
+# The outline was fixed at RTL freeze from the frozen netlist at 47% utilization and a 2:1
+# aspect (Specification, Floorplan), so that a later change of the netlist keeps it. The
+# height is a whole number of row pairs, so both supply rails end the core, and each column
+# is a whole number of 0.432 um steps, where the sites and the M5 tracks line up.
 set column_step 0.432
-set aspect $::env(CORE_ASPECT_RATIO)
-set core_height [expr { sqrt($core_area * $aspect) }]
-set core_height [expr { round($core_height / (2 * $row_height)) * 2 * $row_height }]
-set column_width [expr { round($core_height / $aspect / $columns / $column_step) * $column_step }]
+set core_height [expr { 331 * 2 * $row_height }]
+set column_width [expr { 103 * $column_step }]
 set core_width [expr { $columns * $column_width }]
 set margin $::env(CORE_MARGIN)
 set die_width [expr { $core_width + 2 * $margin }]

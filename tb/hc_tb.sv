@@ -502,6 +502,7 @@ module hc_tb;
   localparam bit [11:0] MASK0 = 12'h00C;
   localparam int RESET_CYCLES = 43;
   localparam int RETURN_SPREAD = 14;
+  localparam int HOLD_CYCLES = 20;
   localparam bit [11:0] spare_offsets [4] = '{12'h018, 12'h009, 12'h100, 12'hFFC};
 
   // Bench state
@@ -1576,6 +1577,7 @@ module hc_tb;
       credit_probe();
     end
     reset_in_test_mode();
+    hold_in_test_mode();
     traffic_percent = 5;
     sweep_apply(2);
   endtask
@@ -1611,6 +1613,81 @@ module hc_tb;
     probe_traffic(1);
     credit_probe();
   endtask
+
+  // Run clk_mc in test mode with scan_clk low and work in flight
+  task automatic hold_in_test_mode();
+    logic [203:0] held [17];
+    bit changed;
+    bit moved;
+
+    // start 16-beat reads and writes on every port
+    $display("[%0d] clk_mc runs for %0d cycles in test mode with bursts in flight", cycle, HOLD_CYCLES);
+    for (int p = 0; p < 8; p++) begin
+      send(make_burst(1, p, 5, private_address(p, 1), 16));
+      send(make_burst(0, p, 6, private_address(p, 1), 16));
+    end
+    wait_cycles(12);
+
+    // stop the cycle engine after a clk_mc edge, then switch while all clocks are low
+    // The engine must step exactly once between two edges of the block's clk_mc tree, so
+    // this task stops it here and takes the next step itself on the way back.
+    @(negedge pclk);
+    @(posedge clk_mc);
+    running = 0;
+    @(negedge clk_mc);
+    test_mode = 1;
+    for (int group = 0; group < 17; group++)
+      held[group] = output_group(group);
+
+    // check that no output moves while only clk_mc runs
+    changed = 0;
+    for (int count = 1; count <= HOLD_CYCLES && !changed; count++) begin
+      @(negedge clk_mc);
+      for (int group = 0; group < 17 && !changed; group++)
+        if (output_group(group) !== held[group]) begin
+          model.fail("test_mode_hold", $sformatf("%s outputs changed in clk_mc cycle %0d of test mode", group_name(group), count));
+          changed = 1;
+        end
+    end
+
+    // return to function mode and take the skipped step
+    @(negedge pclk);
+    @(negedge clk_mc);
+    test_mode = 0;
+    step();
+    @(posedge clk_mc);
+    running = 1;
+
+    // check that the bursts move on and complete
+    moved = 0;
+    repeat (4) begin
+      @(negedge clk_mc);
+      for (int group = 0; group < 16; group++)
+        moved |= output_group(group) !== held[group];
+    end
+    if (!moved)
+      model.fail("test_mode_hold", "no output moved after test mode, so the hold showed nothing");
+    wait_idle(3000);
+  endtask
+
+  // Block outputs by port, by channel, then APB and scan_out
+  function automatic logic [203:0] output_group(int group);
+    if (group < 8)
+      return {axi_awready[group], axi_wready[group], axi_arready[group], axi_bvalid[group], axi_bid[group], axi_bresp[group],
+              axi_rvalid[group], axi_rid[group], axi_rdata[group], axi_rresp[group], axi_rlast[group]};
+    if (group < 16)
+      return {ch_cmd_valid[group - 8], ch_cmd_write[group - 8], ch_cmd_addr[group - 8], ch_cmd_len[group - 8], ch_cmd_tag[group - 8],
+              ch_wvalid[group - 8], ch_wdata[group - 8], ch_wstrb[group - 8], ch_wlast[group - 8], ch_wtag[group - 8], ch_rcredit[group - 8]};
+    return {apb_prdata, apb_pready, apb_pslverr, scan_out};
+  endfunction
+
+  function automatic string group_name(int group);
+    if (group < 8)
+      return $sformatf("port %0d", group);
+    if (group < 16)
+      return $sformatf("channel %0d", group - 8);
+    return "APB and scan";
+  endfunction
 
   task automatic scan_cycles(int count);
     repeat (count) begin

@@ -51,7 +51,8 @@ design through its ports only and uses no DPI and no files.
      - Register accesses, applies, and accesses while a domain is in reset.
    * - Clocks
      - clk_mc from ``+period_ns`` and pclk at 10 ns. scan_clk runs at 10 ns
-       only while ``test_mode`` is 1 in one case of ``reset_both``, and
+       only while ``test_mode`` is 1 in one case of ``reset_both``. In a
+       second case of that run it stays low in test mode while clk_mc runs.
        ``scan_en`` is always 0.
 
 Each run has a watchdog, reports its progress as it goes, and ends with
@@ -115,7 +116,11 @@ The runs are named by their plusargs, and ``random`` runs with
        after and a check of the credits. Both reset pins are also held low
        for 8 scan_clk cycles with ``test_mode`` at 1, after which the
        registers, LOADED, the map in force and the credits must be
-       unchanged.
+       unchanged. Then, with 16-beat reads and writes in flight on every
+       port, ``test_mode`` rises between two clk_mc edges and clk_mc runs
+       for 20 cycles with scan_clk low. No block output may change in that
+       time, and the bursts must complete once the block is back in the
+       functional mode.
    * - ``+test=apply``
      - The register map and its refused accesses, a new map applied in each
        of 41 cycles of incoming 16-beat bursts on every port, ``presetn``
@@ -282,8 +287,8 @@ Mutants
 The mutation check of the sign-off command draws 30 mutants over all modules
 and 20 more in control logic, and the bench must catch 26 and 14 of them. The
 first mutation run (run 03) caught 26 and 14, with ten survivors. The bench
-was then extended for them, and the whole mutation run of run 10 (commit
-8beb9dc) gave these figures.
+was then extended for them in run 10, and later for the test clock mux. The
+mutation run on commit d774333, recorded with run 10, gave these figures.
 
 .. list-table::
    :header-rows: 1
@@ -294,9 +299,9 @@ was then extended for them, and the whole mutation run of run 10 (commit
      - Bar
      - Survivors
    * - All modules
-     - 27 of 30
+     - 28 of 30
      - 26 of 30
-     - 3 (``hc_sram_64x64.v:14``, ``hc_clock_mux.v:16``, ``hc_rob.v:339``)
+     - 2 (``hc_sram_64x64.v:14``, ``hc_rob.v:339``)
    * - Control logic
      - 17 of 20
      - 14 of 20
@@ -348,10 +353,11 @@ the test clock mux brought into the draw since.
        in order, so the check measures the arbiter at the channel pins.
    * - ``hc_clock_mux.v:16``, the select inverter's input stuck at 0 in the
        clk_mc mux
-     - Not caught. With ``test_mode`` at 1 the clk_mc domain is then clocked
-       by clk_mc as well as scan_clk, and in the test-mode case of
-       ``reset_both`` that domain is idle, so the extra edges change
-       nothing. No test has been written for it yet.
+     - Caught in ``reset_both`` by the test-mode hold (``port 1 outputs
+       changed in clk_mc cycle 1 of test mode``). The mutant clocks the
+       clk_mc domain with clk_mc as well as scan_clk in test mode. The
+       older test-mode case could not see this, because the domain was
+       idle there and the extra edges changed nothing.
 
 Each proof puts the original and the mutated ``hc_wpend`` side by side in
 one miter (``tb/formal/hc_wpend_miter.sv``) and proves with PDR that all

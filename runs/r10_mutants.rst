@@ -139,6 +139,9 @@ Not checked
 * The draw now holds ``hc_clock_mux.v:16`` (the clk_mc mux's select inverter
   input stuck at 0), which came in with the named AND-OR cell of the test
   clock mux after run 03. It survives and has no test yet.
+  A later ``make mutants`` on commit d774333, after the test-mode hold was
+  added to ``reset_both``, caught it there and passed with 28 of 30 and 17
+  of 20 in 1,303 s.
 * The bench runs took 46 s in all on a loaded machine, and the command
   notes that this is over 40 s. They were not timed on an idle one.
 * The earlier, uncommitted form of the order checks passed all twelve runs

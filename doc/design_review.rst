@@ -261,33 +261,37 @@ timing, verification and the documents. A proof on the channel unit, with a
 controller that sends a beat only against a credit, showed that the return
 buffer never overflows, that the controller never holds more than four
 credits, and that a beat arriving for its port's reorder head bids in the
-next cycle. No fault was found in the credit rule. The table gives the
-findings that needed a change and how each was resolved.
+next cycle while the new-head priority is on. No fault was found in the
+credit rule. The table gives the findings that needed a change and how each
+was resolved.
 
 .. list-table::
    :header-rows: 1
-   :widths: 7 38 33 22
+   :widths: 7 10 35 28 20
 
    * - ID
+     - Severity
      - Finding
      - Resolution
      - Covered by
    * - R9-1
+     - Should fix
      - A head-slot beat that was not at the head when it arrived could be
        passed by new head beats for as long as they kept arriving (20
        cycles in a row in one proof trace).
      - The channel counts the passes and turns the new-head priority off
-       after four, until no head-slot beat waits. A waiting head-slot beat
-       bids within 10 cycles.
+       after four, until no head-slot beat waits.
      - ``make formal`` (at most four passes, and a trace that reaches the
-       limit), and the rival beats' wait in ``+test=return``.
+       limit). No bench run reaches the limit.
    * - R9-2
+     - Should fix
      - The path from the reorder head copies into the bid select grew from
        558 to 731 ps on an unsized netlist of the channel unit.
      - The pass limit acts through a register, and the path is 648 ps on
        the same kind of netlist.
-     - Placed timing is still to be run.
+     - The routed design of run 09's layout (see the second review).
    * - R9-3
+     - Should fix
      - The rvalid pin reached the credit pulse and the credit count through
        eight gate levels.
      - Both next values are computed from registers, and the pin selects
@@ -295,6 +299,7 @@ findings that needed a change and how each was resolved.
        against 648 ps before.
      - The unsized netlist of the channel unit.
    * - R9-4
+     - Should fix
      - The link model still returns a credit when an entry frees, with as
        many credits as entries.
      - The Protocol Models document says so. The new rule is proved on the
@@ -302,9 +307,61 @@ findings that needed a change and how each was resolved.
      - ``make formal``, which fails on a copy whose room rule allows one
        beat more.
    * - R9-5
+     - Should fix
      - No check at the point of overflow or of credit underflow, no cover
        point for the new rule, and one workload seed.
      - The channel unit asserts both in simulation and in the proof. The
        proof reaches the room limit, a full buffer, an overtake and the
        pass limit. The workload ran with four seeds.
-     - All bench runs, ``make formal``.
+     - All bench runs, ``make formal``. Gate-level simulation and the
+       equivalence check of this RTL run only in the whole sign-off run.
+
+A second review checked the fixes on the RTL of commit 1100a8f. ``make formal``
+passes, the rvalid pin reaches its flops through three gates, and a waiting
+head-slot beat is passed at most four times. It found that the read-data
+latency rises above 5 cycles while the pass limit holds the new-head priority
+off, which the documents did not say.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 10 35 28 20
+
+   * - ID
+     - Severity
+     - Finding
+     - Resolution
+     - Covered by
+   * - R9-6
+     - Should fix
+     - While the pass limit holds the new-head priority off, a beat that
+       arrives for its port's reorder head waits one cycle for each older
+       head-slot beat (6 cycles in a directed case). A count of the entries
+       allows at most three, so 8 cycles.
+     - The Specification and Interface documents give 5 cycles, or up to 8
+       while the limit holds.
+     - The 8-cycle bound is argued from the entries and not proved. No bench
+       case reaches the limit. Both stay open.
+   * - R9-7
+     - Should fix
+     - This section claimed a 10-cycle wait for a passed beat and a bench
+       case that reaches the limit, neither of which was shown.
+     - Both claims are taken out, and the table gives a severity.
+     - This document.
+   * - R9-8
+     - Note
+     - A stream of new head beats can keep the priority off indefinitely.
+       Beats then bid oldest first, so nothing starves.
+     - None needed.
+     -
+   * - R9-9
+     - Note
+     - The check of a waiting head-slot beat adds a path from the head copies
+       to the pass count, and rvalid still loads 46 flops (16 at freeze).
+     - Timed in the layout of the whole sign-off run.
+     - The sign-off run's slack check.
+   * - R9-10
+     - Note
+     - ``formal/run.sh`` accepts any failure of the loosened copy, not only
+       a counterexample.
+     - Open.
+     -

@@ -353,7 +353,8 @@ for the same channel, and for read data the master holds rready high.
      - 8 cycles
 
 The read-data bound also holds when the beat finds older beats of other
-ports in its channel's return buffer, and it then takes 5 cycles. A beat of
+ports in its channel's return buffer. It then takes 5 cycles, or up to 8
+while the channel's pass limit holds the new-head priority off. A beat of
 another port that waits at its port's head in that buffer is passed by at
 most four such beats before it is sent. The controller sends one read beat
 for each credit and never holds more than four. A returned credit says

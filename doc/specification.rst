@@ -177,16 +177,21 @@ The oldest read beat competes only with beats already in its channel's
 return buffer, because any of the six buffered beats may bid. It arrives as
 a beat for its port's reorder head, and such a beat bids in the cycle after
 it arrives, ahead of older head-slot beats of other ports, so it takes 5
-cycles whatever the buffer holds. A head-slot beat that was not at the head
+cycles while that priority is on. A head-slot beat that was not at the head
 when it arrived, or that lost a bid as an other beat, waits while new head
 beats go ahead of it. The channel counts the cycles in which a new head beat
 passes a waiting head-slot beat, and clears the count only when no head-slot
 beat waits. After four such passes it turns the new-head priority off, so
 the head-slot beats bid oldest first, one a cycle, until none waits. A
-waiting head-slot beat is therefore passed at most four times and bids
-within 10 cycles, and a new head beat that arrives while the priority is off
-waits one cycle for each older head-slot beat. The switch is a register, so
-it adds no gate to the path from the reorder head copies. With the four-beat
+waiting head-slot beat is therefore passed at most four times, which the
+proof of ``make formal`` shows. A new head beat that arrives while the
+priority is off waits one cycle for each older head-slot beat. The previous
+bid and the free entry that the beat takes leave room for at most three of
+them, so it takes at most 8 cycles, which meets the bound. That count is an
+argument from the entries, not a proof, and no bench run reaches the pass
+limit yet (6 cycles in a directed case of the channel unit). The switch is a
+register, but the check of whether a head-slot beat waits adds a path from
+the reorder head copies to the pass count. With the four-beat
 buffer of the RTL freeze, a beat for a reorder head waited behind up to three
 older head-slot beats, one cycle each, which took 8 cycles with the reorder
 bypass and 10 without it (Design Review document, SR-5).

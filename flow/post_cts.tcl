@@ -59,11 +59,14 @@ puts [format "post_cts: clk_mc registers at %.1f ps" $register_mean]
 # With SLVT buffers the registers arrive near 273 ps, and the macro branches on the east
 # side cannot land 60 ps before that. Buffers at the root of the register tree, ahead of
 # the point where the macro spine leaves the mux, move the registers toward the plan's
-# 290 ps and give the macro branches that much more time.
+# 290 ps and give the macro branches that much more time. The estimate here read 1 to 7
+# ps below the routed mean in run 08, so the buffers aim at 295 ps, and the last one is
+# taken out again when it leaves the mean further from that than before.
 set mc_mux [$block findInst u_clk_mc_mux.u_cell]
 set mux_box [$mc_mux getBBox]
+set planned_mean 295.0
 set added 0
-while { $register_mean < 284.0 && $added < 3 } {
+while { $added < 3 } {
   set roots {}
   foreach iterm [[[$mc_mux findITerm Y] getNet] getITerms] {
     if { ![$iterm isOutputSignal] } {
@@ -74,8 +77,19 @@ while { $register_mean < 284.0 && $added < 3 } {
     -location [list [expr { [$mux_box xMax] / double([$block getDbUnitsPerMicron]) + 2.0 }] \
       [expr { [$mux_box yMin] / double([$block getDbUnitsPerMicron]) }]] \
     -buffer_name register_tree_delay -net_name register_tree_delay
+  foreach iterm [[[$mc_mux findITerm Y] getNet] getITerms] {
+    if { ![$iterm isOutputSignal] } {
+      set delay [$iterm getInst]
+    }
+  }
   estimate_parasitics -placement
-  set register_mean [mean_arrival clk_mc]
+  set delayed_mean [mean_arrival clk_mc]
+  if { abs($delayed_mean - $planned_mean) >= abs($register_mean - $planned_mean) } {
+    remove_buffers [$delay getName]
+    estimate_parasitics -placement
+    break
+  }
+  set register_mean $delayed_mean
   incr added
 }
 puts [format "post_cts: clk_mc registers at %.1f ps after %d root delay buffers" $register_mean $added]

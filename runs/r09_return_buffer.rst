@@ -223,12 +223,58 @@ assertion that the credits out and the busy entries never exceed six::
 
     [83000] %Error: hc_channel.v:502: Assertion failed in hc_tb.dut.g_channel[0].u_channel: 'assert' failed.
 
+Layout
+======
+
+The change was laid out with the flow of run 08 in two trials, each from the
+netlist to GDS in about 22 minutes on 8 threads. The floorplan now keeps the
+outline of the RTL freeze, which the larger netlist fills to 48.9%. The
+figures come from ``make pnr-check-clock``, ``pnr-check-clock-slew`` and
+``pnr-check-cells`` on the extracted routed design, and setup from the flow's
+report at SS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Change
+     - Register mean
+     - Port registers
+     - Queue read offset
+     - Slew at TT
+     - Hold cells
+     - Setup
+   * - e
+     - flow of run 08d
+     - 287.6
+     - 258.9 to 308.0
+     - -40.0, missed
+     - 54.4
+     - 17,256 (4.5%)
+     - +24.5
+   * - f
+     - root delay aimed at 295 ps
+     - 307.2
+     - 278.5 to 326.8
+     - -51.4, met
+     - 55.6
+     - 17,804 (4.6%)
+     - +9.9
+
+With the larger netlist the register tree came out at 286 ps after the
+tree, above the fixed threshold of 284 ps, so trial e added no root delay
+buffer, and the queue read clocks missed their offset by 5 ps. Trial f aims
+the delay buffers at 295 ps and takes the last one out when it leaves the
+mean further off, which keeps one buffer on both netlists. Every own check
+passes on trial f, with 3.2 ps of margin at the latest port register. The
+design meets setup at SS by 9.9 ps, on paths inside the ports' AXI skid
+registers. On trial f the worst path from the reorder head copies into a
+channel's bid select, which the review asked to see placed, has 69.3 ps of
+slack, and the worst path from a channel's rvalid pin 132.2 ps.
+
 Not run
 =======
 
-Placement and routing, placed timing, gate-level simulation and the
-equivalence check were not run on this change, so no layout timing or
-utilization figure is measured. The review asked for placed timing of the
-path into the bid select, which is still open. The outline stays as frozen, and by the specification's count
-the cells and macros now fill 48.9% of the core. Write data at the port is now the largest cause of idle
+Gate-level simulation and the equivalence check of this change run only in the
+whole sign-off run, which is recorded separately. Write data at the port is now the largest cause of idle
 cycles, and it is left open.

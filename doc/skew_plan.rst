@@ -4,7 +4,8 @@ hagfish-chr useful skew plan
 
 clk_mc enters the block at the west edge, where its test clock mux is the
 root of two trees. The register tree serves the registers at a mean insertion
-delay near 290 ps at SS. A spine of three buffers along the middle of the core
+delay near 300 ps at SS (290 ps planned, 307 ps routed, as the insertion
+budget below explains). A spine of three buffers along the middle of the core
 feeds the register files' clock gates on branches of their own, so that the
 macro clocks arrive earlier than the mean by the offsets below. The offsets buy
 time on the macro paths, and each of them has a cost in setup on the paths
@@ -126,7 +127,8 @@ Insertion headroom
 The 350 ps cap leaves 60 ps above the 290 ps mean. The early groups sit at
 230 and 250 ps, well inside it. The port registers can spread by 40 ps on
 either side of the mean. A core register at the 0 offset may arrive at most
-60 ps after the mean.
+60 ps after the mean. At the routed mean of 307 ps the cap
+leaves 43 ps, and the latest sink uses 20 of them.
 
 Hold exposure at FF
 ===================
@@ -156,15 +158,16 @@ more than that allowance. Run 07 built a tree of this plan whose registers sat
 90 ps later than planned, and repair then added 33,574 hold cells (9.0% of cell
 area). With the tree of run 08d, 297.5 ps at the mean, repair added 15,870
 (4.3%), because the uncommon part of each path, which the 5% derate acts on,
-is shorter.
+is shorter, and the layout of the sign-off run needed 17,804 (4.6%).
 
 Insertion budget
 ================
 
-The table follows two paths of the routed design at SS (run 08d), from the
-clock pin to a register at the mean and to the latest register. Each row gives
-the stage's cell and the arrival at its output, so the difference between rows
-is the cell's delay with the wire ahead of it. The farthest corner of the core
+The table follows two paths of the routed design at SS, from the clock pin to
+a register at the mean and to the latest register, on the layout of the
+sign-off run of commit e46b8c6 (``runs/r12_signoff.rst``). Each row gives the
+stage's cell and the arrival at its output, so the difference between rows is
+the cell's delay with the wire ahead of it. The farthest corner of the core
 lies about 450 um of Manhattan wire from the clock pin, and the tree reaches
 it in five buffer levels.
 
@@ -178,53 +181,52 @@ it in five buffer levels.
      - Latest register (ps)
    * - Clock pin and test clock mux
      - AO22x2 (SLVT)
-     - 31
-     - 31
+     - 30
+     - 30
    * - Root delay buffer
      - BUFx16f (SLVT)
-     - 52
-     - 52
+     - 51
+     - 51
    * - Tree root at the mux
      - BUFx24 (SLVT)
-     - 75
-     - 75
-   * - Trunk to x = 156 um
-     - BUFx12f
-     - 124
-     - 124
+     - 73
+     - 73
+   * - Trunk to x = 162 um
+     - BUFx16f
+     - 138
+     - 138
    * - Distribution, level 3
-     - BUFx24 or BUFx16f
-     - 165
-     - 173
+     - BUFx24 or BUFx12f
+     - 192
+     - 194
    * - Distribution, level 4
-     - BUFx16f or BUFx24
-     - 221
-     - 229
+     - BUFx12f or BUFx16f
+     - 233
+     - 234
    * - Leaf buffer
      - BUFx12f
-     - 262
-     - 266
+     - 269
+     - 282
    * - Clock gate
      - ICGx5 (SLVT)
-     - (none)
-     - 296
-   * - Buffer below the gate
-     - BUFx12f or BUFx24
-     - 294
+     - 308
      - 322
    * - Register clock pin
      -
-     - 298
-     - 328
+     - 308
+     - 327
 
-Each level costs 40 to 50 ps at SS, of which the wire to it is 5 to 20 ps. The
-tree without the root delay buffer gave a register mean of 273 ps, which leaves
-the register files' gates too little time: a branch from the spine to a
-register file at the east end takes about 240 ps however it is buffered, since
-the spine itself reaches three quarters of the core width only at 184 ps.
-The delay buffer brings the mean to the plan's 290 ps at placement (297.5 ps
-routed), and the plan keeps 290 ps. The register files' clocks then run as
-follows (run 08d):
+Each level costs 35 to 65 ps at SS, of which the wire to it is 5 to 30 ps; the
+trunk's 160 um cost 30 ps of wire alone. Without the root delay buffer the tree
+gave a register mean of 273 ps on the frozen netlist (run 08) and 286 ps on the
+netlist of run 09, which leaves the register files' gates too little time: a
+branch from the spine to a register file at the east end takes about 240 ps
+however it is buffered, since the spine itself reaches three quarters of the
+core width only at 184 ps. The flow therefore aims the register tree at 295 ps
+after the tree, which came to 307.2 ps once routed. The register mean moves
+from the plan's 290 ps to 307 ps, within the limits: the latest sink is 326.8 ps
+against 350 ps, and the port registers lie from 278.5 to 326.8 ps against 250
+to 330 ps. The register files' clocks then run as follows:
 
 .. list-table::
    :header-rows: 1
@@ -236,36 +238,36 @@ follows (run 08d):
      - East reorder macro (ps)
    * - Test clock mux
      - AO22x2 (SLVT)
-     - 31
-     - 31
+     - 30
+     - 30
    * - Spine, west, middle and east taps
      - BUFx24 (SLVT)
-     - 69
-     - 69, 140, 184
+     - 68
+     - 68, 138, 184
    * - Branch buffer at the tap
      - BUFx12f (SLVT)
-     - 96
-     - 206
+     - 92
+     - 204
    * - Repeater on the branch
      - BUFx16f (SLVT)
-     - 118
-     - 236
+     - 114
+     - 234
    * - Delay buffers before the gate
      - BUFx2
-     - 205 after four
+     - 217 after five
      - none
    * - Clock gate
      - ICGx8DC (SLVT)
-     - 232
-     - 273
+     - 245
+     - 269
    * - Macro clock pin
      -
-     - 235
-     - 276
+     - 247
+     - 272
 
 A macro near the clock entry gets delay buffers until it lands at its
 target, and the last buffer is taken out again where it would overshoot by
-more than it closes. The macros of the east quarter arrive 20 to 40 ps after
+more than it closes. The macros of the east quarter arrive up to 25 ps after
 their targets, so each group meets its offset on its mean with the spread
 that the next section gives.
 
@@ -274,9 +276,9 @@ Realized arrivals
 
 The realized figures come from the routed database with ``make pnr-check-clock``,
 which fails when a group misses its plan by more than 15 ps at SS or a sink exceeds a
-limit, and reports the same figures at FF. The table gives run 08d
-(``runs/r08_clock_tree.rst``), on the layout that the sign-off run rebuilds. Offsets
-are against the register mean of each corner, 297.5 ps at SS and 204.1 ps at FF.
+limit, and reports the same figures at FF. The table gives the layout of the sign-off
+run of commit e46b8c6. Offsets are against the register mean of each corner, 307.2 ps
+at SS and 214.8 ps at FF.
 
 .. list-table::
    :header-rows: 1
@@ -288,49 +290,45 @@ are against the register mean of each corner, 297.5 ps at SS and 204.1 ps at FF.
      - Offset at SS
      - Offset at FF
    * - Reorder read clock
-     - 230 ps (-60)
-     - 226 to 276 ps
-     - -53.0 ps, met
-     - -41.6 ps
+     - -60 ps
+     - 227 to 272 ps
+     - -60.7 ps, met
+     - -51.0 ps
    * - Reorder write clock
-     - 250 ps (-40)
-     - 238 to 278 ps
-     - -40.4 ps, met
-     - -34.8 ps
+     - -40 ps
+     - 255 to 275 ps
+     - -43.2 ps, met
+     - -41.6 ps
    * - Queue read clock
-     - 230 ps (-60)
-     - 232 to 263 ps
-     - -49.8 ps, met
-     - -41.9 ps
+     - -60 ps
+     - 251 to 264 ps
+     - -51.4 ps, met
+     - -47.1 ps
    * - Queue write clock
-     - 250 ps (-40)
-     - 254 to 273 ps
-     - -34.0 ps, met
-     - -31.8 ps
+     - -40 ps
+     - 270 to 293 ps
+     - -30.7 ps, met
+     - -34.9 ps
    * - Reorder head loop
-     - 290 ps (0)
+     - 0
      - 1,080 sinks
-     - -0.6 ps, met
-     - +2.8 ps
+     - -0.8 ps, met
+     - +1.4 ps
    * - Port registers
      - 250 to 330 ps
-     - 272.1 to 326.4 ps
-     - -25.4 to +28.9 ps, met
-     - 182.8 to 227.0 ps
+     - 278.5 to 326.8 ps
+     - -28.7 to +19.6 ps, met
+     - 194.7 to 230.0 ps
    * - All sinks, maximum
      - at most 350 ps
-     - 327.5 ps
+     - 326.8 ps
      - met
-     - 227.3 ps
+     - 230.0 ps
 
-At FF every delay shrinks by about a third, and the offsets with it, so the
-read clocks land about 42 ps early there. The hold exposure that the offsets
-cause is therefore smaller at FF than the SS figures suggest.
-
-The spread within a group comes from the distance to the clock entry. The macros
-of the west half land within 10 ps of their targets, and those of the east
-quarter 20 to 40 ps after them, because the spine and its branches cost about
-0.4 ps a micron at SS. A group's mean meets its offset, but an east macro gains
-only 20 to 40 ps of its planned 60 ps. That costs little: at SS the paths from
-and to the four macros of the east quarter keep at least 89 ps of setup slack,
-and their read data paths over 400 ps (run 08d).
+At FF every delay shrinks by about a third, and the offsets less so, so the read
+clocks still land about 50 ps early there. The spread within a group comes
+from the distance to the clock entry, because the spine and its branches cost
+about 0.4 ps a micron at SS. A group's mean meets its offset, but a macro of
+the east quarter gains less than its planned offset. That costs little: at SS
+the paths into the four macros of the east quarter keep at least 79 ps of
+setup slack and 97 ps of hold slack, and their read data paths over 440 ps.

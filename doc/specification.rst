@@ -579,7 +579,7 @@ the modes.
 
 clk_mc enters at the west edge, and its test clock mux is the root of two
 trees. The register tree is built by the tree builder behind one delay buffer,
-which sets the mean insertion delay near 290 ps. A spine of three buffers
+which sets the mean insertion delay near 300 ps (307 ps routed). A spine of three buffers
 along the middle of the core feeds the register files' clock gates on
 branches of their own, so that the macro clocks arrive early by the offsets
 that the Useful Skew Plan document gives.

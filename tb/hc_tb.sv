@@ -2201,8 +2201,9 @@ module hc_tb;
     end
     $display("FIGURE head_beat_latency %0d", worst);
 
-    // Run the contention rounds here too, because the bench is limited to twelve runs
+    // Run the contention and pass limit rounds here too, because the bench is limited to twelve runs
     test_contention();
+    test_pass_limit();
 
     request_fairness(6);
     for (int c = 0; c < 8; c++)
@@ -2330,6 +2331,111 @@ module hc_tb;
       end
     $display("FIGURE contention_latency %0d", worst);
     $display("FIGURE contention_rival_latency %0d", rival_worst);
+  endtask
+
+  // Rival head-slot beats passed by a stream of new head beats in channel 0
+  // The rivals are set up as in contention_round. Ports 0 and those above the rivals each read
+  // one beat from channel 0, so every such beat is its port's oldest and bids as a new head beat.
+  // Channel 0 streams them from the given step as fast as its credits allow. Once four have passed
+  // a waiting rival, the later ones wait behind the rivals, up to 3 cycles, so 8 in all. A rival
+  // follows its head beat by 9 cycles with no passes (contention_rival_latency), so the 13-cycle
+  // limit allows one cycle for each of at most four passes.
+  task automatic pass_limit_round(hc_map map, int rivals, int arrival, output int latency, output int rival_wait);
+    hc_burst lead [3];
+    hc_burst middle [3];
+    hc_burst trail [3];
+    hc_burst heads [$];
+    bit release_step [8][16];
+    int start;
+    latency = 0;
+    rival_wait = 0;
+
+    // hold every channel and queue the rivals' reads one port at a time
+    for (int c = 0; c < 8; c++)
+      controller[c].hold_reads = 1;
+    for (int k = 0; k < rivals; k++) begin
+      int port;
+      port = k + 1;
+      lead[k] = make_burst(0, port, 0, address_on(map, 2 * k + 1, port), 1);
+      middle[k] = make_burst(0, port, 1, address_on(map, 0, port), 1);
+      trail[k] = make_burst(0, port, 2, address_on(map, 2 * k + 2, port), 1);
+      send(lead[k]);
+      send(middle[k]);
+      send(trail[k]);
+      start = cycle;
+      while (cycle - start < 200 && (controller[0].returns.size() < k + 1 || controller[2 * k + 1].returns.size() < 1 || controller[2 * k + 2].returns.size() < 1))
+        @(posedge clk_mc);
+      release_step[0][k] = 1;
+      release_step[2 * k + 1][k] = 1;
+      release_step[2 * k + 2][k + 4] = 1;
+    end
+
+    // queue the new head beats behind them on channel 0
+    heads.push_back(make_burst(0, 0, 0, address_on(map, 0, 0), 1));
+    for (int port = rivals + 1; port < 8; port++)
+      heads.push_back(make_burst(0, port, 0, address_on(map, 0, port), 1));
+    foreach (heads[i])
+      send(heads[i]);
+    start = cycle;
+    while (cycle - start < 200 && controller[0].returns.size() + controller[0].queue.size() < rivals + heads.size())
+      @(posedge clk_mc);
+
+    // release the rivals in their steps and then stream channel 0
+    for (int step = 0; step < arrival; step++) begin
+      for (int c = 0; c < 8; c++)
+        controller[c].hold_reads = !release_step[c][step];
+      @(posedge clk_mc);
+    end
+    for (int c = 0; c < 8; c++)
+      controller[c].hold_reads = 0;
+    wait_idle(1000);
+    foreach (heads[i])
+      if (!heads[i].done()) begin
+        model.fail("bench", $sformatf("%s did not complete in the pass limit pattern", heads[i].text()));
+        return;
+      end
+
+    // measure each new head beat from the channel pins to rvalid
+    foreach (heads[i]) begin
+      int wait_cycles;
+      wait_cycles = heads[i].out_cycle[0] - heads[i].pieces[0].return_cycle[0];
+      if (wait_cycles > latency)
+        latency = wait_cycles;
+    end
+
+    // measure each rival from its port's head beat to its own rvalid
+    for (int k = 0; k < rivals; k++)
+      if (middle[k].out_cycle[0] - lead[k].out_cycle[0] > rival_wait)
+        rival_wait = middle[k].out_cycle[0] - lead[k].out_cycle[0];
+    $display("[%0d] pass limit: %0d rivals, stream from step %0d, head beats took up to %0d cycles, rivals waited up to %0d cycles",
+             cycle, rivals, arrival, latency, rival_wait);
+    if (latency > 8)
+      model.fail("pass_limit_latency", $sformatf("a new head beat took %0d cycles behind %0d rivals on channel 0", latency, rivals));
+    if (rival_wait > 13)
+      model.fail("pass_limit_rival_wait", $sformatf("a rival beat waited %0d cycles behind its port's head beat", rival_wait));
+  endtask
+
+  task automatic test_pass_limit();
+    hc_map map;
+    int latency;
+    int rival_wait;
+    int worst;
+    int wait_worst;
+    map = model.active_map();
+    worst = 0;
+    wait_worst = 0;
+
+    // sweep the stream's first step with two and then three rivals
+    for (int rivals = 2; rivals <= 3; rivals++)
+      for (int arrival = 3; arrival <= 9; arrival++) begin
+        pass_limit_round(map, rivals, arrival, latency, rival_wait);
+        if (latency > worst)
+          worst = latency;
+        if (rival_wait > wait_worst)
+          wait_worst = rival_wait;
+      end
+    $display("FIGURE pass_limit_latency %0d", worst);
+    $display("FIGURE pass_limit_rival_wait %0d", wait_worst);
   endtask
 
   // Tracker: one direction never starves the other
@@ -2526,6 +2632,7 @@ module hc_tb;
       "long": test_long();
       "return": test_return();
       "contention": test_contention();
+      "pass_limit": test_pass_limit();
       "ordering": test_ordering();
       "random": test_random();
       default: model.fail("bench", $sformatf("unknown test %s", test));

@@ -21,6 +21,31 @@
         assume (!ch_cmd_credit && !ch_wcredit && !ch_bvalid);
     end
 
+    // keep the controller's tags unique and a port's head on its beat until that beat bids
+    // A port's head moves only when its head beat leaves the port, and a head-slot beat in
+    // this buffer leaves only through its own bid.
+    integer u;
+
+    always @(*) begin
+        for (u = 0; u < ENTRIES; u = u + 1) begin
+            if (rst_n && ch_rvalid && entry_valid[u]) assume (ch_rtag != {entry_port[u*3 +: 3], entry_slot[u*7 +: 7]});
+        end
+    end
+
+    reg [ENTRIES-1:0] head_kept;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            head_kept <= {ENTRIES{1'b0}};
+        end else begin
+            head_kept <= entry_valid & candidate_head & ~head_release;
+        end
+    end
+
+    always @(*) begin
+        if (past_valid && rst_n) assume ((head_kept & ~candidate_head) == {ENTRIES{1'b0}});
+    end
+
     // count busy entries one bit wider than busy_count, so a wrap shows
     integer k;
     reg [3:0] busy_wide;
@@ -54,6 +79,33 @@
             always @(*) begin
                 if (past_valid && rst_n) begin
                     assert (passes_seen[n] <= pass_count);
+                end
+            end
+        end
+    endgenerate
+
+    // count the cycles that a new head beat waits for its bid
+    reg [ENTRIES-1:0] head_late;
+    reg [2:0]         head_wait [0:ENTRIES-1];
+
+    generate
+        for (n = 0; n < ENTRIES; n = n + 1) begin : g_head_wait
+            always @(posedge clk) begin
+                if (!rst_n || choice[n]) begin
+                    head_late[n] <= 1'b0;
+                    head_wait[n] <= 3'd0;
+                end else if (entry_new[n] && candidate_head[n]) begin
+                    head_late[n] <= 1'b1;
+                    head_wait[n] <= 3'd1;
+                end else if (head_late[n] && head_wait[n] != 3'd7) begin
+                    head_wait[n] <= head_wait[n] + 3'd1;
+                end
+            end
+
+            always @(*) begin
+                if (past_valid && rst_n) begin
+                    assert (head_wait[n] <= 3'd3);
+                    if (head_late[n]) assert (entry_valid[n] && candidate[n] && candidate_head[n] && !entry_new[n]);
                 end
             end
         end

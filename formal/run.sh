@@ -8,7 +8,10 @@ mkdir -p "$work"
 
 # copy the channel unit with its properties included
 make_copy() {
-    sed 's|^endmodule|`include "channel_props.vh"\nendmodule|' rtl/hc_channel.v > "$1/hc_channel.v"
+    sed -e 's|^endmodule|`include "channel_props.vh"\nendmodule|' \
+        -e 's|always @(posedge entry_clk\[entry\]) begin|always @(posedge clk) if (target[entry]) begin|' \
+        rtl/hc_channel.v > "$1/hc_channel.v"
+    grep -q 'if (target\[entry\]) begin' "$1/hc_channel.v" || { echo "formal: entry load not found"; exit 1; }
     cp formal/stubs.v formal/channel_props.vh formal/channel.sby "$1/"
 }
 
@@ -23,19 +26,44 @@ echo "formal: reaching the cover points, log in $work/cover.log"
 cover=$?
 grep -E "reached cover|DONE" "$work/cover.log" | tail -5
 
-# loosen the room rule by one, which must fail
-mkdir -p "$work/loose"
-make_copy "$work/loose"
-sed -i 's|busy_count}) < ENTRIES)|busy_count}) <= ENTRIES)|' "$work/loose/hc_channel.v"
-grep -q 'busy_count}) <= ENTRIES)' "$work/loose/hc_channel.v" || { echo "formal: room rule not found"; exit 1; }
-echo "formal: proving a copy with the room rule loosened, which must fail"
-(cd "$work/loose" && sby -f channel.sby prove > prove.log 2>&1)
-loose=$?
-grep -E "Assert failed|DONE" "$work/loose/prove.log" | tail -2
+# prove a loosened copy, which must end in a counterexample to the given check
+# An exit code alone also covers a syntax or solver error, so the log must name the
+# failed assertion and the engine must have written its trace.
+prove_loose() {
+    local name=$1 edit=$2 changed=$3 check=$4 drop=${5:-}
+    local dir="$work/$name"
+    local line
+    mkdir -p "$dir"
+    make_copy "$dir"
+    sed -i "$edit" "$dir/hc_channel.v"
+    grep -q -F "$changed" "$dir/hc_channel.v" || { echo "formal: $name edit not applied"; return 1; }
+    if [ -n "$drop" ]; then
+        sed -i "/$drop/d" "$dir/channel_props.vh"
+    fi
+    line=$(grep -n -F "$check" "$dir/channel_props.vh" | head -1 | cut -d: -f1)
+    [ -n "$line" ] || { echo "formal: check '$check' not found"; return 1; }
+    echo "formal: proving the $name copy, which must fail at channel_props.vh:$line"
+    (cd "$dir" && sby -f channel.sby prove > prove.log 2>&1)
+    grep -E "Assert failed|DONE" "$dir/prove.log" | tail -2
+    grep -q "DONE (FAIL, rc=2)" "$dir/prove.log" || return 1
+    grep -q "basecase: .*Assert failed in hc_channel: channel_props.vh:$line\." "$dir/prove.log" || return 1
+    ls "$dir"/channel_prove/engine_0/trace*.vcd > /dev/null 2>&1 || return 1
+}
 
-if [ $prove -eq 0 ] && [ $cover -eq 0 ] && [ $loose -ne 0 ]; then
+# allow one beat more than the room rule
+prove_loose loose_room 's|busy_count}) < ENTRIES)|busy_count}) <= ENTRIES)|' 'busy_count}) <= ENTRIES)' \
+    'assert (!(ch_rvalid && target == {ENTRIES{1'"'"'b0}}));'
+room=$?
+
+# turn the new-head priority back on after any cycle without a new head beat
+# The copy drops the pass count check, which fails first, so the trace shows a long wait.
+prove_loose loose_priority 's|end else if (!head_waiting) begin|end else if (!head_new) begin|' 'end else if (!head_new) begin' \
+    'assert (head_wait[n] <= 3'"'"'d3);' 'assert (passes_seen\[n\] <= pass_count);'
+priority=$?
+
+if [ $prove -eq 0 ] && [ $cover -eq 0 ] && [ $room -eq 0 ] && [ $priority -eq 0 ]; then
     echo "FORMAL PASS"
 else
-    echo "FORMAL FAIL (prove $prove, cover $cover, loosened copy $loose)"
+    echo "FORMAL FAIL (prove $prove, cover $cover, loosened room rule $room, loosened priority $priority)"
     exit 1
 fi

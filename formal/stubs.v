@@ -1,6 +1,8 @@
 // Formal stand-ins for the channel unit
 
-// pass the clock, so every entry loads every cycle and its tag is free
+// pass the clock
+// run.sh turns each entry's gated clock into a load enable, so an entry's tag holds
+// between loads as it does behind the clock gate.
 module hc_clock_gate (input wire clk, input wire enable, input wire test_enable, output wire gated_clk);
     assign gated_clk = clk;
 endmodule

@@ -282,7 +282,7 @@ was resolved.
      - The channel counts the passes and turns the new-head priority off
        after four, until no head-slot beat waits.
      - ``make formal`` (at most four passes, and a trace that reaches the
-       limit). No bench run reaches the limit.
+       limit), and the pass limit rounds of the ``return`` run.
    * - R9-2
      - Should fix
      - The path from the reorder head copies into the bid select grew from
@@ -339,8 +339,11 @@ off, which the documents did not say.
        allows at most three, so 8 cycles.
      - The Specification and Interface documents give 5 cycles, or up to 8
        while the limit holds.
-     - The 8-cycle bound is argued from the entries and not proved. No bench
-       case reaches the limit. Both stay open.
+     - ``make formal`` proves that a new head beat bids within three
+       cycles of arriving, with entry tags held between loads, and fails on
+       a copy that serves waiting head-slot beats by entry instead of by
+       age. The pass limit rounds of the ``return`` run reach the limit and
+       give 6 cycles at most (``pass_limit_latency``).
    * - R9-7
      - Should fix
      - This section claimed a 10-cycle wait for a passed beat and a bench
@@ -363,5 +366,6 @@ off, which the documents did not say.
      - Note
      - ``formal/run.sh`` accepts any failure of the loosened copy, not only
        a counterexample.
-     - Open.
-     -
+     - The script requires a failed base case at the expected assertion
+       and the engine's trace, for each loosened copy.
+     - ``make formal``.

@@ -187,9 +187,10 @@ waiting head-slot beat is therefore passed at most four times, which the
 proof of ``make formal`` shows. A new head beat that arrives while the
 priority is off waits one cycle for each older head-slot beat. The previous
 bid and the free entry that the beat takes leave room for at most three of
-them, so it takes at most 8 cycles, which meets the bound. That count is an
-argument from the entries, not a proof, and no bench run reaches the pass
-limit yet (6 cycles in a directed case of the channel unit). The switch is a
+them, so it takes at most 8 cycles, which meets the bound. The proof of
+``make formal`` shows that such a beat bids within three cycles of its
+arrival, and the bench's pass limit rounds reach the limit (6 cycles at
+most). The switch is a
 register, but the check of whether a head-slot beat waits adds a path from
 the reorder head copies to the pass count. With the four-beat
 buffer of the RTL freeze, a beat for a reorder head waited behind up to three

@@ -146,7 +146,14 @@ The runs are named by their plusargs, and ``random`` runs with
        beat and each rival's wait after its port's head beat. It prints
        ``FIGURE oldest_beat_latency``, ``FIGURE head_beat_latency``,
        ``FIGURE contention_latency`` and ``FIGURE contention_rival_latency``,
-       and fails if a rival waits more than 14 cycles. Two order checks follow.
+       and fails if a rival waits more than 14 cycles. Pass limit rounds then
+       stream one-beat reads of the other ports through channel 0 while two
+       or three rivals wait there, so the limit turns the new-head priority
+       off. They print ``FIGURE pass_limit_latency`` and
+       ``FIGURE pass_limit_rival_wait``, and fail if a new head beat takes
+       more than 8 cycles or a rival waits more than 13 cycles after its
+       port's head beat (9 cycles without passes, and one for each of at
+       most four passes). Two order checks follow.
        On each channel, every port offers four reads in one cycle, and every
        eight consecutive commands must come from eight different ports. For
        each port, seven channels then return eight beats each while the port's
@@ -216,6 +223,14 @@ sign-off run of run 07 (RTL of commit f060fc9) gave the same figures, except
      - 9 cycles
      - ``return``
      - 14 cycles
+   * - ``pass_limit_latency``
+     - 6 cycles
+     - ``return``
+     - 8 cycles
+   * - ``pass_limit_rival_wait``
+     - 12 cycles
+     - ``return``
+     - 13 cycles
 
 The workload run was also repeated with other seeds (``+seed=N``) on the
 same build, since one seed left a margin of 0.23 beats a cycle.
@@ -439,12 +454,25 @@ cover point. It takes about 30 seconds and runs in CI.
      - The pass limit reached while a head-slot beat waits.
    * - A waiting head-slot beat is passed at most four times.
      -
+   * - A new head beat bids within three cycles of its arrival, which keeps
+       the read-data bound at 8 cycles while the pass limit holds.
+     -
 
-The entries' clock gates are replaced by the plain clock, so every entry
-loads every cycle and its tag is free, which allows more behaviour than the
-RTL has. The script then proves a copy whose room rule allows one beat more,
-and it fails unless that proof finds a counterexample (an overflow at step
-16).
+Each entry's gated clock is read as a load enable, so an entry's tag holds
+between loads as it does in the RTL. The controller is assumed to send
+unique tags, and a port's head is assumed to stay on its beat while that
+beat waits in the buffer, because the head moves only when the head beat
+leaves the port.
+
+The script then proves two loosened copies, and it fails unless each proof
+ends in a counterexample from the base case at the expected assertion, with
+the engine's trace written. A copy whose room rule allows one beat more must
+overflow the buffer. A copy that turns the new-head priority back on after
+any cycle without a new head beat must let a new head beat wait more than
+three cycles. That copy drops the pass count check, which would fail first.
+With the held tags, the proof passes in about 20 seconds and the second copy
+was seen to fail at step 8 of the base case. The cover run and the room rule
+copy were not run again with the held tags.
 
 Sign-off
 ========

@@ -223,6 +223,16 @@ assertion that the credits out and the busy entries never exceed six::
 
     [83000] %Error: hc_channel.v:502: Assertion failed in hc_tb.dut.g_channel[0].u_channel: 'assert' failed.
 
+The pass limit was later reached in the bench. The ``return`` run streams
+one-beat reads of other ports through channel 0 while two or three rival
+head-slot beats wait there, which turned the new-head priority off in 12 of
+its 14 rounds. The new head beats took up to 6 cycles
+(``pass_limit_latency``) and the rivals followed their head beats by up to
+12 cycles (``pass_limit_rival_wait``), and all 12 bench runs pass. ``make
+formal`` now holds each entry's tag between loads and proves that a new head
+beat bids within three cycles of its arrival, so the 8-cycle read-data bound
+holds while the limit is reached.
+
 Layout
 ======
 

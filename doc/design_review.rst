@@ -341,8 +341,8 @@ off, which the documents did not say.
        while the limit holds.
      - ``make formal`` proves that a new head beat bids within three
        cycles of arriving, with entry tags held between loads, and fails on
-       a copy that serves waiting head-slot beats by entry instead of by
-       age. The pass limit rounds of the ``return`` run reach the limit and
+       a copy that turns the new-head priority back on after any cycle
+       without a new head beat. The pass limit rounds of the ``return`` run reach the limit and
        give 6 cycles at most (``pass_limit_latency``).
    * - R9-7
      - Should fix

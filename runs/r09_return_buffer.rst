@@ -225,7 +225,7 @@ assertion that the credits out and the busy entries never exceed six::
 
 The pass limit was later reached in the bench. The ``return`` run streams
 one-beat reads of other ports through channel 0 while two or three rival
-head-slot beats wait there, which turned the new-head priority off in 12 of
+head-slot beats wait there, which turned the new-head priority off in 13 of
 its 14 rounds. The new head beats took up to 6 cycles
 (``pass_limit_latency``) and the rivals followed their head beats by up to
 12 cycles (``pass_limit_rival_wait``), and all 12 bench runs pass. ``make

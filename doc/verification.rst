@@ -433,7 +433,7 @@ Return buffer proof
 ``make formal`` proves the return buffer's rules on the channel unit, with a
 controller that sends a read beat only against a credit that it holds. The
 proof is by induction at a depth of 24, and a cover run then reaches each
-cover point. It takes about 30 seconds and runs in CI.
+cover point. It runs in CI.
 
 .. list-table::
    :header-rows: 1
@@ -470,9 +470,9 @@ the engine's trace written. A copy whose room rule allows one beat more must
 overflow the buffer. A copy that turns the new-head priority back on after
 any cycle without a new head beat must let a new head beat wait more than
 three cycles. That copy drops the pass count check, which would fail first.
-With the held tags, the proof passes in about 20 seconds and the second copy
-was seen to fail at step 8 of the base case. The cover run and the room rule
-copy were not run again with the held tags.
+With the held tags, ``make formal`` takes about a minute. The room rule copy
+fails where the credits out and the busy entries exceed six, and the
+priority copy fails at step 8 of the base case.
 
 Sign-off
 ========

@@ -52,7 +52,7 @@ prove_loose() {
 
 # allow one beat more than the room rule
 prove_loose loose_room 's|busy_count}) < ENTRIES)|busy_count}) <= ENTRIES)|' 'busy_count}) <= ENTRIES)' \
-    'assert (!(ch_rvalid && target == {ENTRIES{1'"'"'b0}}));'
+    'assert ({1'"'"'b0, credits_out} + busy_wide <= ENTRIES);'
 room=$?
 
 # turn the new-head priority back on after any cycle without a new head beat

@@ -9,8 +9,9 @@ edge, and APB, scan, clocks and resets enter on the west edge. The bridge,
 the controllers and the block share ``clk_mc``. The pins and their behavior
 are specified in the Interface document.
 
-Measured figures below come from run 11 unless another run is named (run
-record "Run 11: hand-off views of a routed layout").
+Measured figures below come from run 12, the sign-off run of commit e46b8c6
+(``runs/r12_signoff.rst``), unless another run is named. They were taken from
+the hand-off views of its layout and from the layout's DEF.
 
 Hand-off views
 ==============
@@ -19,8 +20,10 @@ Hand-off views
 ``build/hagfish_chr/layout/`` and the flow's parasitics into
 ``build/hagfish_chr/handoff/``, and then checks the timing models. Set
 ``HANDOFF_LAYOUT`` and ``HANDOFF_SPEF`` to take a layout from another folder.
-The views are generated and never committed. The whole target took about
-2 minutes on 4 threads in run 11.
+The views are generated and never committed. In run 12 the steps of the whole
+target took 3 min 22 s in all. Most of it went to the FF extraction (42 s)
+and to the SS and FF models with their port latency and check samples (65 and
+59 s).
 
 .. list-table::
    :header-rows: 1
@@ -52,11 +55,12 @@ The views are generated and never committed. The whole target took about
    * - ``model_check_SS.csv``, ``model_check_FF.csv``
      - Each model against the routed design on a sample of ports
 
-The committed constraints source the sign-off command's helper for the mean
-clock arrival, so read the ``_propagated`` files if you do not have it. The
-ASAP7 platform has one set of extraction rules, so both SPEF files carry the
-same RC. The fast one is extracted again from the DEF with the platform's
-rules, and its total capacitance equals the flow's (345.204 pF) in run 11.
+The committed constraints source the sign-off command's own SDC procedures for
+the mean clock arrival, so read the ``_propagated`` files if you do not have
+them. The ASAP7 platform has one set of extraction rules, so both SPEF files
+carry the same RC. The fast one is extracted again from the DEF with the
+platform's rules. In run 12 both files hold 189,585 nets and 361.011 pF in
+all.
 
 Timing models
 -------------
@@ -92,30 +96,55 @@ ideal clock edge at the pins with the SDC's loads and derates. It holds the
 setup and hold slack of each input and the late and early clock to output of
 each output to the routed design within 5 ps, and fails on any figure outside
 that or on a group with fewer than four figures. ``axi0_araddr[0]`` is
-unread and has no path.
+unread and has no path, so the AXI group has 11 timed inputs.
+
+Both models passed in run 12. The table gives the largest difference between
+model and routed design in each group, as ``model_check_SS.csv`` and
+``model_check_FF.csv`` round it.
 
 .. list-table::
    :header-rows: 1
    :widths: 28 18 18 18 18
 
-   * - Run 11
-     - Setup, 35 inputs
-     - Hold, 35 inputs
-     - Late clock to output, 36 outputs
-     - Early clock to output, 36 outputs
-   * - SS model, largest difference
+   * - Group and corner
+     - Setup
+     - Hold
+     - Late clock to output
+     - Early clock to output
+   * - ``axi*``, SS
      - 0.0 ps
      - 0.0 ps
      - 0.5 ps
+     - 0.2 ps
+   * - ``ch*``, SS
+     - 0.0 ps
+     - 0.0 ps
+     - 0.5 ps
+     - 0.4 ps
+   * - ``apb_*``, SS
      - 0.3 ps
-   * - FF model, largest difference
+     - 0.0 ps
+     - 0.6 ps
+     - 0.5 ps
+   * - ``axi*``, FF
      - 0.0 ps
      - 0.0 ps
      - 0.3 ps
-     - 0.3 ps
+     - 0.2 ps
+   * - ``ch*``, FF
+     - 0.0 ps
+     - 0.0 ps
+     - 0.4 ps
+     - 0.2 ps
+   * - ``apb_*``, FF
+     - 0.0 ps
+     - 0.0 ps
+     - 0.4 ps
+     - 0.2 ps
 
-The check failed, as it must, when the SS model was held to the routed
-design at FF: 139 of the 142 figures were outside 5 ps.
+On the layout of run 11 the check failed, as it must, when the SS model was
+held to the routed design at FF (139 of the 142 figures outside 5 ps). Run 12
+did not repeat that test in its hand-off.
 
 Port timing
 ===========
@@ -164,22 +193,21 @@ Clocks and latency at the port registers
 ========================================
 
 ``clk_mc``, ``pclk`` and ``scan_clk`` enter on the west edge. In the timing
-models, ``clk_mc`` loads 0.76 fF at SS and 0.88 fF at FF, and ``pclk`` 0.94 and
-1.07 fF. The skew plan
-places the port registers 250 to 330 ps after the clock pin at SS, so that
-they match the neighbors' trees.
+models, ``clk_mc`` loads 0.73 fF at SS and 0.85 fF at FF, and ``pclk`` 0.71 and
+0.83 fF. The skew plan places the port registers 250 to 330 ps after the clock
+pin at SS, so that they match the neighbors' trees.
 
 The latency below is the midpoint of the early and late arrival at each port
 register, from an ideal edge at the clock pin, as the timing models count it.
 A port bit that loads several registers, such as the four beats of a W buffer
-or of a return buffer, gives the whole range. The full table, one row per
-port bit with its registers, is ``port_latency.csv``.
+or the six beats of a return buffer, gives the whole range. The full table,
+one row per port bit with its registers, is ``port_latency.csv``.
 
 .. list-table::
    :header-rows: 1
    :widths: 28 18 18 18 18
 
-   * - Port registers, run 11
+   * - Port registers, run 12
      - Port bits
      - Registers
      - SS
@@ -187,25 +215,26 @@ port bit with its registers, is ``port_latency.csv``.
    * - AXI ports, ``axi0_`` to ``axi7_``
      - 394 each
      - 826 each
-     - 256.8 to 286.5 ps
-     - 181.9 to 207.8 ps
+     - 285.6 to 323.8 ps
+     - 208.0 to 240.2 ps
    * - Channel links, ``ch0_`` to ``ch7_``
      - 354 each
-     - 774 each
-     - 254.9 to 288.1 ps
-     - 180.5 to 209.8 ps
+     - 1,054 each
+     - 275.5 to 322.4 ps
+     - 202.9 to 240.2 ps
    * - APB outputs, on pclk
      - 34
      - 34
-     - 271.5 to 272.6 ps
-     - 165.8 to 167.0 ps
+     - 291.8 to 293.0 ps
+     - 177.1 to 178.7 ps
 
-Every interface lies within the plan's window at SS. The widest interface
-spreads over 33 ps at SS (``ch4_``) and 28 ps at FF. The 287 port bits
-without a register are inputs. They are the unread bits (``araddr[3:0]``,
+Every interface lies within the plan's window at SS. The widest interface is
+``ch7_``, which spreads over 41.8 ps at SS and 36.9 ps at FF.
+``port_latency_summary.csv`` gives the range of each interface. The 287 port
+bits without a register are inputs. They are the unread bits (``araddr[3:0]``,
 ``awaddr[3:0]``, ``wlast`` and ``btag[6:5]``) and the inputs that pass through
-logic before their register: the valids, readies and credits, the burst
-types and sizes, and the APB inputs. Their timing is in the models.
+logic before their register: the valids, readies and credits, the burst types
+and sizes, and the APB inputs. Their timing is in the models.
 
 Resets
 ======
@@ -259,7 +288,7 @@ Pins
 
    * - Edge
      - Pins
-     - Placement in run 11
+     - Placement in run 12
    * - North
      - 3,344
      - 1,912 on M5 and 1,432 on M7. Port p above column p, 418 pins in
@@ -273,29 +302,35 @@ Pins
      - 88 on M4 and 32 on M6. APB, scan, ``test_mode``, ``scan_en``, clocks and
        resets
 
-Column p spans 44.5p to 44.5(p + 1) um from the west edge of the core in
-run 02. The outline follows each synthesis, so the LEF gives the final
-positions. The abstract blocks M1 to M7 over the whole block, so route over
-it on M8 and M9 and reach the pins from outside the edges.
+The die is 360.288 x 183.060 um, and the core is 355.968 x 178.740 um with a
+margin of 2.16 um on each side. The floorplan keeps this outline whatever the
+netlist. Column p spans 44.496p to 44.496(p + 1) um from the west edge of the
+core, and every AXI and channel pin lies within the column of its port. In
+run 12 the cells and macros fill 55.5% of the core (184,574 standard cells of
+28,934 um2 and 24 macros of 6,367 um2, without taps and fill). The abstract
+blocks M1 to M7 over the whole block, so route over it on M8 and M9 and reach
+the pins from outside the edges.
 
 Power
 =====
 
-The supply pins are the block's M7 straps. In run 11 there are 34 VDD and 34
+The supply pins are the block's M7 straps. In run 12 the LEF has 33 VDD and 33
 VSS straps, each 0.544 um wide, running north to south over the core at a
-pitch of 10.8 um per net, with each VSS strap 0.8 um west of its VDD strap.
-Lay the chip's horizontal M8 straps across the block and connect them to
-the M7 straps with vias at every crossing, for example as a macro grid with
-``add_pdn_connect -layers {M7 M8}`` on the block's instances. The ASAP7
-platform gives M8 and M9 no resistance, so set their layer RC before you
-analyze the chip's drop.
+pitch of 10.8 um per net. Each VSS strap lies 0.8 um west of its VDD strap,
+edge to edge. The first VSS strap starts 3.888 um and the first VDD strap
+5.232 um from the west edge of the die. Lay the chip's horizontal M8 straps
+across the block and connect them to the M7 straps with vias at every
+crossing, for example as a macro grid with ``add_pdn_connect -layers {M7 M8}``
+on the block's instances. The ASAP7 platform gives M8 and M9 no resistance, so
+set their layer RC before you analyze the chip's drop.
 
 The block's static IR drop budget is 3% per rail (21 mV at the typical
 corner's 0.7 V), measured from its M7 pins. The drops add, so the chip's grid
 must bring the supply to those pins within the chip's limit less that 3%.
 The macros alone draw 52 mW (16 reorder macros at 2.5 mW and 8 queue macros
 at 1.5 mW), three quarters of it in the reorder row under the north edge.
-Run 11 did not analyze the drop.
+Whether this layout meets the budget is part of the sign-off run's verdict
+(``runs/r12_signoff.rst``).
 
 Register-file timing
 ====================
@@ -318,13 +353,9 @@ for functional operation. The chain lengths come with the netlist.
 Open items
 ==========
 
-* The block is not signed off, and run 11 judged no sign-off check. Its
-  layout came from a build of flow settings that had not been committed.
+* The whole sign-off run's verdict and open rows are in
+  ``runs/r12_signoff.rst`` and the README.
 * The timing models carry no arc for the functional mode's exceptions at the
   reset and scan pins. Those pins must be constrained at the chip by hand.
 * Both SPEF files carry the one RC corner of the ASAP7 rules, with no maximum
   or minimum RC.
-* The static IR drop of this layout was not analyzed.
-* On this layout the project's clock check puts three skew-plan groups off
-  their offsets (reorder read, queue read and queue write clocks), although
-  every port register lies within its window.

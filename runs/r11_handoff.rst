@@ -12,6 +12,8 @@ folder of their own, and ``make handoff`` ran on them at commit 051f79b:
    make handoff HANDOFF_LAYOUT=<copy> HANDOFF_SPEF=<copy>/6_final.spef
 
 It rebuilt every view from an empty hand-off folder in 2 min 13 s on 4 threads.
+Run 12 repeats the hand-off on the later layout of the sign-off run of commit e46b8c6
+(``r12_signoff.rst``).
 
 .. list-table::
    :header-rows: 1

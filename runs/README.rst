@@ -118,3 +118,12 @@ sign-off timing.
      - 7 edges, 7 tracks (flow)
      - 0 (flow)
      - 27,438
+   * - ``r12_signoff.rst``
+     - e46b8c6
+     - whole sign-off, stopped after 3 h 44 min; equivalence fails
+     - +9.9 (flow)
+     - 0
+     - 17,804 cells
+     - 
+     - 0 beyond stock
+     - 28,934

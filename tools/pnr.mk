@@ -132,7 +132,7 @@ pnr-check-clock-slew: $(LAYOUT_DIR)/final.def
 # Check that every path of the routed design in functional mode is constrained or bounded
 pnr-check-constraints: $(LAYOUT_DIR)/final.def
 	DEF_FILE=$< SDC_FILE=$(PNR_SDC) MODE=func FLOW_HOME=$(FLOW_HOME) \
-	  laypnr -no_init -exit -threads $(PNR_NUM_CORES) $(PROJECT_ROOT)/scripts/check_constraints.tcl
+	  openroad -no_init -exit -threads $(PNR_NUM_CORES) $(PROJECT_ROOT)/scripts/check_constraints.tcl
 
 pnr-check-cells: $(LAYOUT_DIR)/final.def
 	DEF_FILE=$< FLOW_HOME=$(FLOW_HOME) laypnr -no_init -exit $(PROJECT_ROOT)/scripts/check_cells.tcl

@@ -96,9 +96,30 @@ design before the sign-off command ended), with these lines::
    PASS  hold-fix cells 17804, 1340 um2, 4.6% of cell area (limit 10%)
    PASS  func TT: clock_gates, 1584 pins, longest slew 55.6 ps (limit 60) (run 09 trial f, same DEF)
 
-``make signoff`` went on to its own checks after the command was stopped; its log is
-``build/signoff-logs/`` of the clone, and what it printed is given below if it ended in
-time.
+``make signoff`` went on to its own checks after the command was stopped and ended
+``6 passed, 2 failed`` (the sign-off command and the constraint check):
+
+.. code-block:: text
+
+   == scan-shift      passed (SCAN_SHIFT PASS 16 chains)
+   == reset-x         passed (RESET_X PASS)
+   == clock-tree      passed, the lines above
+   == clock-slew      passed
+      PASS  func TT: registers, 40917 pins, longest slew 44.8 ps (limit 60)
+      PASS  func TT: clock_gates, 1584 pins, longest slew 55.6 ps (limit 60)
+      PASS  func TT: register_files, 48 pins, longest slew 25.0 ps (limit 60)
+      (the same in shift mode)
+   == constraints     FAILED: invalid command name "sta::check_timing_cmd"
+   == cells           passed
+   == handoff         passed (model_check: PASS, every judged figure within 5 ps, SS and FF)
+
+The constraint check failed because run 08 moved the layout checks into the router,
+which has no ``sta::check_timing_cmd``. It runs in OpenROAD again since commit 9260f16,
+and was run that way on this layout after the sign-off run: it passed, with no unconstrained
+endpoint, no port without a delay and no unbounded crossing in functional mode::
+
+   PASS  func: unconstrained 0 pins (0 constant and 18 bounded by set_max_delay, left out)
+   PASS  func: pclk to clk_mc, 97 setup ends, 0 without a bound, 0 hold ends
 
 Before and after
 ================

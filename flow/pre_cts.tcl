@@ -24,36 +24,12 @@ if { [llength $::macro_clock_gates] != 32 } {
   utl::error FLW 40 "Expected 32 macro clock gates, found [llength $::macro_clock_gates]."
 }
 
-# Give each register file a clock gate of its own
-# A reorder buffer's gate drove both of its register files, two 25 fF clock pins 20 um
-# apart, and the pin slew at TT came to 80 ps. Each register file now gets its own copy,
-# with the same enable, beside its clock pin.
-set gate_copies {}
-foreach gate_name $::macro_clock_gates {
-  set gate [$block findInst $gate_name]
-  set gated_net [[$gate findITerm GCLK] getNet]
-  set macro_pins {}
-  foreach iterm [$gated_net getITerms] {
-    if { [$iterm getInst] ne $gate } {
-      lappend macro_pins $iterm
-    }
-  }
-  set index 0
-  foreach iterm [lrange $macro_pins 1 end] {
-    incr index
-    set copy [odb::dbInst_create $block [$gate getMaster] "${gate_name}_copy$index"]
-    foreach pin {ENA SE} {
-      [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
-    }
-    set copy_net [odb::dbNet_create $block "[$gated_net getName]_copy$index"]
-    [$copy findITerm GCLK] connect $copy_net
-    $iterm disconnect
-    $iterm connect $copy_net
-    lappend gate_copies [$copy getName]
-  }
-}
-set ::macro_clock_gates [concat $::macro_clock_gates $gate_copies]
-puts "pre_cts: [llength $gate_copies] copies of the macro clock gates, one for each register file"
+# One clock gate for both register files of a reorder buffer
+# Each gate drives the clock pins of both register files of its buffer (two 25 fF pins
+# about 20 um apart), from an ICGx8DC placed midway between them. An earlier layout gave
+# each register file a copy of the gate, but the sign-off equivalence check pairs
+# registers by name, and a copy's latch has no partner in the synthesized netlist, so the
+# upper register file's clock inputs failed to compare. The gate stays as synthesis named it.
 
 # Move each macro clock gate beside its macro pins
 # Placement leaves a gate near the logic of its enable, up to 100 um from the pins, and

@@ -69,9 +69,14 @@ $(HANDOFF_DIR)/hagfish_chr_SS.spef: $(wildcard $(HANDOFF_SPEF))
 $(HANDOFF_DIR)/func.sdc $(HANDOFF_DIR)/shift.sdc: $(HANDOFF_DIR)/%.sdc: $(PROJECT_ROOT)/constraints/%.sdc
 	$(call handoff_step,sdc_$*,$<,cp $< $@ && echo "sdc_$*: copied $<")
 
-# Extract the fast corner's parasitics
-$(HANDOFF_DIR)/hagfish_chr_FF.spef: $(wildcard $(HANDOFF_DEF)) $(HANDOFF_SCRIPTS)/spef.tcl $(HANDOFF_SCRIPTS)/load_layout.tcl
-	$(call handoff_step,spef_FF,$(HANDOFF_DEF),$(HANDOFF_ENV) CORNER=FF $(HANDOFF_LAYPNR) $(HANDOFF_SCRIPTS)/spef.tcl)
+# The fast corner's parasitics are the flow's extraction too
+# The platform's rules hold one RC model, and the sign-off command takes one extraction for
+# every corner. The earlier extraction again from the DEF, in a session that had not read the
+# platform's layer and via resistances, gave the same capacitance but 36% more resistance
+# (median over the nets, against the sign-off command's extraction of run 12), and the
+# fast model and latency table came out up to 12 ps late against the routed design.
+$(HANDOFF_DIR)/hagfish_chr_FF.spef: $(wildcard $(HANDOFF_SPEF))
+	$(call handoff_step,spef_FF,$(HANDOFF_SPEF),cp $(HANDOFF_SPEF) $@ && echo "spef_FF: $$(grep -c '^\*D_NET' $@) nets from $(HANDOFF_SPEF)")
 
 # Write the abstract
 $(HANDOFF_DIR)/hagfish_chr.lef: $(wildcard $(HANDOFF_DEF)) $(HANDOFF_SCRIPTS)/abstract.tcl $(HANDOFF_SCRIPTS)/load_layout.tcl

@@ -164,11 +164,19 @@ The runs are named by their plusargs, and ``random`` runs with
        ``FIGURE return_spread``.
    * - ``+test=ordering``
      - The tracker case (16 reads held by rready, then a write on a new ID,
-       and the same with writes held by bready), two writes with one ID to
-       one address, one address written from two ports, a channel queue
-       filled past its depth, and random traffic with controller write
-       buffers of 2 entries. The controllers reorder all commands that do not
-       overlap.
+       and the same with writes held by bready), the tracker turnover case,
+       two writes with one ID to one address, one address written from two
+       ports, a channel queue filled past its depth, and random traffic with
+       controller write buffers of 2 entries. The controllers reorder all
+       commands that do not overlap. In the turnover case every port gives
+       each of its 17 write entries its own ID with B held, then retires the
+       entries in B order, each with its B handshake one cycle after an AW on
+       the same ID, so that the release and the stamp of the new write reach
+       the entry in the same cycle. Three new IDs follow while every entry is
+       held, and they must wait for entries to free. This is done three times
+       on every port, in about 440 cycles. The one-cycle offset holds because
+       the stamp comes two cycles after the AW handshake, so if that latency
+       changes, you must change ``TURNOVER_B_DELAY`` in the bench with it.
    * - ``+test=random``
      - Random traffic over several IDs and ports with shared addresses,
        partial strobes, unsupported bursts and controller errors, then the
@@ -302,8 +310,9 @@ Mutants
 The mutation check of the sign-off command draws 30 mutants over all modules
 and 20 more in control logic, and the bench must catch 26 and 14 of them. The
 first mutation run (run 03) caught 26 and 14, with ten survivors. The bench
-was then extended for them in run 10, and later for the test clock mux. The
-mutation run on commit d774333, recorded with run 10, gave these figures.
+was then extended for them in run 10, later for the test clock mux, and once
+more for the tracker's write count. The mutation run on commit d774333,
+recorded with run 10, gave these figures.
 
 .. list-table::
    :header-rows: 1
@@ -343,8 +352,17 @@ the test clock mux brought into the draw since.
        above a sixteenth.
    * - ``hc_tracker.v:236``, port 1's entry 11 counting a write and a B on
        its ID in one cycle as a B alone
-     - Caught in ``workload``, where the count runs out early and a B comes
-       back with no outstanding write on port 1.
+     - Caught by the tracker turnover case in ``ordering`` (``[560] check
+       write_order_port failed: port 1 B for write 347 port 1 id 37 addr
+       2000411080 len 1 ahead of older write 297 port 1 id 31 addr
+       200040b100 len 1``). The count runs out early, so a new ID takes the
+       entry while its write is outstanding, and that write's B carries the
+       new ID. ``workload`` caught this mutant in run 10, but the mutation
+       run on commit 85b234b found it surviving again, because the six-beat
+       return buffer changed the workload's timing and no write met a B on
+       that entry any more. The same mutant applied by hand to each write
+       entry of port 1 and to entries 0, 11 and 16 of the other ports also
+       fails the case, in its first pass.
    * - ``hc_sram_64x64.v:14``, channel 2's queue write enable stuck at 1
      - Not reachable in function mode: the queue's write clock is gated by the same
        enable, so the stuck pin matters only with ``scan_en`` high.

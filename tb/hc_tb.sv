@@ -2478,6 +2478,111 @@ module hc_tb;
     wait_idle(2000);
   endtask
 
+  // Tracker: a new write and a retiring B on one entry's ID in the same cycle
+  // Each pass gives every write entry of a port its own ID with B held, up to the write spare,
+  // and then retires the entries in B order, each in the cycle that a new AW on its ID is
+  // stamped. New IDs follow, which must wait for entries to free. A count that drops at such a
+  // meeting frees its entry early, so a new ID takes that entry, and the entry's outstanding
+  // write then gets its B with the new ID.
+  localparam int TURNOVER_ID = 20;
+  localparam int TURNOVER_PASSES = 3;
+
+  // Take B this many cycles after the planned AW handshake. The stamp follows the AW handshake
+  // by two cycles and the release follows the B handshake by one, so both reach the entry together.
+  localparam int TURNOVER_B_DELAY = 1;
+
+  // Give each port its own channel for each entry, so that no port's stamps wait for write data
+  function automatic hc_burst turnover_write(int port, int entry);
+    hc_map map;
+    bit [39:0] address;
+    map = model.active_map();
+    address = {4'(port + 1), 36'h0_0040_0000} + 40'd4096 * entry;
+    for (int k = 0; k < 64 && map.channel(address) != (port + entry) % 8; k++)
+      address += 40'd64;
+    return make_burst(1, port, TURNOVER_ID + entry, address, 1);
+  endfunction
+
+  task automatic tracker_turnover_port(int port);
+    int entries;
+    entries = model.tracked_ids + 1;
+    for (int pass = 0; pass < TURNOVER_PASSES; pass++) begin
+      hc_burst fill [$];
+      hc_burst fresh;
+      int start;
+
+      // hold B and give each write entry its own ID
+      master[port].bready_low_until = 1 << 30;
+      for (int entry = 0; entry < entries; entry++) begin
+        fill.push_back(turnover_write(port, entry));
+        send(fill[entry]);
+      end
+
+      // wait for the last write's acknowledgement, so that no new stamp queues behind the others
+      start = cycle;
+      while (!(fill[entries - 1].pieces.size() > 0 && fill[entries - 1].pieces[0].acked) && cycle - start < 300)
+        @(posedge clk_mc);
+
+      // retire each entry in the cycle that a new AW on its ID is stamped
+      for (int entry = 0; entry < entries; entry++) begin
+        hc_burst write;
+        int accept;
+        start = cycle;
+        while (!b_waiting[port] && cycle - start < 300)
+          @(posedge clk_mc);
+        if (!b_waiting[port]) begin
+          model.fail("tracker_turnover", $sformatf("port %0d pass %0d: no B waiting for entry %0d", port, pass, entry));
+          break;
+        end
+        // Plan the AW two cycles ahead, which spaces the meetings four cycles apart. At three
+        // the port's pending writes back up and the stamps slip.
+        write = turnover_write(port, entry);
+        accept = cycle + 2;
+        write.issue_cycle = accept;
+        send(write);
+        master[port].bready_low_until = accept + TURNOVER_B_DELAY;
+        wait_until(accept + TURNOVER_B_DELAY);
+        master[port].bready_low_until = 1 << 30;
+        if (write.accept_cycle != accept || fill[entry].response_cycle != accept + TURNOVER_B_DELAY)
+          model.fail("tracker_turnover", $sformatf("port %0d: AW of %s in cycle %0d and B of %s in cycle %0d, planned %0d and %0d",
+                                                   port, write.text(), write.accept_cycle, fill[entry].text(),
+                                                   fill[entry].response_cycle, accept, accept + TURNOVER_B_DELAY));
+      end
+
+      // offer new IDs while every entry is held, and let B go once the first is past its stamp
+      // The B register and its spare look up their IDs early, so an entry freed early among the
+      // first two in B order is taken only by the second or third new ID, after it retires.
+      fresh = turnover_write(port, entries);
+      send(fresh);
+      send(turnover_write(port, entries + 1));
+      send(turnover_write(port, entries + 2));
+      start = cycle;
+      while (fresh.accept_cycle < 0 && cycle - start < 50)
+        @(posedge clk_mc);
+      wait_until(fresh.accept_cycle + 2);
+      master[port].bready_low_until = cycle;
+      start = cycle;
+      while (model.ports[port].writes.size() > 0 && cycle - start < 300)
+        @(posedge clk_mc);
+    end
+  endtask
+
+  task automatic tracker_turnover();
+    int finished;
+    $display("[%0d] tracker turnover: AW and B on one ID meet in every write entry of every port", cycle);
+    finished = 0;
+    for (int p = 0; p < 8; p++)
+      fork
+        automatic int port = p;
+        begin
+          tracker_turnover_port(port);
+          finished++;
+        end
+      join_none
+    while (finished < 8)
+      @(posedge clk_mc);
+    wait_idle(2000);
+  endtask
+
   // Ordering on one address
   task automatic test_ordering();
     hc_map map;
@@ -2485,6 +2590,7 @@ module hc_tb;
     map = model.active_map();
     set_reorder(1);
     tracker_case(4, 1);
+    tracker_turnover();
 
     $display("[%0d] two writes to one address with one ID", cycle);
     for (int i = 0; i < 24; i++) begin

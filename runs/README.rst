@@ -127,3 +127,12 @@ sign-off timing.
      - 
      - 0 beyond stock
      - 28,934
+   * - ``r13_signoff.rst``
+     - 85b234b
+     - whole sign-off, killed for want of memory after 3 h 29 min; equivalence passes
+     - +48.1 (sign-off)
+     - 0
+     - +8.3 ps, 17,683 cells
+     - 
+     - 79 of 141 windows run
+     - 28,608

@@ -29,3 +29,5 @@ order.
      - Murphi models of the link and the port pipeline
    * - `Design review <design_review.html>`_
      - Review findings, fixes and the runs that cover them
+   * - `Release 1.0 <release_1.0.html>`_
+     - What release 1.0 holds, its figures and its open items

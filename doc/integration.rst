@@ -9,9 +9,11 @@ edge, and APB, scan, clocks and resets enter on the west edge. The bridge,
 the controllers and the block share ``clk_mc``. The pins and their behavior
 are specified in the Interface document.
 
-Measured figures below come from run 12, the sign-off run of commit e46b8c6
-(``runs/r12_signoff.rst``), unless another run is named. They were taken from
-the hand-off views of its layout and from the layout's DEF.
+Measured figures below come from run 13, the sign-off run of commit 85b234b
+(``runs/r13_signoff.rst``), unless another run is named. They were taken from
+the layout's DEF and from the hand-off views that ``make handoff`` of commit
+c90503b built from that layout, with the fast corner's parasitics taken from the
+flow's extraction (the views that the run itself built still re-extracted them).
 
 Hand-off views
 ==============
@@ -20,10 +22,9 @@ Hand-off views
 ``build/hagfish_chr/layout/`` and the flow's parasitics into
 ``build/hagfish_chr/handoff/``, and then checks the timing models. Set
 ``HANDOFF_LAYOUT`` and ``HANDOFF_SPEF`` to take a layout from another folder.
-The views are generated and never committed. In run 12 the steps of the whole
-target took 3 min 22 s in all. Most of it went to the FF extraction (42 s)
-and to the SS and FF models with their port latency and check samples (65 and
-59 s).
+The views are generated and never committed. On the layout of run 13 the
+whole target took 1 min 54 s, most of it in the SS and FF models with their
+port latency and check samples (42 and 37 s).
 
 .. list-table::
    :header-rows: 1
@@ -58,9 +59,11 @@ and to the SS and FF models with their port latency and check samples (65 and
 The committed constraints source the sign-off command's own SDC procedures for
 the mean clock arrival, so read the ``_propagated`` files if you do not have
 them. The ASAP7 platform has one set of extraction rules, so both SPEF files
-carry the same RC. The fast one is extracted again from the DEF with the
-platform's rules. In run 12 both files hold 189,585 nets and 361.011 pF in
-all.
+are the flow's one extraction of the routed design, as the sign-off command
+also takes one extraction for every corner. An earlier hand-off extracted the
+fast file again from the DEF in a session without the platform's layer and via
+resistances; it had the same capacitance but a median 36% more resistance,
+and its FF model and latency table came out 10 to 12 ps late.
 
 Timing models
 -------------
@@ -98,7 +101,7 @@ each output to the routed design within 5 ps, and fails on any figure outside
 that or on a group with fewer than four figures. ``axi0_araddr[0]`` is
 unread and has no path, so the AXI group has 11 timed inputs.
 
-Both models passed in run 12. The table gives the largest difference between
+Both models passed on run 13's layout. The table gives the largest difference between
 model and routed design in each group, as ``model_check_SS.csv`` and
 ``model_check_FF.csv`` round it.
 
@@ -119,13 +122,13 @@ model and routed design in each group, as ``model_check_SS.csv`` and
    * - ``ch*``, SS
      - 0.0 ps
      - 0.0 ps
-     - 0.5 ps
+     - 0.6 ps
      - 0.4 ps
    * - ``apb_*``, SS
-     - 0.3 ps
      - 0.0 ps
-     - 0.6 ps
+     - 0.0 ps
      - 0.5 ps
+     - 0.3 ps
    * - ``axi*``, FF
      - 0.0 ps
      - 0.0 ps
@@ -134,17 +137,18 @@ model and routed design in each group, as ``model_check_SS.csv`` and
    * - ``ch*``, FF
      - 0.0 ps
      - 0.0 ps
-     - 0.4 ps
-     - 0.2 ps
+     - 0.3 ps
+     - 0.3 ps
    * - ``apb_*``, FF
      - 0.0 ps
      - 0.0 ps
-     - 0.4 ps
+     - 0.1 ps
      - 0.2 ps
 
-On the layout of run 11 the check failed, as it must, when the SS model was
-held to the routed design at FF (139 of the 142 figures outside 5 ps). Run 12
-did not repeat that test in its hand-off.
+The check fails, as it must, when the SS model is held to the routed design at
+FF: on the layout of run 13, 139 of the 142 judged figures lay outside 5 ps
+(``make handoff-check HANDOFF_CHECK_FF=.../hagfish_chr_SS.lib``), as on the
+layout of run 11.
 
 Port timing
 ===========
@@ -193,12 +197,15 @@ Clocks and latency at the port registers
 ========================================
 
 ``clk_mc``, ``pclk`` and ``scan_clk`` enter on the west edge. In the timing
-models, ``clk_mc`` loads 0.73 fF at SS and 0.85 fF at FF, and ``pclk`` 0.71 and
-0.83 fF. The skew plan places the port registers 250 to 330 ps after the clock
+models, ``clk_mc`` loads 0.73 fF at SS and 0.85 fF at FF, and ``pclk`` 0.87 and
+1.00 fF. The skew plan places the port registers 250 to 330 ps after the clock
 pin at SS, so that they match the neighbors' trees.
 
 The latency below is the midpoint of the early and late arrival at each port
-register, from an ideal edge at the clock pin, as the timing models count it.
+register, from an ideal edge at the clock pin with no driving cell, as the
+timing models count it. The project's clock check and the sign-off command
+count from the SDC's ``BUFx4`` driver at the pin, which puts every register
+about 3 ps later at SS and 1.3 ps later at FF than this table.
 A port bit that loads several registers, such as the four beats of a W buffer
 or the six beats of a return buffer, gives the whole range. The full table,
 one row per port bit with its registers, is ``port_latency.csv``.
@@ -207,7 +214,7 @@ one row per port bit with its registers, is ``port_latency.csv``.
    :header-rows: 1
    :widths: 28 18 18 18 18
 
-   * - Port registers, run 12
+   * - Port registers, run 13
      - Port bits
      - Registers
      - SS
@@ -215,21 +222,21 @@ one row per port bit with its registers, is ``port_latency.csv``.
    * - AXI ports, ``axi0_`` to ``axi7_``
      - 394 each
      - 826 each
-     - 285.6 to 323.8 ps
-     - 208.0 to 240.2 ps
+     - 273.0 to 311.7 ps
+     - 188.1 to 216.3 ps
    * - Channel links, ``ch0_`` to ``ch7_``
      - 354 each
      - 1,054 each
-     - 275.5 to 322.4 ps
-     - 202.9 to 240.2 ps
+     - 259.7 to 312.7 ps
+     - 178.8 to 215.5 ps
    * - APB outputs, on pclk
      - 34
      - 34
-     - 291.8 to 293.0 ps
-     - 177.1 to 178.7 ps
+     - 291.4 to 292.2 ps
+     - 175.6 to 176.5 ps
 
 Every interface lies within the plan's window at SS. The widest interface is
-``ch7_``, which spreads over 41.8 ps at SS and 36.9 ps at FF.
+``ch3_``, which spreads over 48.6 ps at SS and 33.6 ps at FF.
 ``port_latency_summary.csv`` gives the range of each interface. The 287 port
 bits without a register are inputs. They are the unread bits (``araddr[3:0]``,
 ``awaddr[3:0]``, ``wlast`` and ``btag[6:5]``) and the inputs that pass through
@@ -288,7 +295,7 @@ Pins
 
    * - Edge
      - Pins
-     - Placement in run 12
+     - Placement in run 13
    * - North
      - 3,344
      - 1,912 on M5 and 1,432 on M7. Port p above column p, 418 pins in
@@ -306,15 +313,15 @@ The die is 360.288 x 183.060 um, and the core is 355.968 x 178.740 um with a
 margin of 2.16 um on each side. The floorplan keeps this outline whatever the
 netlist. Column p spans 44.496p to 44.496(p + 1) um from the west edge of the
 core, and every AXI and channel pin lies within the column of its port. In
-run 12 the cells and macros fill 55.5% of the core (184,574 standard cells of
-28,934 um2 and 24 macros of 6,367 um2, without taps and fill). The abstract
+run 13 the cells and macros fill 55.0% of the core (181,496 standard cells of
+28,608 um2 and 24 macros, without taps and fill). The abstract
 blocks M1 to M7 over the whole block, so route over it on M8 and M9 and reach
 the pins from outside the edges.
 
 Power
 =====
 
-The supply pins are the block's M7 straps. In run 12 the LEF has 33 VDD and 33
+The supply pins are the block's M7 straps. In run 13 the LEF has 33 VDD and 33
 VSS straps, each 0.544 um wide, running north to south over the core at a
 pitch of 10.8 um per net. Each VSS strap lies 0.8 um west of its VDD strap,
 edge to edge. The first VSS strap starts 3.888 um and the first VDD strap
@@ -329,8 +336,10 @@ corner's 0.7 V), measured from its M7 pins. The drops add, so the chip's grid
 must bring the supply to those pins within the chip's limit less that 3%.
 The macros alone draw 52 mW (16 reorder macros at 2.5 mW and 8 queue macros
 at 1.5 mW), three quarters of it in the reorder row under the north edge.
-Whether this layout meets the budget is part of the sign-off run's verdict
-(``runs/r12_signoff.rst``).
+The sign-off command's IR drop check passed on the layout of run 13
+(``runs/r13_signoff.rst``), static, with ideal supplies at the 33 VDD and 33
+VSS pin shapes on M7; the macros' share of it is an estimate, from the
+power figures above and what their Liberty view states.
 
 Register-file timing
 ====================
@@ -353,8 +362,9 @@ for functional operation. The chain lengths come with the netlist.
 Open items
 ==========
 
-* The whole sign-off run's verdict and open rows are in
-  ``runs/r12_signoff.rst`` and the README.
+* The block is not signed off. Run 13 (``runs/r13_signoff.rst``) reached no
+  verdict, and the open rows are listed in the README and in
+  ``doc/release_1.0.rst``.
 * The timing models carry no arc for the functional mode's exceptions at the
   reset and scan pins. Those pins must be constrained at the chip by hand.
 * Both SPEF files carry the one RC corner of the ASAP7 rules, with no maximum

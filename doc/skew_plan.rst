@@ -4,7 +4,7 @@ hagfish-chr useful skew plan
 
 clk_mc enters the block at the west edge, where its test clock mux is the
 root of two trees. The register tree serves the registers at a mean insertion
-delay near 300 ps at SS (290 ps planned, 307 ps routed, as the insertion
+delay near 300 ps at SS (290 ps planned, 298 ps routed, as the insertion
 budget below explains). A spine of three buffers along the middle of the core
 feeds the register files' clock gates on branches of their own, so that the
 macro clocks arrive earlier than the mean by the offsets below. The offsets buy
@@ -127,8 +127,8 @@ Insertion headroom
 The 350 ps cap leaves 60 ps above the 290 ps mean. The early groups sit at
 230 and 250 ps, well inside it. The port registers can spread by 40 ps on
 either side of the mean. A core register at the 0 offset may arrive at most
-60 ps after the mean. At the routed mean of 307 ps the cap
-leaves 43 ps, and the latest sink uses 20 of them.
+60 ps after the mean. At the routed mean of 298.3 ps (run 13) the cap
+leaves 52 ps, and the latest sink uses 17 of them.
 
 Hold exposure at FF
 ===================
@@ -158,7 +158,8 @@ more than that allowance. Run 07 built a tree of this plan whose registers sat
 90 ps later than planned, and repair then added 33,574 hold cells (9.0% of cell
 area). With the tree of run 08d, 297.5 ps at the mean, repair added 15,870
 (4.3%), because the uncommon part of each path, which the 5% derate acts on,
-is shorter, and the layout of the sign-off run needed 17,804 (4.6%).
+is shorter. The layout of run 12 needed 17,804 (4.6%) and that of run 13, with
+one gate for both register files of a reorder buffer, 17,683 (4.7%).
 
 Insertion budget
 ================
@@ -223,10 +224,14 @@ netlist of run 09, which leaves the register files' gates too little time: a
 branch from the spine to a register file at the east end takes about 240 ps
 however it is buffered, since the spine itself reaches three quarters of the
 core width only at 184 ps. The flow therefore aims the register tree at 295 ps
-after the tree, which came to 307.2 ps once routed. The register mean moves
-from the plan's 290 ps to 307 ps, within the limits: the latest sink is 326.8 ps
-against 350 ps, and the port registers lie from 278.5 to 326.8 ps against 250
-to 330 ps. The register files' clocks then run as follows:
+after the tree, which came to 307.2 ps once routed in run 12 and 298.3 ps in
+run 13. The register mean moves from the plan's 290 ps to about 300 ps, within
+the limits: in run 13 the latest sink is 315.7 ps against 350 ps, and the port
+registers lie from 262.7 to 315.7 ps against 250 to 330 ps. The register files'
+clocks ran as follows on the layout of run 12, where each register file had a
+copy of its gate; in run 13 one ICGx8DC, placed midway between the two register
+files of its reorder buffer, drives both clock pins, which put 44.6 ps of slew
+on them at TT (25.0 ps with the copies, limit 60):
 
 .. list-table::
    :header-rows: 1
@@ -277,8 +282,9 @@ Realized arrivals
 The realized figures come from the routed database with ``make pnr-check-clock``,
 which fails when a group misses its plan by more than 15 ps at SS or a sink exceeds a
 limit, and reports the same figures at FF. The table gives the layout of the sign-off
-run of commit e46b8c6. Offsets are against the register mean of each corner, 307.2 ps
-at SS and 214.8 ps at FF.
+run of commit 85b234b (run 13), in which each reorder buffer's read and write gates
+drive the clock pins of both its register files. Offsets are against the register mean
+of each corner, 298.3 ps at SS and 204.2 ps at FF.
 
 .. list-table::
    :header-rows: 1
@@ -291,44 +297,46 @@ at SS and 214.8 ps at FF.
      - Offset at FF
    * - Reorder read clock
      - -60 ps
-     - 227 to 272 ps
-     - -60.7 ps, met
-     - -51.0 ps
+     - 220 to 277 ps
+     - -56.6 ps, met
+     - -45.8 ps
    * - Reorder write clock
      - -40 ps
-     - 255 to 275 ps
-     - -43.2 ps, met
-     - -41.6 ps
+     - 238 to 278 ps
+     - -40.3 ps, met
+     - -35.8 ps
    * - Queue read clock
      - -60 ps
-     - 251 to 264 ps
-     - -51.4 ps, met
-     - -47.1 ps
+     - 243 to 252 ps
+     - -52.4 ps, met
+     - -44.5 ps
    * - Queue write clock
      - -40 ps
-     - 270 to 293 ps
-     - -30.7 ps, met
-     - -34.9 ps
+     - 251 to 266 ps
+     - -37.2 ps, met
+     - -33.6 ps
    * - Reorder head loop
      - 0
      - 1,080 sinks
-     - -0.8 ps, met
-     - +1.4 ps
+     - -3.6 ps, met
+     - -1.7 ps
    * - Port registers
      - 250 to 330 ps
-     - 278.5 to 326.8 ps
-     - -28.7 to +19.6 ps, met
-     - 194.7 to 230.0 ps
+     - 262.7 to 315.7 ps
+     - -35.6 to +17.4 ps, met
+     - 180.1 to 217.6 ps
    * - All sinks, maximum
      - at most 350 ps
-     - 326.8 ps
+     - 315.7 ps
      - met
-     - 230.0 ps
+     - 217.6 ps
 
 At FF every delay shrinks by about a third, and the offsets less so, so the read
 clocks still land about 50 ps early there. The spread within a group comes
 from the distance to the clock entry, because the spine and its branches cost
 about 0.4 ps a micron at SS. A group's mean meets its offset, but a macro of
-the east quarter gains less than its planned offset. That costs little: at SS
-the paths into the four macros of the east quarter keep at least 79 ps of
-setup slack and 97 ps of hold slack, and their read data paths over 440 ps.
+the east quarter gains less than its planned offset. That cost little on the
+layout of run 12: at SS the paths into the four macros of the east quarter kept
+at least 79 ps of setup slack and 97 ps of hold slack, and their read data
+paths over 440 ps. Those path figures were not measured again on run 13's
+layout; its sign-off slack check covers every path.

@@ -256,3 +256,10 @@ What failed or went unchecked
 * The mutation check in the whole run did not finish; the check run alone on
   the same commit passed.
 
+
+Landing check
+=============
+
+``make ci`` on a clean clone of commit 99effcd, with the tracker turnover case
+and this record, ended ``10 passed, 0 failed`` in 52 minutes; its bench step,
+which includes the mutation check, passed in 586 s.

@@ -14,6 +14,9 @@ Measured figures below come from run 13, the sign-off run of commit 85b234b
 the layout's DEF and from the hand-off views that ``make handoff`` of commit
 c90503b built from that layout, with the fast corner's parasitics taken from the
 flow's extraction (the views that the run itself built still re-extracted them).
+Run 14, the release run of commit 74cca87 (``runs/r14_release.rst``), built the
+same layout byte for byte, and its ``make handoff`` built timing models, an
+abstract, model checks and port latency tables byte for byte equal to these.
 
 Hand-off views
 ==============
@@ -336,8 +339,8 @@ corner's 0.7 V), measured from its M7 pins. The drops add, so the chip's grid
 must bring the supply to those pins within the chip's limit less that 3%.
 The macros alone draw 52 mW (16 reorder macros at 2.5 mW and 8 queue macros
 at 1.5 mW), three quarters of it in the reorder row under the north edge.
-The sign-off command's IR drop check passed on the layout of run 13
-(``runs/r13_signoff.rst``), static, with ideal supplies at the 33 VDD and 33
+The sign-off command's IR drop check passed on the layout of runs 13 and 14
+(``runs/r13_signoff.rst``, ``runs/r14_release.rst``), static, with ideal supplies at the 33 VDD and 33
 VSS pin shapes on M7; the macros' share of it is an estimate, from the
 power figures above and what their Liberty view states.
 
@@ -362,9 +365,9 @@ for functional operation. The chain lengths come with the netlist.
 Open items
 ==========
 
-* The block is not signed off. Run 13 (``runs/r13_signoff.rst``) reached no
-  verdict, and the open rows are listed in the README and in
-  ``doc/release_1.0.rst``.
+* The block is not signed off. Its release run, run 14
+  (``runs/r14_release.rst``), failed on the four open rows listed in the
+  README and in ``doc/release_1.0.rst``.
 * The timing models carry no arc for the functional mode's exceptions at the
   reset and scan pins. Those pins must be constrained at the chip by hand.
 * Both SPEF files carry the one RC corner of the ASAP7 rules, with no maximum

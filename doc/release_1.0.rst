@@ -6,18 +6,27 @@ Status
 ======
 
 Release 1.0 is not made, and the design is not signed off. The candidate is
-commit 85b234b, whose whole sign-off run is run 13 (``runs/r13_signoff.rst``).
-A release also needs ``signoff run --release`` on the same build, a whole run
-of its own that fails while any row of ``signoff/pending`` is open. It has not
-been run. Run 13 itself did not reach a verdict: it was killed for want of
-memory after 3 hours 29 minutes, when a second run had been started beside
-it, with drc, mutants, the timing audit and goals unfinished. A whole run of
-this design needs more than 4.5 hours alone on the machine.
+commit 74cca87. Its release run is run 14 (``runs/r14_release.rst``):
+``make signoff SIGNOFF_ARGS=--release`` from a clean clone, started at the
+beginning of a session with nothing else on the machine, so that the whole
+sign-off run and the release bars are one run. Its verdict:
 
-The release run is to be made on the build of run 13, left in place, or on
-a new whole run of the release commit, and it will fail while the four
-``tool:`` rows of ``signoff/pending`` (clocks, sdc, constrained and
-exceptions) are open.
+.. code-block:: text
+
+   SIGNOFF FAIL hagfish_chr (not signed off): 25 passed; failed: clocks, sdc,
+   constrained, exceptions; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The four failed checks are the four ``tool:`` rows of ``signoff/pending``,
+which a release does not let stand. They share a timing audit that traces
+each of the 6,346 ports on its own, twice in each mode; at the 21 to 37 ports
+a minute of run 14 it needs 7 to 8 hours a mode, and the command stopped it
+at its 180-minute time-out. The project's clock, slew and constraint checks
+pass in their place. Without the release bars the same results give SIGNOFF
+OPEN; no such run was made on this commit.
+
+The release bars and ``--record`` cannot share a run, so run 14 wrote no
+``runs/signoff.csv``; its record check passed (22 of 22) against the record of
+run 13's layout (commit 00f1ebf), which is run 14's byte for byte.
 
 What the candidate contains
 ===========================
@@ -39,24 +48,25 @@ What the candidate contains
   are generated and never committed. The views of record were built by
   ``make handoff`` of commit c90503b from run 13's layout, which takes the FF
   parasitics from the flow's extraction; the views that run 13 built itself
-  re-extracted them from the DEF without the platform's resistances.
+  re-extracted them from the DEF without the platform's resistances. Run 14
+  built views byte for byte equal to them from its own layout.
 
 Figures
 =======
 
-All figures come from run 13 unless another run is named.
+All figures come from run 14 unless another run is named; its layout and
+hand-off views are byte for byte those of run 13.
 
-* Sign-off checks passed in run 13: lock, size, design, structure, placement,
-  grid, crossings, LVS, coverage, bench, equivalence, electrical, parasitics,
-  corners, slack (36 of 36), macros, the RTL check, power, IR drop,
-  gate-level simulation and routing. Not finished: drc, mutants, the timing
-  audit, goals and record. The mutation check run alone on commit 85b234b
-  passed (28 of 30, 16 of 20), and on commit d4583c8, with the tracker
-  turnover case, 28 of 30 and 17 of 20.
-* Timing, from the sign-off slack check run alone on run 13's layout (36 of 36
-  items): setup +48.1 ps and hold +8.3 ps at worst over the func and shift
-  modes at SS, TT and FF, at 937 ps with the locked uncertainties and 5%
-  derate; power 197.0 mW; wire 1.896 m.
+* Sign-off checks passed in run 14: lock, design, size, structure,
+  placement, grid, coverage, crossings, bench, the RTL check, equivalence,
+  LVS, parasitics, electrical, slack (36 of 36), corners, macros, power, IR
+  drop, gate-level simulation, routing, drc (141 windows) and mutants (28 of
+  30, 17 of 20), goals and record. Failed: clocks, sdc, constrained and
+  exceptions, on the audit's time-out.
+* Timing, from the slack check's reports: setup +48.1 ps (func, SS) and hold
+  +8.3 ps (FF) at worst over the func and shift modes at SS, TT and FF, at
+  937 ps with the locked uncertainties and 5% derate. Power 197.0 mW and wire
+  1.896 m come from run 13's record of the same layout.
 * 133,855 logic cells, 21,783 um2 of cells by synthesis; die 360.288 x
   183.060 um (65,954 um2); 55.0% of the core used after routing; SLVT 4.8%
   of cells; hold-fix cells 17,683, 4.7% of cell area.
@@ -73,16 +83,12 @@ All figures come from run 13 unless another run is named.
 Open items
 ==========
 
-* The release run, ``signoff run --release``: not made.
-* A whole sign-off run to its verdict: not reached in run 12 (stopped by
-  hand) or run 13 (killed for want of memory).
-* drc: 79 of 141 windows ran in run 13 before the kill; the check passed on
-  run 12's layout, built from the same netlist and floorplan with the gate
-  copies, but run 13's tree, repair and routing were built anew and have not
-  been checked in full.
-* clocks, sdc, constrained and exceptions: the shared timing audit traces
-  the 6,346 ports one at a time, at 7 to 31 a minute a mode in run 13, and
-  has never finished on this design. The project's clock, slew and
-  constraint checks pass in their place on the same layout.
+* The release verdict: FAIL in run 14, on the four rows below.
+* clocks, sdc, constrained and exceptions: the shared timing audit traces the
+  6,346 ports one at a time, in two passes a mode, at 21 to 37 ports a minute
+  in run 14, and has never finished on this design: it was stopped at its
+  180-minute time-out with 5,527 and 4,851 ports of its first pass traced.
+  The project's clock,
+  slew and constraint checks pass in their place on the same layout.
 * The register files have a typical-only timing view, so every figure
   through them is an estimate, derated by 10%.

@@ -311,9 +311,10 @@ The mutation check of the sign-off command draws 30 mutants over all modules
 and 20 more in control logic, and the bench must catch 26 and 14 of them. The
 first mutation run (run 03) caught 26 and 14, with ten survivors. The bench
 was then extended for them in run 10, later for the test clock mux, and once
-more for the tracker's write count. The mutation check run alone on commit
-d4583c8 (``signoff run ... --only mutants``, recorded with run 13) gave these
-figures, the same as the run on commit d774333 recorded with run 10. On
+more for the tracker's write count. The mutation check of the whole release
+run of commit 74cca87 (run 14) gave these figures, with the same survivors as
+the check run alone on commit d4583c8 (``signoff run ... --only mutants``,
+recorded with run 13) and on commit d774333 (run 10). On
 commit 85b234b, before the tracker turnover case, the check run alone passed
 with 16 of 20 in control logic, the tracker mutant of ``hc_tracker.v:236``
 among the survivors.

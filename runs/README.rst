@@ -136,3 +136,12 @@ sign-off timing.
      - 
      - 79 of 141 windows run
      - 28,608
+   * - ``r14_release.rst``
+     - 74cca87
+     - whole sign-off with the release bars, layout of run 13; FAIL on the four tool: rows (audit time-out)
+     - +48.1 (sign-off)
+     - 0
+     - +8.3 ps, 17,683 cells
+     - 
+     - passed, 141 windows
+     - 28,608

@@ -21,8 +21,8 @@ which a release does not let stand. They share a timing audit that traces
 each of the 6,346 ports on its own, twice in each mode; at the 21 to 37 ports
 a minute of run 14 it needs 7 to 8 hours a mode, and the command stopped it
 at its 180-minute time-out. The project's clock, slew and constraint checks
-pass in their place. Without the release bars the same results give SIGNOFF
-OPEN; no such run was made on this commit.
+pass in their place. Without the release bars the same results would give
+SIGNOFF OPEN; no such run was made on this commit.
 
 The release bars and ``--record`` cannot share a run, so run 14 wrote no
 ``runs/signoff.csv``; its record check passed (22 of 22) against the record of

@@ -81,12 +81,12 @@ Every check but the four that share the timing audit (clocks, sdc,
 constrained and exceptions) passed on this layout, goals and record included;
 the four failed because the audit was stopped at its time-out, and each
 error carries its ``tool:`` row as open. Without the release bars the same
-results give SIGNOFF OPEN, since every failed check is on the pending list;
-no run without them was made on this commit. For
-the first time on the closure layout, drc ran on all 141 of its windows and
-passed, and the mutation check ran in a whole run and passed: 28 of 30
-(27 caught, one that hung the bench, one equivalent, two survivors) and 17
-of 20 in control logic, with the same five survivors as run 10
+results would give SIGNOFF OPEN by the command's rule, as every failed check is on the pending list;
+no run without them was made on this commit. On this layout drc ran on all
+141 of its windows for the first time and passed, and the mutation check ran
+in a whole run and passed: 28 of 30 (27 caught and one that hung the bench;
+a 31st drawn was found equivalent and left out; two survivors) and 17 of 20
+in control logic, with the same five survivors as run 10
 (``doc/verification.rst``, Mutants); the tracker mutant of
 ``hc_tracker.v:236`` was caught.
 

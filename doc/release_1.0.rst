@@ -5,8 +5,8 @@ hagfish-chr release 1.0
 Status
 ======
 
-Release 1.0 is not made, and the design is not signed off. The candidate is
-commit 74cca87. Its release run is run 14 (``runs/r14_release.rst``):
+Release 1.0 is commit 74cca87, and it is not signed off. Its release run is
+run 14 (``runs/r14_release.rst``):
 ``make signoff SIGNOFF_ARGS=--release`` from a clean clone, started at the
 beginning of a session with nothing else on the machine, so that the whole
 sign-off run and the release bars are one run. Its verdict:
@@ -28,8 +28,8 @@ The release bars and ``--record`` cannot share a run, so run 14 wrote no
 ``runs/signoff.csv``; its record check passed (22 of 22) against the record of
 run 13's layout (commit 00f1ebf), which is run 14's byte for byte.
 
-What the candidate contains
-===========================
+What the release contains
+=========================
 
 * The RTL of ``hagfish_chr`` (``rtl/``): eight AXI4 ports of 128-bit data,
   eight credit-based channel links, channel hashing with an APB-programmed

@@ -283,7 +283,9 @@ The realized figures come from the routed database with ``make pnr-check-clock``
 which fails when a group misses its plan by more than 15 ps at SS or a sink exceeds a
 limit, and reports the same figures at FF. The table gives the layout of the sign-off
 run of commit 85b234b (run 13), in which each reorder buffer's read and write gates
-drive the clock pins of both its register files. Offsets are against the register mean
+drive the clock pins of both its register files. The release run of commit 74cca87 (run
+14) built the same layout byte for byte, and its clock check gave the same figures.
+Offsets are against the register mean
 of each corner, 298.3 ps at SS and 204.2 ps at FF.
 
 .. list-table::

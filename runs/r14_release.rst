@@ -2,7 +2,7 @@
 Run 14: the release run of commit 74cca87
 =====================================================
 
-Run 14 is the release run of the candidate, commit 74cca87: ``make signoff``
+Run 14 is the release run of release 1.0, commit 74cca87: ``make signoff``
 from a clean clone, started at the beginning of a session with nothing else
 on the machine, with the sign-off command's release bars. A whole run of this
 design takes over four hours, so the release run and the whole run are the

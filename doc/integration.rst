@@ -17,6 +17,9 @@ flow's extraction (the views that the run itself built still re-extracted them).
 Run 14, the release run of commit 74cca87 (``runs/r14_release.rst``), built the
 same layout byte for byte, and its ``make handoff`` built timing models, an
 abstract, model checks and port latency tables byte for byte equal to these.
+So did run 15, the whole sign-off run of commit 63d9576
+(``runs/r15_signoff.rst``), whose merged GDS differs from the view of record
+only in the dates of its headers.
 
 Hand-off views
 ==============
@@ -367,7 +370,8 @@ Open items
 
 * The block is not signed off. Its release run, run 14
   (``runs/r14_release.rst``), failed on the four open rows listed in the
-  README and in ``doc/release_1.0.rst``.
+  README and in ``doc/release_1.0.rst``; the whole run of the same layout
+  without the release bars, run 15, gave SIGNOFF OPEN on those four rows.
 * The timing models carry no arc for the functional mode's exceptions at the
   reset and scan pins. Those pins must be constrained at the chip by hand.
 * Both SPEF files carry the one RC corner of the ASAP7 rules, with no maximum

@@ -21,12 +21,16 @@ which a release does not let stand. They share a timing audit that traces
 each of the 6,346 ports on its own, twice in each mode; at the 21 to 37 ports
 a minute of run 14 it needs 7 to 8 hours a mode, and the command stopped it
 at its 180-minute time-out. The project's clock, slew and constraint checks
-pass in their place. Without the release bars the same results would give
-SIGNOFF OPEN; no such run was made on this commit.
+pass in their place. Without the release bars the same results give
+SIGNOFF OPEN: run 15 (``runs/r15_signoff.rst``), the whole run of commit
+63d9576, whose commits after 74cca87 change only the documents and the run
+records, judged the same layout byte for byte and printed SIGNOFF OPEN with
+these four checks as its only open ones.
 
 The release bars and ``--record`` cannot share a run, so run 14 wrote no
 ``runs/signoff.csv``; its record check passed (22 of 22) against the record of
-run 13's layout (commit 00f1ebf), which is run 14's byte for byte.
+run 13's layout (commit 00f1ebf), which is run 14's byte for byte. Run 15
+wrote the record again from the same layout, and it came out unchanged.
 
 What the release contains
 =========================
@@ -87,7 +91,8 @@ Open items
 * clocks, sdc, constrained and exceptions: the shared timing audit traces the
   6,346 ports one at a time, in two passes a mode, at 21 to 37 ports a minute
   in run 14, and has never finished on this design: it was stopped at its
-  180-minute time-out with 5,527 and 4,851 ports of its first pass traced.
+  180-minute time-out with 5,527 and 4,851 ports of its first pass traced;
+  in run 15, at 38.7 and 34.5 ports a minute, with 6,217 and 5,619.
   The project's clock,
   slew and constraint checks pass in their place on the same layout.
 * The register files have a typical-only timing view, so every figure

@@ -312,7 +312,8 @@ and 20 more in control logic, and the bench must catch 26 and 14 of them. The
 first mutation run (run 03) caught 26 and 14, with ten survivors. The bench
 was then extended for them in run 10, later for the test clock mux, and once
 more for the tracker's write count. The mutation check of the whole release
-run of commit 74cca87 (run 14) gave these figures, with the same survivors as
+run of commit 74cca87 (run 14) and of the whole run of commit 63d9576 (run 15)
+gave these figures, with the same survivors as
 the check run alone on commit d4583c8 (``signoff run ... --only mutants``,
 recorded with run 13) and on commit d774333 (run 10). On
 commit 85b234b, before the tracker turnover case, the check run alone passed

@@ -145,3 +145,12 @@ sign-off timing.
      - 
      - passed, 141 windows
      - 28,608
+   * - ``r15_signoff.rst``
+     - 63d9576
+     - whole sign-off with --record, layout of release 1.0; OPEN on the four tool: rows (audit time-out)
+     - +48.1 (sign-off)
+     - 0
+     - +8.3 ps, 17,683 cells
+     - 
+     - passed, 141 windows
+     - 28,608

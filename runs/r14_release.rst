@@ -151,8 +151,8 @@ shift mode on average from 08:19:46 to 10:23:00. One pass takes 3.5 to 4 hours
 a mode at that pace, and the two passes 7 to 8 hours, against the 3 hours
 that ``patience = 3`` gives. A patience of 9 would let it end, but with the
 1 hour 50 minutes before the first port is traced a whole run would then need
-9 to 10 hours, longer than a session of 8. The audit therefore cannot end on
-this design in any run that a session holds, and the four checks stay
+9 to 10 hours, beyond the build machine's eight-hour limit on one job. The
+audit therefore could not end on this design at that pace, and the four checks stay
 ``tool:`` rows; the project's own checks stand in for them and pass.
 
 The project's own checks

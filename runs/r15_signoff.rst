@@ -144,9 +144,9 @@ looked into.
 At this run's pace the two passes take 5.5 hours (func) and 6.1 hours
 (shift). With the 77 minutes before the shift audit starts and the 20
 minutes of the layout, a whole ``make signoff`` that let the audit end would
-need a patience of 7 and about 7.7 hours, more than the six hours within
-which a session must land its work; at run 14's pace it would need 9 to 10
-hours, more than a session. The four checks therefore stay
+need a patience of 7 and about 7.7 hours, close to the build machine's
+eight-hour limit on one job; at run 14's pace it would need 9 to 10
+hours, beyond that limit. The four checks therefore stay
 ``tool:`` rows, and the project's own checks stand in for them and pass.
 
 Report excerpts

@@ -1,8 +1,13 @@
 include = "signoff/hagfish_chr.limits.toml"
 design = "design.json"
-# the flat design of 130,000 logic cells takes longer than the default time-outs
-# (the clock audit of run 06 was cut off at 25 minutes)
-patience = 3
+# The flat design of 130,000 logic cells takes longer than the default time-outs
+# (the clock audit of run 06 was cut off at 25 minutes). The timing audit shared by
+# clocks, sdc, constrained and exceptions traces up to 6,346 ports a pass (6,217 in
+# func mode in run 15), two passes a mode, at 26 to 39 ports a minute in runs 14 and
+# 15: 5.5 to 8 hours a mode. Its time-out is 60 minutes times patience, and runs 12 to
+# 15 stopped it at 180 minutes (patience = 3) in its first pass; 8 gives it 480
+# minutes. Patience multiplies time-outs only and moves no bar.
+patience = 8
 
 [files]
 synth = "build/hagfish_chr/synth/hagfish_chr.v"

@@ -9,11 +9,11 @@ raises its time-out from 180 to 480 minutes and moves no bar. The
 commits after 74cca87 change only the documents, the run records and that
 setting, so the run judged the layout of release 1.0.
 
-This record was written at 04:40, while the run went on: every check but
-the four that share the timing audit had passed, the project's own checks
-had passed, and the audit was in its second pass in both modes. The
-command's verdict is not part of this record, and the four checks keep their
-``tool:`` rows in ``signoff/pending`` until a verdict shows them passing.
+Its verdict is SIGNOFF PASS: 28 checks passed, among them clocks, sdc,
+constrained and exceptions, whose shared timing audit ran to its end for the
+first time (in runs 12 to 15 the command stopped it at its 180-minute
+time-out). record wrote the run's figures to ``runs/signoff.csv`` and was not
+compared, as ``--record`` rules. Every project check beside the command passed.
 
 How it ran
 ==========
@@ -70,8 +70,31 @@ ones quoted:
    PASS  routing      5 of 5 items passed, 6188 s
    PASS  mutants      2 of 2 items passed, 6459 s
 
-clocks, sdc, constrained and exceptions had no result when this record was
-written, and the verdict had not come.
+The command's remaining lines, with long notes cut at 110 characters:
+
+.. code-block:: text
+
+   PASS  exceptions   3 of 3 items passed, 24603 s
+           note: nothing fails under the pending row hagfish_chr:exceptions in signoff 1.6d: remove the row i ...
+   PASS  clocks       13 of 13 items passed, 24606 s
+           note: nothing fails under the pending row hagfish_chr:clocks in signoff 1.6d: remove the row if it ...
+   PASS  constrained  19 of 19 items passed, 24608 s
+           note: nothing fails under the pending row hagfish_chr:constrained in signoff 1.6d: remove the row  ...
+   PASS  sdc          22 of 22 items passed, 24613 s
+           note: nothing fails under the pending row hagfish_chr:sdc in signoff 1.6d: remove the row if its f ...
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        2 of 2 items passed, 0 s
+           note: the design's goal.claimed (7.0) is not judged; this run gives 7.23
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       24 figures were written to runs/signoff.csv, not compared
+   figures: bench_beats_per_cycle=7.23 bench_cycles=13684 bench_w_before_aw_latency=8 bench_read_latency_w_he ...
+   SIGNOFF PASS hagfish_chr: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The verdict came at 06:06, 6 hours 50 minutes after the run started, and
+``make signoff`` ended with ``8 passed, 0 failed`` and exit status 0. The four
+audit checks passed with their ``tool:`` rows still in that commit's
+``signoff/pending``, and each printed that nothing failed under its row; the
+rows are removed with this record.
 
 Every check but the four that share the audit passed, with the figures of
 run 15: slack setup +48.1 ps (func, SS) and hold +8.3 ps (FF), drc on all of
@@ -142,17 +165,111 @@ load:
      - 6,217 + 2,995 (second pass)
      - 6,251 + 3,217 (second pass)
      - 2.00
+   * - 05:06:30
+     - 6,217 + 4,059 (second pass)
+     - 6,251 + 4,528 (second pass)
+     - 2.00
+   * - 05:36:31
+     - 6,217 + 5,239 (second pass)
+     - 6,251 + 5,983 (second pass)
+     - 2.02
+   * - 06:06:32
+     - 6,217 + 6,251 (second pass)
+     - 6,251 + 6,251 (second pass)
+     - 1.00
 
 The first pass took about 154 minutes in func mode (00:07 to about 02:41,
 6,217 ports, 40 ports a minute) and about 167 minutes in shift mode (00:10 to
-about 02:58, 6,251 ports, 37 a minute), faster in its second half than its
-first. The second pass is slower: by 04:36 func had traced 2,995 ports of it
-in 115 minutes (26 a minute, about 0.7 times the first pass at the same
-point) and shift 3,217 in 98 minutes (33 a minute). At those paces the
-second passes end at about 06:05 (shift) and between 06:20 and 06:40 (func),
-7 hours to 7 hours 25 minutes after the run started, against the 480-minute
-time-outs at 07:55 and 07:59 and the build machine's eight-hour limit on the
-job, which falls at 07:14.
+about 02:58, 6,251 ports, 37 a minute). The second pass took about 205
+minutes in func mode (to 06:06, 30 ports a minute) and about 169 in
+shift mode (to 05:47, 37 a minute); the times are the last writes of
+each mode's ``audit.tsv``. The whole audit took 371 minutes (func) and
+348 (shift) of its 480-minute time-out, and the whole run 6 hours 50 minutes,
+within the build machine's eight-hour limit on one job with little to spare.
+
+The four checks' items, from the run's ``report.json`` (texts cut at 150
+characters):
+
+clocks (pass, 13 items):
+
+.. code-block:: text
+
+   pass   tree/func: 40941 clock pins
+   pass   port_skew/func/SS/clk_mc: 0.036124 ns (at most 0.04685), g_channel[3].u_channel.g_entry[3].data[91]$_DFF_P_/CLK at 0.2648, mean 0.3009; 0 of 16448 port registers over
+   pass   port_skew/func/SS/pclk: 0.00070223 ns (at most 0.5), u_apb.mask1[15]$_DFFE_PP_/CLK at 0.2941, mean 0.2948; 0 of 138 port registers over
+   pass   slew/func/TT: 41.365 ps (at most 60), u_req_xbar.g_hold[41].command[12]$_DFF_P_/CLK; 0 of 40917 pins over
+   pass   port_skew/func/TT/clk_mc: 0.027937 ns (at most 0.04685), g_channel[3].u_channel.g_entry[3].data[91]$_DFF_P_/CLK at 0.2108, mean 0.2387; 0 of 16448 port registers over
+   pass   port_skew/func/TT/pclk: 0.00077513 ns (at most 0.5), u_apb.mask1[15]$_DFFE_PP_/CLK at 0.2198, mean 0.2205; 0 of 138 port registers over
+   pass   port_skew/func/FF/clk_mc: 0.024077 ns (at most 0.04685), g_channel[3].u_channel.g_entry[2].data[86]$_DFF_P_/CLK at 0.1828, mean 0.2069; 0 of 16448 port registers over
+   pass   port_skew/func/FF/pclk: 0.00086501 ns (at most 0.5), u_apb.mask1[15]$_DFFE_PP_/CLK at 0.1766, mean 0.1774; 0 of 138 port registers over
+   pass   tree/shift: 40941 clock pins
+   pass   port_skew/shift/SS/scan_clk: 0.036086 ns (at most 0.5), g_channel[3].u_channel.g_entry[3].data[91]$_DFF_P_/CLK at 0.2865, mean 0.3226; 0 of 16608 port registers over
+   pass   slew/shift/TT: 41.365 ps (at most 60), u_req_xbar.g_hold[41].command[12]$_DFF_P_/CLK; 0 of 40917 pins over
+   pass   port_skew/shift/TT/scan_clk: 0.027829 ns (at most 0.5), g_channel[3].u_channel.g_entry[3].data[91]$_DFF_P_/CLK at 0.2262, mean 0.254; 0 of 16608 port registers over
+   pass   port_skew/shift/FF/scan_clk: 0.030187 ns (at most 0.5), u_apb.mask1[15]$_DFFE_PP_/CLK at 0.1886, mean 0.2188; 0 of 16608 port registers over
+   note: nothing fails under the pending row hagfish_chr:clocks in signoff 1.6d: remove the row if its fault is mended
+
+sdc (pass, 22 items):
+
+.. code-block:: text
+
+   pass   read/func: holds at 3 corners
+   pass   no_help/func: holds at 3 corners
+   pass   derate/func: holds at 3 corners
+   pass   period/func: holds at 3 corners
+   pass   uncertainty/func: holds at 3 corners
+   pass   input_delay/func: holds at 3 corners
+   pass   output_delay/func: holds at 3 corners
+   pass   driver/func: holds at 3 corners
+   pass   load/func: holds at 3 corners
+   pass   read/shift: holds at 3 corners
+   pass   no_help/shift: holds at 3 corners
+   pass   derate/shift: holds at 3 corners
+   pass   period/shift: holds at 3 corners
+   pass   uncertainty/shift: holds at 3 corners
+   pass   input_delay/shift: holds at 3 corners
+   pass   output_delay/shift: holds at 3 corners
+   pass   driver/shift: holds at 3 corners
+   pass   load/shift: holds at 3 corners
+   pass   target/clk_mc: 0.937 ns (at most 0.937), the shortest period of any mode, against the design's target_ns
+   pass   target/pclk: 10 ns (at most 10), the shortest period of any mode, against the design's target_ns
+   pass   target/scan_clk: 10 ns (at most 10), the shortest period of any mode, against the design's target_ns
+   pass   unmatched: 0 tighter limits bind nothing (optional = true where only some variants have it)
+   note: nothing fails under the pending row hagfish_chr:sdc in signoff 1.6d: remove the row if its fault is mended
+
+constrained (pass, 19 items):
+
+.. code-block:: text
+
+   pass   views: 0 cells or macros on signal nets have no Liberty view
+   pass   input_delay/func: 0 inputs have no set_input_delay
+   pass   output_delay/func: 0 outputs have no set_output_delay
+   pass   clock/func: 0 register clock pins have no clock
+   pass   endpoints/func: 0 endpoints are unconstrained
+   pass   loops/func: 0 arcs, at which the timer cuts a loop, have no set_disable_timing
+   pass   generated_clocks/func: 0 generated clocks don't reach their master
+   pass   crossings/func: every path between clocks is timed or bounded
+   pass   input_delay/shift: 0 inputs have no set_input_delay
+   pass   output_delay/shift: 0 outputs have no set_output_delay
+   pass   clock/shift: 0 register clock pins have no clock
+   pass   endpoints/shift: 0 endpoints are unconstrained
+   pass   loops/shift: 0 arcs, at which the timer cuts a loop, have no set_disable_timing
+   pass   generated_clocks/shift: 0 generated clocks don't reach their master
+   pass   crossings/shift: every path between clocks is timed or bounded
+   pass   inputs: 0 inputs are cut in every mode (give an asynchronous one a set_max_delay)
+   pass   port_hold: 0 ports are timed against a clock for setup, with hold cut (give an asynchronous one a set_max_delay)
+   pass   held: 0 resets or [[inserted]] enables keep one value in every mode (free them, or add the other [[mode]])
+   pass   registers: 0 registers are clocked in no mode
+   note: nothing fails under the pending row hagfish_chr:constrained in signoff 1.6d: remove the row if its fault is mended
+
+exceptions (pass, 3 items):
+
+.. code-block:: text
+
+   pass   reasons: 0 of 21 exceptions have no reason (a comment of three words or more right above or after it, or -comment)
+   pass   paths: 0 of 21 exceptions match no path in any mode
+   pass   blanket: none
+   note: nothing fails under the pending row hagfish_chr:exceptions in signoff 1.6d: remove the row if its fault is mended
 
 Report excerpts
 ===============
@@ -220,17 +337,15 @@ the dates of its library and structure headers.
 What failed or went unchecked
 =============================
 
-As of 04:40:
-
-* clocks, sdc, constrained, exceptions: no result yet; the audit was in its
-  second pass. Their ``tool:`` rows stand.
-* record: not judged, as the run writes the record (``--record``); the
-  audit's four figures (``excepted_endpoints``, ``exceptions``,
-  ``max_delays_ns``, ``timed_endpoints``) reach ``runs/signoff.csv`` only if
-  the audit ends.
+* Nothing failed. record was not judged, as the run wrote the record
+  (``--record``); its figures, the audit's four among them, are committed in
+  ``runs/signoff.csv`` with this record.
 * drc ran its deck on 141 of the die's 703 windows, as the command draws
   them; 73,254 markers in the 13 stock rule classes are not judged. No run
-  with another ``--seed`` was made, as none may run beside the audit.
+  with another ``--seed`` was made: none may run beside the audit, and the
+  job's time was spent when the verdict came.
 * equivalence rests on random simulation for 44 of 129,137 compare points
   (the hash lanes' output pieces) and compares with ``scan_en = 0`` only.
 * The layout was not rebuilt in this run; its clean rebuild is run 15's.
+* No release run (``--release``) was made on this commit: release 1.0's
+  release verdict stays run 14's FAIL.

@@ -13,9 +13,13 @@ hagfish_chr,bench_w_before_aw_latency,8
 hagfish_chr,cell_area_um2,28607.8
 hagfish_chr,core_area_um2,63625.7
 hagfish_chr,die_area_um2,65954.3
+hagfish_chr,excepted_endpoints,266
+hagfish_chr,exceptions,21
 hagfish_chr,hold_slack_ns,0.008265
+hagfish_chr,max_delays_ns,0.937
 hagfish_chr,period_ns,0.937
 hagfish_chr,power_mw,197.047
 hagfish_chr,setup_slack_ns,0.048075
 hagfish_chr,synth_cells,134091
+hagfish_chr,timed_endpoints,176007
 hagfish_chr,wire_length_um,1.89583e+06

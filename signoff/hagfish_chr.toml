@@ -6,7 +6,8 @@ design = "design.json"
 # func mode in run 15), two passes a mode, at 26 to 39 ports a minute in runs 14 and
 # 15: 5.5 to 8 hours a mode. Its time-out is 60 minutes times patience, and runs 12 to
 # 15 stopped it at 180 minutes (patience = 3) in its first pass; 8 gives it 480
-# minutes. Patience multiplies time-outs only and moves no bar.
+# minutes, and run 16 let it end after 371 (func) and 348 (shift) minutes. Patience
+# multiplies time-outs only and moves no bar.
 patience = 8
 
 [files]

@@ -65,11 +65,11 @@
     "plusargs": [
       "+test=workload",
       "+test=reset_clock",
-      "+test=reset_apb",
+      "+test=reset_apb,loaded_reset",
       "+test=reset_both",
       "+test=apply",
       "+test=errors",
-      "+test=write_data",
+      "+test=write_data,lanes",
       "+test=long",
       "+test=return",
       "+test=ordering",

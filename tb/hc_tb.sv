@@ -1111,6 +1111,8 @@ module hc_tb;
 
   task automatic apb_reset(int length);
     @(negedge pclk);
+    // Let this edge's APB check run first, so that the reset counts from this edge in every run
+    #0.1;
     presetn = 0;
     presetn_fall = pclk_cycle;
     if (apply_pending)
@@ -1555,6 +1557,56 @@ module hc_tb;
     sweep_apply(1);
   endtask
 
+  // LOADED across a presetn reset
+  // A read that waits in its access phase through the reset completes on the third pclk edge
+  // after presetn rises, so the sweep starts the read in each pclk cycle from the fall of
+  // presetn until the first read that LOADED can no longer miss.
+  task automatic test_loaded_reset();
+    $display("[%0d] both resets at their minimum lengths", cycle);
+    fork
+      clock_reset(RESET_CYCLES, 0);
+      apb_reset(4);
+    join
+    wait_until(reset_rise + 40);
+    wait_idle(3000);
+    status_check("after both resets");
+
+    for (int length = 4; length <= 5; length++) begin
+      string seen;
+      seen = "";
+      for (int offset = 0; offset <= length + 4; offset++) begin
+        bit [31:0] during;
+        bit [31:0] after;
+        bit during_error;
+        bit after_error;
+
+        // load a new map and wait for STATUS to read 0x2
+        apply(random_map());
+        wait_idle(3000);
+
+        // start the read's setup phase offset pclk cycles after presetn falls
+        fork
+          apb_reset(length);
+          begin
+            repeat (offset)
+              @(negedge pclk);
+            apb_read(STATUS, during, during_error);
+          end
+        join
+        apb_read(STATUS, after, after_error);
+        seen = {seen, $sformatf(" %0h,%0h", during, after)};
+        if (during !== 32'h2 || during_error)
+          model.fail("loaded_reset", $sformatf("STATUS read %h pslverr %b with its setup phase %0d pclk cycles after presetn fell for %0d, expected 2",
+                                               during, during_error, offset, length));
+        if (after !== 32'h2 || after_error)
+          model.fail("loaded_reset", $sformatf("STATUS read %h pslverr %b right after the read set up %0d pclk cycles after presetn fell for %0d, expected 2",
+                                               after, after_error, offset, length));
+      end
+      $display("[%0d] presetn low for %0d pclk cycles, STATUS read in each cycle from the fall and right after:%s", cycle, length, seen);
+    end
+    wait_idle(3000);
+  endtask
+
   // Both resets together
   task automatic test_reset_both();
     int offsets [5] = '{-2, -1, 1, 2, 0};
@@ -1937,6 +1989,189 @@ module hc_tb;
     traffic_on = 1;
     wait_cycles(2500);
     traffic_on = 0;
+  endtask
+
+  // Read and write lanes
+  // With GRANULE 6 and the masks at 0, address bits 14 to 12 select the channel, so a burst
+  // inside one 4 KB page stays on one channel.
+  localparam int LANE_LIMIT = 8;
+  localparam int LANE_HOLD = 60;
+
+  function automatic bit [39:0] page_on(hc_map map, int channel, int port);
+    bit [39:0] address;
+    address = address_on(map, channel, port);
+    address[11:0] = 0;
+    return address;
+  endfunction
+
+  // Cycle of the handshake that completes a request's first piece, or -1
+  function automatic int lane_start(hc_burst burst);
+    if (burst.pieces.size() == 0)
+      return -1;
+    return burst.write ? burst.pieces[0].ready_cycle : burst.accept_cycle;
+  endfunction
+
+  // Cycles from that handshake to the piece's command at its channel, or -1
+  function automatic int lane_latency(hc_burst burst);
+    if (lane_start(burst) < 0 || !burst.pieces[0].commanded)
+      return -1;
+    return burst.pieces[0].command_cycle - lane_start(burst);
+  endfunction
+
+  // Wait until the request's first piece reaches its channel, or is LANE_HOLD cycles late
+  task automatic lane_wait(hc_burst burst);
+    int start;
+    start = cycle;
+    while (lane_latency(burst) < 0 && (lane_start(burst) < 0 || cycle - lane_start(burst) < LANE_HOLD) && cycle - start < 2 * LANE_HOLD)
+      @(posedge clk_mc);
+  endtask
+
+  function automatic void lane_check(hc_burst burst, int channel, string setting, inout int late);
+    int latency;
+    latency = lane_latency(burst);
+    if (latency < 0) begin
+      model.fail("lane_latency", $sformatf("%s did not reach channel %0d within %0d cycles %s", burst.text(), channel, LANE_HOLD, setting));
+      late++;
+      return;
+    end
+    if (burst.pieces[0].channel != channel)
+      model.fail("bench", $sformatf("%s went to channel %0d, not %0d", burst.text(), burst.pieces[0].channel, channel));
+    if (latency > LANE_LIMIT) begin
+      model.fail("lane_latency", $sformatf("%s took %0d cycles to reach channel %0d %s", burst.text(), latency, channel, setting));
+      late++;
+    end
+  endfunction
+
+  // Port p's read pieces wait their turn on channel A behind three other ports while p writes to B
+  task automatic lane_reads_ahead(hc_map map, inout int worst, inout int late);
+    int port;
+    int busy_channel;
+    int free_channel;
+    int others [$];
+    int when;
+    hc_burst read;
+    hc_burst write;
+    port = random.below(8);
+    busy_channel = random.below(8);
+    free_channel = (busy_channel + 1 + random.below(7)) % 8;
+    for (int other = 0; other < 8; other++)
+      if (other != port)
+        others.push_back(other);
+    while (others.size() > 3)
+      others.delete(random.below(others.size()));
+
+    // offer the four reads to A in one cycle, then the write to B
+    when = cycle + 2;
+    read = make_burst(0, port, 1, page_on(map, busy_channel, port), 5 + random.below(12));
+    read.issue_cycle = when;
+    send(read);
+    foreach (others[k]) begin
+      hc_burst rival;
+      rival = make_burst(0, others[k], 2, page_on(map, busy_channel, others[k]), 10);
+      rival.issue_cycle = when;
+      send(rival);
+    end
+    write = make_burst(1, port, 3, address_on(map, free_channel, port), 4);
+    write.issue_cycle = when + 1 + random.below(3);
+    send(write);
+    wait_done(write, 400, "lane_write");
+    wait_idle(2000);
+
+    lane_check(write, free_channel, $sformatf("after its last W beat, behind a %0d-beat read of port %0d on channel %0d",
+                                              read.length, port, busy_channel), late);
+    if (lane_latency(write) > worst)
+      worst = lane_latency(write);
+  endtask
+
+  // Channel A takes no command, so two requests of port p wait for it, and p then sends the other kind to B
+  task automatic lane_channel_full(hc_map map, bit writes_ahead, inout int worst, inout int late);
+    int port;
+    int busy_channel;
+    int free_channel;
+    int taken;
+    int waiting;
+    bit arrived;
+    string kind;
+    string setting;
+    hc_burst probe;
+    port = random.below(8);
+    busy_channel = random.below(8);
+    free_channel = (busy_channel + 1 + random.below(7)) % 8;
+    if (writes_ahead) begin
+      kind = "read";
+      setting = $sformatf("after its AR, behind two writes of port %0d waiting for full channel %0d", port, busy_channel);
+    end
+    else begin
+      kind = "write";
+      setting = $sformatf("after its last W beat, behind two reads of port %0d waiting for full channel %0d", port, busy_channel);
+    end
+
+    // fill A's ingress queue and holding registers from the seven other ports
+    controller[busy_channel].freeze = 1;
+    taken = controller[busy_channel].commands_taken;
+    for (int k = 0; k < 24; k++)
+      for (int other = 0; other < 8; other++)
+        if (other != port)
+          send(make_burst(0, other, k % 4, address_on(map, busy_channel, other), 1));
+    wait_cycles(150);
+    waiting = 0;
+    for (int other = 0; other < 8; other++)
+      waiting += master[other].ar_queue.size() + (master[other].ar_current != null);
+    if (controller[busy_channel].commands_taken - taken != controller[busy_channel].command_depth || waiting == 0)
+      model.fail("bench", $sformatf("channel %0d took %0d commands with %0d reads still at the AXI ports, so it is not full",
+                                    busy_channel, controller[busy_channel].commands_taken - taken, waiting));
+
+    // queue two requests of port p for A, and 30 cycles later the other kind for B
+    for (int k = 0; k < 2; k++)
+      send(make_burst(writes_ahead, port, 4 + k, address_on(map, busy_channel, port), 1));
+    wait_cycles(30);
+    probe = make_burst(!writes_ahead, port, 6, address_on(map, free_channel, port), 4);
+    send(probe);
+    lane_wait(probe);
+    lane_check(probe, free_channel, setting, late);
+    arrived = lane_latency(probe) >= 0;
+
+    // release A and drain
+    controller[busy_channel].freeze = 0;
+    wait_idle(4000);
+    if (lane_latency(probe) > worst)
+      worst = lane_latency(probe);
+    if (arrived)
+      $display("[%0d] lanes: port %0d %s to channel %0d took %0d cycles with channel %0d full", cycle, port, kind, free_channel,
+               lane_latency(probe), busy_channel);
+    else
+      $display("[%0d] lanes: port %0d %s to channel %0d took %0d cycles, as it waited for channel %0d to be released after %0d", cycle,
+               port, kind, free_channel, lane_latency(probe), busy_channel, LANE_HOLD);
+  endtask
+
+  task automatic test_lanes();
+    hc_map map;
+    int worst [3];
+    int late [3];
+    worst = '{0, 0, 0};
+    late = '{0, 0, 0};
+    set_ready(100, 100);
+    for (int p = 0; p < 8; p++)
+      master[p].w_gap = 0;
+    upcoming = model.add_map(3'd6, 32'd0, 32'd0, 32'd0);
+    map = upcoming;
+    apply(map);
+    wait_idle(2000);
+
+    $display("[%0d] lanes: a write to channel B behind reads that wait their turn on channel A", cycle);
+    for (int trial = 0; trial < 24; trial++)
+      lane_reads_ahead(map, worst[0], late[0]);
+    $display("[%0d] lanes: write latency up to %0d cycles in 24 trials, over %0d in %0d", cycle, worst[0], LANE_LIMIT, late[0]);
+
+    $display("[%0d] lanes: a write to channel B behind reads for a full channel A", cycle);
+    for (int trial = 0; trial < 8; trial++)
+      lane_channel_full(map, 0, worst[1], late[1]);
+
+    $display("[%0d] lanes: a read to channel B behind writes for a full channel A", cycle);
+    for (int trial = 0; trial < 8; trial++)
+      lane_channel_full(map, 1, worst[2], late[2]);
+    $display("[%0d] lanes: with channel A full, writes took up to %0d cycles and reads up to %0d, over %0d in %0d and %0d of 8 trials",
+             cycle, worst[1], worst[2], LANE_LIMIT, late[1], late[2]);
   endtask
 
   // Long bursts and the reorder slot wrap
@@ -2717,8 +2952,33 @@ module hc_tb;
     traffic_on = 0;
   endtask
 
-  // Select the test
+  task automatic run_test(string name);
+    case (name)
+      "workload": test_workload();
+      "reset_clock": test_reset_clock();
+      "reset_apb": test_reset_apb();
+      "reset_both": test_reset_both();
+      "loaded_reset": test_loaded_reset();
+      "apply": test_apply();
+      "errors": test_errors();
+      "write_data": test_write_data();
+      "lanes": test_lanes();
+      "long": test_long();
+      "return": test_return();
+      "contention": test_contention();
+      "pass_limit": test_pass_limit();
+      "ordering": test_ordering();
+      "random": test_random();
+      default: model.fail("bench", $sformatf("unknown test %s", name));
+    endcase
+  endtask
+
+  // Select the tests
+  // A run takes several names joined by commas and runs them in turn, because the bench is
+  // limited to twelve runs.
   initial begin
+    string names [$];
+    int first;
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("step=%d", sweep_step));
@@ -2726,23 +2986,20 @@ module hc_tb;
       watchdog_cycles = 25000;
     if (test == "reset_clock")
       watchdog_cycles = 120000;
+    first = 0;
+    for (int i = 0; i <= test.len(); i++)
+      if (i == test.len() || test[i] == ",") begin
+        names.push_back(test.substr(first, i - 1));
+        first = i + 1;
+      end
     start();
-    case (test)
-      "workload": test_workload();
-      "reset_clock": test_reset_clock();
-      "reset_apb": test_reset_apb();
-      "reset_both": test_reset_both();
-      "apply": test_apply();
-      "errors": test_errors();
-      "write_data": test_write_data();
-      "long": test_long();
-      "return": test_return();
-      "contention": test_contention();
-      "pass_limit": test_pass_limit();
-      "ordering": test_ordering();
-      "random": test_random();
-      default: model.fail("bench", $sformatf("unknown test %s", test));
-    endcase
+    foreach (names[i]) begin
+      if (i > 0) begin
+        wait_idle(8000);
+        $display("[%0d] test %s", cycle, names[i]);
+      end
+      run_test(names[i]);
+    end
     wait_idle(8000);
     conclude(1);
   end

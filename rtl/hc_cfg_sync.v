@@ -117,9 +117,12 @@ module hc_cfg_sync (
         .q     (apb_acknowledge)
     );
 
+    // Keep LOADED through a pclk reset
+    // Its source is clk_mc state that presetn leaves alone, so a cleared copy would read 0
+    // for two pclk cycles after the reset although the map is still loaded.
     hc_sync u_loaded_sync (
         .clk   (apb_clk),
-        .rst_n (apb_rst_n),
+        .rst_n (1'b1),
         .d     (loaded),
         .q     (apb_loaded)
     );

@@ -1006,13 +1006,18 @@ module hagfish_chr #(
     assign ch_btag[79:70] = ch7_btag;
 
     // Port and crossbar buses, port p at [p*W +: W]
-    wire [7:0]      req_valid;
-    wire [23:0]     req_channel;
-    wire [7:0]      req_write;
-    wire [263:0]    req_addr;
-    wire [15:0]     req_len;
-    wire [79:0]     req_tag;
-    wire [7:0]      req_ready;
+    wire [7:0]      rcmd_valid;
+    wire [23:0]     rcmd_channel;
+    wire [263:0]    rcmd_addr;
+    wire [15:0]     rcmd_len;
+    wire [55:0]     rcmd_slot;
+    wire [7:0]      rcmd_ready;
+    wire [7:0]      wcmd_valid;
+    wire [23:0]     wcmd_channel;
+    wire [263:0]    wcmd_addr;
+    wire [15:0]     wcmd_len;
+    wire [39:0]     wcmd_entry;
+    wire [7:0]      wcmd_ready;
     wire [7:0]      wreq_valid;
     wire [23:0]     wreq_channel;
     wire [15:0]     wreq_len;
@@ -1080,13 +1085,18 @@ module hagfish_chr #(
                 .cfg_load     (cfg_load),
                 .map_loaded   (map_loaded[p]),
 
-                .req_valid    (req_valid[p]),
-                .req_channel  (req_channel[p*3 +: 3]),
-                .req_write    (req_write[p]),
-                .req_addr     (req_addr[p*33 +: 33]),
-                .req_len      (req_len[p*2 +: 2]),
-                .req_tag      (req_tag[p*10 +: 10]),
-                .req_ready    (req_ready[p]),
+                .rcmd_valid   (rcmd_valid[p]),
+                .rcmd_channel (rcmd_channel[p*3 +: 3]),
+                .rcmd_addr    (rcmd_addr[p*33 +: 33]),
+                .rcmd_len     (rcmd_len[p*2 +: 2]),
+                .rcmd_slot    (rcmd_slot[p*7 +: 7]),
+                .rcmd_ready   (rcmd_ready[p]),
+                .wcmd_valid   (wcmd_valid[p]),
+                .wcmd_channel (wcmd_channel[p*3 +: 3]),
+                .wcmd_addr    (wcmd_addr[p*33 +: 33]),
+                .wcmd_len     (wcmd_len[p*2 +: 2]),
+                .wcmd_entry   (wcmd_entry[p*5 +: 5]),
+                .wcmd_ready   (wcmd_ready[p]),
 
                 .wreq_valid   (wreq_valid[p]),
                 .wreq_channel (wreq_channel[p*3 +: 3]),
@@ -1143,13 +1153,18 @@ module hagfish_chr #(
         .rst_n       (mc_reset_n),
         .scan_en     (scan_en),
 
-        .req_valid   (req_valid),
-        .req_channel (req_channel),
-        .req_write   (req_write),
-        .req_addr    (req_addr),
-        .req_len     (req_len),
-        .req_tag     (req_tag),
-        .req_ready   (req_ready),
+        .rcmd_valid   (rcmd_valid),
+        .rcmd_channel (rcmd_channel),
+        .rcmd_addr    (rcmd_addr),
+        .rcmd_len     (rcmd_len),
+        .rcmd_slot    (rcmd_slot),
+        .rcmd_ready   (rcmd_ready),
+        .wcmd_valid   (wcmd_valid),
+        .wcmd_channel (wcmd_channel),
+        .wcmd_addr    (wcmd_addr),
+        .wcmd_len     (wcmd_len),
+        .wcmd_entry   (wcmd_entry),
+        .wcmd_ready   (wcmd_ready),
 
         .queue_valid (queue_valid),
         .queue_ready (queue_ready),

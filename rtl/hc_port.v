@@ -45,13 +45,18 @@ module hc_port #(
     input  wire          cfg_load,
     output wire          map_loaded,
 
-    output wire          req_valid,
-    output wire [2:0]    req_channel,
-    output wire          req_write,
-    output wire [32:0]   req_addr,
-    output wire [1:0]    req_len,
-    output wire [9:0]    req_tag,
-    input  wire          req_ready,
+    output wire          rcmd_valid,
+    output wire [2:0]    rcmd_channel,
+    output wire [32:0]   rcmd_addr,
+    output wire [1:0]    rcmd_len,
+    output wire [6:0]    rcmd_slot,
+    input  wire          rcmd_ready,
+    output wire          wcmd_valid,
+    output wire [2:0]    wcmd_channel,
+    output wire [32:0]   wcmd_addr,
+    output wire [1:0]    wcmd_len,
+    output wire [4:0]    wcmd_entry,
+    input  wire          wcmd_ready,
 
     output wire          wreq_valid,
     output wire [2:0]    wreq_channel,
@@ -134,7 +139,6 @@ module hc_port #(
     // Stamp
     wire                   read_space;
     wire                   read_go;
-    wire                   read_needs_request;
     wire                   read_stamp;
     wire                   read_command;
     wire [INDEX_WIDTH-1:0] read_index;
@@ -280,7 +284,6 @@ module hc_port #(
         .read_error          (read_error),
         .read_space          (read_space),
         .read_go             (read_go),
-        .read_needs_request  (read_needs_request),
         .read_stamp          (read_stamp),
         .read_command        (read_command),
         .read_index          (read_index),
@@ -367,19 +370,23 @@ module hc_port #(
         .error_done_valid   (error_done_valid),
         .error_done_entry   (error_done_entry),
         .read_command       (read_command),
-        .read_needs_request (read_needs_request),
         .read_channel       (read_channel),
         .read_address       (read_address),
         .read_length        (read_length),
         .read_slot          (read_slot),
         .read_go            (read_go),
-        .req_valid          (req_valid),
-        .req_channel        (req_channel),
-        .req_write          (req_write),
-        .req_addr           (req_addr),
-        .req_len            (req_len),
-        .req_tag            (req_tag),
-        .req_ready          (req_ready)
+        .rcmd_valid         (rcmd_valid),
+        .rcmd_channel       (rcmd_channel),
+        .rcmd_addr          (rcmd_addr),
+        .rcmd_len           (rcmd_len),
+        .rcmd_slot          (rcmd_slot),
+        .rcmd_ready         (rcmd_ready),
+        .wcmd_valid         (wcmd_valid),
+        .wcmd_channel       (wcmd_channel),
+        .wcmd_addr          (wcmd_addr),
+        .wcmd_len           (wcmd_len),
+        .wcmd_entry         (wcmd_entry),
+        .wcmd_ready         (wcmd_ready)
     );
 
     hc_rob #(

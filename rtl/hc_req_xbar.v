@@ -5,14 +5,19 @@ module hc_req_xbar (
     input  wire         rst_n,
     input  wire         scan_en,
 
-    // commands from the ports
-    input  wire [7:0]   req_valid,
-    input  wire [23:0]  req_channel,
-    input  wire [7:0]   req_write,
-    input  wire [263:0] req_addr,
-    input  wire [15:0]  req_len,
-    input  wire [79:0]  req_tag,
-    output reg  [7:0]   req_ready,
+    // commands from the ports' read and write lanes
+    input  wire [7:0]   rcmd_valid,
+    input  wire [23:0]  rcmd_channel,
+    input  wire [263:0] rcmd_addr,
+    input  wire [15:0]  rcmd_len,
+    input  wire [55:0]  rcmd_slot,
+    output reg  [7:0]   rcmd_ready,
+    input  wire [7:0]   wcmd_valid,
+    input  wire [23:0]  wcmd_channel,
+    input  wire [263:0] wcmd_addr,
+    input  wire [15:0]  wcmd_len,
+    input  wire [39:0]  wcmd_entry,
+    output reg  [7:0]   wcmd_ready,
 
     // commands to the channel queues
     output reg  [7:0]   queue_valid,
@@ -46,21 +51,56 @@ module hc_req_xbar (
     end
 
     // load the holding registers, port p and channel c at index p*8 + c
+    // A port's two lanes load the registers of different channels in the same cycle. When
+    // both want the same free register, they take turns.
     reg [63:0]   hold_valid;
     wire [2751:0] hold_command;
+    reg [63:0]   read_load;
+    reg [63:0]   write_load;
     reg [63:0]   load;
     reg [63:0]   taken;
+    reg [63:0]   write_select;
+    reg [7:0]    same;
+    reg [7:0]    write_turn;
+    reg [7:0]    read_yield;
+    reg [7:0]    write_yield;
 
+    // Decode each pair's load from its own holding register alone, which keeps the other
+    // pairs' state off its clock gate
     always @(*) begin : load_decode
         integer p;
         integer c;
         for (p = 0; p < 8; p = p + 1) begin
-            req_ready[p] = running;
+            same[p] = rcmd_valid[p] & wcmd_valid[p] & (rcmd_channel[p*3 +: 3] == wcmd_channel[p*3 +: 3]);
+            read_yield[p] = same[p] & write_turn[p];
+            write_yield[p] = same[p] & ~write_turn[p];
+            rcmd_ready[p] = running & ~read_yield[p];
+            wcmd_ready[p] = running & ~write_yield[p];
             for (c = 0; c < 8; c = c + 1) begin
-                if (hold_valid[p*8 + c] && req_channel[p*3 +: 3] == c) begin
-                    req_ready[p] = 1'b0;
+                if (hold_valid[p*8 + c] && rcmd_channel[p*3 +: 3] == c) begin
+                    rcmd_ready[p] = 1'b0;
                 end
-                load[p*8 + c] = running & req_valid[p] & (req_channel[p*3 +: 3] == c) & ~hold_valid[p*8 + c];
+                if (hold_valid[p*8 + c] && wcmd_channel[p*3 +: 3] == c) begin
+                    wcmd_ready[p] = 1'b0;
+                end
+                write_select[p*8 + c] = wcmd_valid[p] & (wcmd_channel[p*3 +: 3] == c) & ~write_yield[p];
+                read_load[p*8 + c] = running & rcmd_valid[p] & (rcmd_channel[p*3 +: 3] == c) & ~hold_valid[p*8 + c]
+                                     & ~read_yield[p];
+                write_load[p*8 + c] = running & write_select[p*8 + c] & ~hold_valid[p*8 + c];
+                load[p*8 + c] = read_load[p*8 + c] | write_load[p*8 + c];
+            end
+        end
+    end
+
+    always @(posedge clk) begin : turn_update
+        integer p;
+        if (!rst_n) begin
+            write_turn <= 8'd0;
+        end else begin
+            for (p = 0; p < 8; p = p + 1) begin
+                if (same[p] && (rcmd_ready[p] || wcmd_ready[p])) begin
+                    write_turn[p] <= ~write_turn[p];
+                end
             end
         end
     end
@@ -90,7 +130,11 @@ module hc_req_xbar (
             );
 
             always @(posedge hold_clk) begin
-                command <= {req_write[pair/8], req_addr[(pair/8)*33 +: 33], req_len[(pair/8)*2 +: 2], req_tag[(pair/8)*10 +: 7]};
+                if (write_select[pair]) begin
+                    command <= {1'b1, wcmd_addr[(pair/8)*33 +: 33], wcmd_len[(pair/8)*2 +: 2], 2'b00, wcmd_entry[(pair/8)*5 +: 5]};
+                end else begin
+                    command <= {1'b0, rcmd_addr[(pair/8)*33 +: 33], rcmd_len[(pair/8)*2 +: 2], rcmd_slot[(pair/8)*7 +: 7]};
+                end
             end
 
             assign hold_command[pair*43 +: 43] = command;

@@ -14,7 +14,6 @@ module hc_tracker #(
     input  wire                   read_error,
     input  wire                   read_space,
     input  wire                   read_go,
-    output wire                   read_needs_request,
     output wire                   read_stamp,
     output wire                   read_command,
     output wire [INDEX_WIDTH-1:0] read_index,
@@ -155,7 +154,6 @@ module hc_tracker #(
 
     // Stamp decisions
     assign read_ready = read_valid & read_space & read_entry_ok;
-    assign read_needs_request = read_ready & ~read_error;
     assign read_stamp = read_ready & (read_error | read_go);
     assign read_command = read_stamp & ~read_error;
     assign write_stamp = write_valid & write_table_space & write_pending_space & write_entry_ok;

@@ -49,20 +49,25 @@ module hc_wpend #(
 
     // read commands from the stamp
     input  wire          read_command,
-    input  wire          read_needs_request,
     input  wire [2:0]    read_channel,
     input  wire [32:0]   read_address,
     input  wire [1:0]    read_length,
     input  wire [6:0]    read_slot,
     output wire          read_go,
 
-    output reg           req_valid,
-    output reg  [2:0]    req_channel,
-    output reg           req_write,
-    output reg  [32:0]   req_addr,
-    output reg  [1:0]    req_len,
-    output reg  [9:0]    req_tag,
-    input  wire          req_ready
+    // command registers of the two lanes
+    output reg           rcmd_valid,
+    output reg  [2:0]    rcmd_channel,
+    output reg  [32:0]   rcmd_addr,
+    output reg  [1:0]    rcmd_len,
+    output reg  [6:0]    rcmd_slot,
+    input  wire          rcmd_ready,
+    output reg           wcmd_valid,
+    output reg  [2:0]    wcmd_channel,
+    output reg  [32:0]   wcmd_addr,
+    output reg  [1:0]    wcmd_len,
+    output reg  [4:0]    wcmd_entry,
+    input  wire          wcmd_ready
 );
 
     // Pending pieces, each {error, entry, length, address, channel}
@@ -224,8 +229,8 @@ module hc_wpend #(
     end
 
     // Release the oldest piece one cycle before its last beat is on wbeat
-    reg  write_turn;
-    reg  spare_valid;
+    reg  write_spare_valid;
+    reg  read_spare_valid;
     wire release_ready;
     wire write_candidate;
     wire error_retire;
@@ -235,8 +240,8 @@ module hc_wpend #(
     assign release_ready = (granted >= 3'd2) | ((granted == 3'd1) & (left <= 2'd2));
     assign write_candidate = release_ready & ~head_error;
     assign error_retire = release_ready & head_error;
-    assign write_go = ~spare_valid & write_candidate & (~read_needs_request | write_turn);
-    assign read_go = ~spare_valid & ~(write_candidate & write_turn);
+    assign write_go = ~write_spare_valid & write_candidate;
+    assign read_go = ~read_spare_valid;
     assign head_pop = write_go | error_retire;
     assign error_done_valid = error_retire;
     assign error_done_entry = head_entry;
@@ -259,65 +264,101 @@ module hc_wpend #(
         end
     end
 
-    // Request register with a spare, taking reads and released writes in turn
-    wire        incoming_valid;
-    wire [48:0] incoming;
-    reg  [48:0] spare;
-    wire        out_load;
+    // Read command register with a spare
+    // The lanes have a register each, so a command that its channel cannot take holds
+    // only the later commands of its own lane.
+    wire [44:0] read_incoming;
+    reg  [44:0] read_spare;
+    wire        read_load;
 
-    assign incoming_valid = write_go | read_command;
-    assign incoming = write_go ? {1'b1, head_channel, head_address, head_length, PORT[2:0], 2'b00, head_entry}
-                               : {1'b0, read_channel, read_address, read_length, PORT[2:0], read_slot};
-    assign out_load = ~req_valid | req_ready;
-
-    always @(posedge clk) begin
-        if (!rst_n) begin
-            write_turn <= 1'b0;
-        end else if (write_go) begin
-            write_turn <= 1'b0;
-        end else if (read_command) begin
-            write_turn <= 1'b1;
-        end
-    end
+    assign read_incoming = {read_channel, read_address, read_length, read_slot};
+    assign read_load = ~rcmd_valid | rcmd_ready;
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            req_valid <= 1'b0;
-            spare_valid <= 1'b0;
+            rcmd_valid <= 1'b0;
+            read_spare_valid <= 1'b0;
         end else begin
-            if (out_load) begin
-                req_valid <= spare_valid | incoming_valid;
+            if (read_load) begin
+                rcmd_valid <= read_spare_valid | read_command;
             end
-            spare_valid <= ~out_load & (spare_valid | incoming_valid);
+            read_spare_valid <= ~read_load & (read_spare_valid | read_command);
         end
     end
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            req_channel <= 3'd0;
-        end else if (out_load && (spare_valid || incoming_valid)) begin
-            req_channel <= spare_valid ? spare[47:45] : incoming[47:45];
+            rcmd_channel <= 3'd0;
+        end else if (read_load && (read_spare_valid || read_command)) begin
+            rcmd_channel <= read_spare_valid ? read_spare[44:42] : read_channel;
         end
     end
 
     always @(posedge clk) begin
-        if (out_load && (spare_valid || incoming_valid)) begin
-            {req_write, req_addr, req_len, req_tag} <= spare_valid ? {spare[48], spare[44:0]} : {incoming[48], incoming[44:0]};
+        if (read_load && (read_spare_valid || read_command)) begin
+            {rcmd_addr, rcmd_len, rcmd_slot} <= read_spare_valid ? read_spare[41:0] : read_incoming[41:0];
         end
     end
 
-    // The free spare copies every incoming command, so req_ready only reaches the output register
-    wire spare_clk;
+    // The free spare copies every incoming command, so rcmd_ready only reaches the output register
+    wire read_spare_clk;
 
-    hc_clock_gate u_spare_gate (
+    hc_clock_gate u_read_spare_gate (
         .clk         (clk),
-        .enable      (~spare_valid),
+        .enable      (~read_spare_valid),
         .test_enable (scan_en),
-        .gated_clk   (spare_clk)
+        .gated_clk   (read_spare_clk)
     );
 
-    always @(posedge spare_clk) begin
-        spare <= incoming;
+    always @(posedge read_spare_clk) begin
+        read_spare <= read_incoming;
+    end
+
+    // Write command register with a spare
+    wire [42:0] write_incoming;
+    reg  [42:0] write_spare;
+    wire        write_load;
+
+    assign write_incoming = {head_channel, head_address, head_length, head_entry};
+    assign write_load = ~wcmd_valid | wcmd_ready;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            wcmd_valid <= 1'b0;
+            write_spare_valid <= 1'b0;
+        end else begin
+            if (write_load) begin
+                wcmd_valid <= write_spare_valid | write_go;
+            end
+            write_spare_valid <= ~write_load & (write_spare_valid | write_go);
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            wcmd_channel <= 3'd0;
+        end else if (write_load && (write_spare_valid || write_go)) begin
+            wcmd_channel <= write_spare_valid ? write_spare[42:40] : head_channel;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (write_load && (write_spare_valid || write_go)) begin
+            {wcmd_addr, wcmd_len, wcmd_entry} <= write_spare_valid ? write_spare[39:0] : write_incoming[39:0];
+        end
+    end
+
+    wire write_spare_clk;
+
+    hc_clock_gate u_write_spare_gate (
+        .clk         (clk),
+        .enable      (~write_spare_valid),
+        .test_enable (scan_en),
+        .gated_clk   (write_spare_clk)
+    );
+
+    always @(posedge write_spare_clk) begin
+        write_spare <= write_incoming;
     end
 
 endmodule

@@ -9,25 +9,28 @@ each transaction budget is finite, so every run explores the whole state space.
 
 You run both with ``murphi/run.sh`` (``make model`` calls it, outside CI). It needs the Debian
 package ``rumur`` and a C compiler, compiles each verifier with ``cc -O2 -mcx16``, runs it with 8
-threads and a limit of 300 s, and reports each run as it goes. It exits non-zero if a tool is
-missing, a verifier cannot be built, a run times out, a check fails in a model that must pass, or
-a rejected rule no longer gives its counterexample. Build products go to
-``/var/cache/hagfish-build/murphi`` (set ``MODEL_BUILD`` to move them), with each run's full trace
-in ``NAME.log``.
+threads (set ``MODEL_THREADS`` to change that) and a limit of 300 s, and reports each run as it
+goes. It exits non-zero if a tool is missing, a verifier cannot be built, a run times out, a check
+fails in a model that must pass, or a rejected rule or seeded fault no longer gives its
+counterexample. Build products go to ``/var/cache/hagfish-build/murphi`` (set ``MODEL_BUILD`` to
+move them), with each run's full trace in ``NAME.log``.
 
 Link model
 ----------
 
-Each port issues bursts from a nondeterministic master, hashes them into pieces, stamps them and
-offers commands through one request register that alternates between the read lane and released
-writes. Every (port, channel) pair has one crossbar register, and each channel sends one of them
-round-robin to its controller against a command credit. A write piece asks for a grant only at the
-head of the pending FIFO, is granted against a write credit, and its data reaches the controller's
-write buffer before its command can be released. The controller performs its commands in arrival
-order, returns a write credit and a command credit when it takes a command, acknowledges each
-write piece, and returns read beat n with slot (stamp + n) mod the slot count against a read
-credit. Beats reach the reorder buffer through the response crossbar, where a beat for the head
-slot wins. R leaves in stamp order and B in AW order.
+Each port issues bursts from a nondeterministic master, hashes them into pieces and stamps them.
+The read lane offers its pieces through a command register of its own (``rcmd``), and released
+writes go through a second one (``wcmd``). Every (port, channel) pair has one crossbar register,
+which loads from either lane. A lane can load when the crossbar register of its own channel is
+empty, and when both lanes of a port hold a command for the same channel they take turns, with the
+turn flipped on each such load. Each channel sends one crossbar register round-robin to its
+controller against a command credit. A write piece asks for a grant only at the head of the
+pending FIFO, is granted against a write credit, and its data reaches the controller's write
+buffer before its command can be released. The controller performs its commands in arrival order,
+returns a write credit and a command credit when it takes a command, acknowledges each write
+piece, and returns read beat n with slot (stamp + n) mod the slot count against a read credit.
+Beats reach the reorder buffer through the response crossbar, where a beat for the head slot wins.
+R leaves in stamp order and B in AW order.
 
 Port 0 holds rready low while it has a write open (presented or accepted, B not yet taken), which
 is the master of the second review. Port 1 holds bready low while it has a read open. Each
@@ -57,10 +60,10 @@ Port model
 One clock rule advances every unit of the port by one cycle from the registered state. The master
 chooses rready, bready and wvalid each cycle and presents bursts whose valid stays up until the
 handshake. W beats can arrive before their AW. The fabric (crossbar registers, read beats, write
-acknowledgements with OKAY or SLVERR, and the write grant) acts between clock edges. The
-pipeline holds the AW and AR skids, a read lane and a write lane that split bursts one piece a
-cycle, the tracker, the stamp stage, the request register with its alternation, the reorder
-buffer with its piece FIFO, the head loop into the R output register (which never looks at
+acknowledgements with OKAY or SLVERR, and the write grant) acts between clock edges. The pipeline
+holds the AW and AR skids, a read lane and a write lane that split bursts one piece a cycle, the
+tracker, the stamp stage, the read and write command registers with the turn between them, the
+reorder buffer with its piece FIFO, the head loop into the R output register (which never looks at
 rready), the write table with its worst response, the pending FIFO with its grant and beat stream,
 and the W buffer. A write command is offered only after its last beat has left on wbeat.
 
@@ -146,6 +149,9 @@ What the models leave out
   read credits as entries and a credit returned when an entry frees. It does not model six
   entries with four credits returned early. That rule is proved on the channel unit instead
   (Verification document, Return buffer proof).
+* The spare of each command register. A lane stamps a read piece or releases a write only when
+  its command register is empty or hands its command over in that cycle, so each lane has one
+  command fewer in flight than in the RTL.
 * The hash function itself. A map is a channel per address, and the second map swaps them.
 * The link model has no W timing (a piece's data is present when it is granted). The port model
   lets several read beats or acknowledgements land in one cycle, which is more than the crossbar
@@ -154,9 +160,10 @@ What the models leave out
 Results
 -------
 
-Measured with ``murphi/run.sh`` (8 threads) over two runs. The three runs that must pass hold
-every check. The four runs of rejected rules each give the counterexample named, and the number
-of states searched before it is found varies with thread timing.
+Measured with ``murphi/run.sh`` at 4 threads (``MODEL_THREADS=4``) over two runs, on a machine
+shared with other jobs. The three runs that must pass hold every check. The four runs of rejected
+rules and the seeded fault each give the counterexample named, and the number of states searched
+before it is found varies with thread timing.
 
 .. list-table::
    :header-rows: 1
@@ -168,43 +175,48 @@ of states searched before it is found varies with thread timing.
      - Result
    * - ``link_fabric``
      - decided rules
-     - 19,446,489
-     - 32 to 35
+     - 25,693,034
+     - 121 to 122
      - no error
    * - ``link_tracker``
      - decided rules
-     - 1,380,109
-     - 2
+     - 1,897,033
+     - 7
      - no error
    * - ``port``
      - decided rules
-     - 45,237,742
-     - 86 to 87
+     - 49,346,198
+     - 251 to 265
      - no error
    * - ``cex_no_reserved_entries``
      - tracker without reserved entries
-     - 0.7 M to 1.0 M
-     - 1
+     - 0.15 M to 0.56 M
+     - under 1 to 2
      - deadlock (case 1)
    * - ``cex_tracker_join_any``
      - a burst may join an entry of the other direction
-     - 0.1 M to 0.3 M
-     - under 1
+     - 0.19 M to 0.43 M
+     - under 1 to 2
      - deadlock (case 2)
    * - ``cex_apply_drain``
      - apply holds the port until it drains
-     - 0.16 M to 0.17 M
-     - under 1
+     - 2.0 M to 2.1 M
+     - 7
      - deadlock (cases 3 and 4)
    * - ``cex_apply_without_copy``
      - apply loads at once, lanes without their own copy
-     - 3 k to 17 k
+     - 3 k to 14 k
      - under 1
      - burst hashed under two maps (case 5)
+   * - ``cex_lanes_without_turn``
+     - seeded fault, both lanes load one crossbar register in a cycle
+     - 0.1 M to 2.9 M
+     - under 1 to 10
+     - deadlock (read lost)
 
-The port model takes about 90 s, more than the one minute aimed at, because three bursts are the
-fewest that fill the tracker's read-capable entries and still leave a write. It stays under the
-five-minute limit.
+The port model takes over four minutes at 4 threads, far more than the one minute aimed at,
+because three bursts are the fewest that fill the tracker's read-capable entries and still leave
+a write. It stays under the five-minute limit, but with little margin at that thread count.
 
 Findings and decisions
 ----------------------
@@ -240,6 +252,17 @@ A write acknowledgement means the write is ordered.
   are in flight together have no order, because the read can pass a write that waits for its W
   data.
 
+The two lanes of a port must take turns at a shared crossbar register.
+  The lanes have a command register each, so a command that its channel cannot take holds back
+  only the later commands of its own lane. When both registers hold a command for one channel,
+  the crossbar register can take only one of them in a cycle. In ``cex_lanes_without_turn`` both
+  load in the same cycle, the write overwrites the read, and the read's reorder slots wait
+  forever. This run checks that the models notice a lost command, so it has no bench case.
+
+  A lane whose readiness also waits for the other lane's crossbar register is not an error in
+  the models. That register always drains, so the wait only delays the lane, and such a variant
+  of the port model finished without error (49,120,834 states, 247 s).
+
 The credit and tag rules hold as written.
   No run overran a command queue, write buffer or return buffer, no tag was used twice for one
   kind, no read beat arrived for a slot that did not expect it, and no write command reached a
@@ -248,9 +271,9 @@ The credit and tag rules hold as written.
 Test cases
 ----------
 
-Each counterexample is a bench case. Unless a case says otherwise, it runs on port 0 with the
-default map and one-beat INCR bursts of 16 bytes, and it passes when every response arrives with
-the expected data and order within 500 cycles of the last request.
+Each counterexample of a rejected rule is a bench case. Unless a case says otherwise, it runs on
+port 0 with the default map and one-beat INCR bursts of 16 bytes, and it passes when every
+response arrives with the expected data and order within 500 cycles of the last request.
 
 .. list-table::
    :header-rows: 1

@@ -134,8 +134,9 @@ type
     collect: floor_t;
     pend: array[0..PENDING-1] of pend_t;
     pend_count: 0..PENDING;
-    request: command_t;
-    last_read: boolean;
+    read_command: command_t;
+    write_command: command_t;
+    write_turn: boolean;
   end;
 
   -- Channel and controller
@@ -299,15 +300,19 @@ begin
     end;
   end;
   for q: port_t do
-    if port[q].request.full & port[q].request.write = write
-       & port[q].request.port = p & port[q].request.tag = t then
+    if port[q].read_command.full & port[q].read_command.write = write
+       & port[q].read_command.port = p & port[q].read_command.tag = t then
+      n := n + 1;
+    end;
+    if port[q].write_command.full & port[q].write_command.write = write
+       & port[q].write_command.port = p & port[q].write_command.tag = t then
       n := n + 1;
     end;
   end;
   return n;
 end;
 
--- Request register candidates
+-- Lane candidates for the command registers
 function read_ready(p: port_t): boolean;
 begin
   return port[p].read_lane.busy & !isundefined(port[p].read_lane.entry)
@@ -318,6 +323,13 @@ end;
 function write_ready(p: port_t): boolean;
 begin
   return port[p].pend_count > 0 & port[p].pend[0].state = granted;
+end;
+
+-- Both command registers want the same crossbar register
+function same_channel(p: port_t): boolean;
+begin
+  return port[p].read_command.full & port[p].write_command.full
+    & port[p].read_command.line = port[p].write_command.line;
 end;
 
 startstate
@@ -358,8 +370,9 @@ begin
       port[p].collect[c] := 0;
     end;
     port[p].pend_count := 0;
-    clear_command(port[p].request);
-    port[p].last_read := false;
+    clear_command(port[p].read_command);
+    clear_command(port[p].write_command);
+    port[p].write_turn := false;
   end;
 
   for c: line_t do
@@ -469,9 +482,9 @@ ruleset p: port_t do
     port[p].write_lane.entry := e;
   end;
 
-  -- Stamp a read piece into the request register, alternating with writes
+  -- Stamp a read piece into the read command register
   rule "stamp read piece"
-    !port[p].request.full & read_ready(p) & (!write_ready(p) | !port[p].last_read)
+    !port[p].read_command.full & read_ready(p)
   ==>
   var s: shape_t; k: 0..1; b: beats_t; n: 0..PIECES;
   begin
@@ -491,13 +504,12 @@ ruleset p: port_t do
     port[p].pieces[n].left := b;
     port[p].pieces[n].entry := port[p].read_lane.entry;
     port[p].piece_count := n + 1;
-    port[p].request.full := true;
-    port[p].request.write := false;
-    port[p].request.port := p;
-    port[p].request.line := piece_line(s, k);
-    port[p].request.beats := b;
-    port[p].request.tag := port[p].tail;
-    port[p].last_read := true;
+    port[p].read_command.full := true;
+    port[p].read_command.write := false;
+    port[p].read_command.port := p;
+    port[p].read_command.line := piece_line(s, k);
+    port[p].read_command.beats := b;
+    port[p].read_command.tag := port[p].tail;
     assert tag_count(false, p, port[p].tail) = 1 "read tag not unique";
     port[p].tail := (port[p].tail + b) % SLOTS;
     port[p].used := port[p].used + b;
@@ -567,17 +579,17 @@ ruleset p: port_t do
     port[p].pend[0].state := granted;
   end;
 
-  -- Release the granted pending head into the request register
+  -- Release the granted pending head into the write command register
   rule "release write piece"
-    !port[p].request.full & write_ready(p) & (!read_ready(p) | port[p].last_read)
+    !port[p].write_command.full & write_ready(p)
   ==>
   begin
-    port[p].request.full := true;
-    port[p].request.write := true;
-    port[p].request.port := p;
-    port[p].request.line := port[p].pend[0].line;
-    port[p].request.beats := port[p].pend[0].beats;
-    port[p].request.tag := port[p].pend[0].tag;
+    port[p].write_command.full := true;
+    port[p].write_command.write := true;
+    port[p].write_command.port := p;
+    port[p].write_command.line := port[p].pend[0].line;
+    port[p].write_command.beats := port[p].pend[0].beats;
+    port[p].write_command.tag := port[p].pend[0].tag;
     for j: 0..PENDING-1 do
       if j + 1 < PENDING then
         port[p].pend[j] := port[p].pend[j + 1];
@@ -585,16 +597,33 @@ ruleset p: port_t do
     end;
     undefine port[p].pend[PENDING - 1];
     port[p].pend_count := port[p].pend_count - 1;
-    port[p].last_read := false;
-    assert tag_count(true, p, port[p].request.tag) = 1 "write tag not unique";
+    assert tag_count(true, p, port[p].write_command.tag) = 1 "write tag not unique";
   end;
 
-  rule "crossbar takes request"
-    port[p].request.full & !channel[port[p].request.line].xreg[p].full
+  -- Each lane loads the crossbar register of its own channel when it is empty. When both
+  -- lanes want the same register they take turns, and the turn flips on every such load.
+  rule "crossbar takes read command"
+    port[p].read_command.full & !channel[port[p].read_command.line].xreg[p].full
+    & !(same_channel(p) & port[p].write_turn)
   ==>
   begin
-    channel[port[p].request.line].xreg[p] := port[p].request;
-    clear_command(port[p].request);
+    if same_channel(p) then
+      port[p].write_turn := !port[p].write_turn;
+    end;
+    channel[port[p].read_command.line].xreg[p] := port[p].read_command;
+    clear_command(port[p].read_command);
+  end;
+
+  rule "crossbar takes write command"
+    port[p].write_command.full & !channel[port[p].write_command.line].xreg[p].full
+    & !(same_channel(p) & !port[p].write_turn)
+  ==>
+  begin
+    if same_channel(p) then
+      port[p].write_turn := !port[p].write_turn;
+    end;
+    channel[port[p].write_command.line].xreg[p] := port[p].write_command;
+    clear_command(port[p].write_command);
   end;
 
   -- Beat from a return buffer into the reorder buffer, head slot first

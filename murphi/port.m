@@ -13,6 +13,10 @@ const
   -- once and each hash lane keeps the map its burst started with. 2 loads at once without
   -- that copy, which splits a burst over two maps.
   APPLY_RULE: 1;
+
+  -- LANE_TURN 0 lets both command registers load one crossbar register in the same cycle,
+  -- as with no turn between them. The write then overwrites the read, which is lost.
+  LANE_TURN: 1;
   SLOTS: 4;
   PIECES: 2;
   ROUT: 2;
@@ -170,9 +174,9 @@ type
     wbuf_count: 0..WBUF;
     stream_left: 0..MAXBEATS;
 
-    -- Request register
-    request: command_t;
-    last_read: boolean;
+    -- Command registers
+    read_command: command_t;
+    write_command: command_t;
 
     -- Configuration
     hold: boolean;
@@ -189,6 +193,7 @@ var
   finished: boolean;
   st: port_t;
   xreg: array[line_t] of command_t;
+  write_turn: boolean;
 
 -- Burst shapes (line under the default map)
 function shape_pieces(s: shape_t): 1..2;
@@ -371,14 +376,15 @@ ruleset policy: boolean do
     st.pend_count := 0;
     st.wbuf_count := 0;
     st.stream_left := 0;
-    clear_command(st.request);
-    st.last_read := false;
+    clear_command(st.read_command);
+    clear_command(st.write_command);
     st.hold := false;
     st.idle := true;
     st.version := 0;
     for c: line_t do
       clear_command(xreg[c]);
     end;
+    write_turn := false;
   end;
 end;
 
@@ -480,7 +486,7 @@ ruleset rready: boolean; bready: boolean; wvalid: boolean do
     & (!wvalid | next_w() < BURSTS)
   ==>
   var o: port_t; n: 0..BURSTS; s: serial_t; k: piece_index_t; b: beats_t; w: went_t;
-      e: entry_t; take_read: boolean; load_request: boolean; handshake: boolean; pops: 0..WBUF;
+      e: entry_t; same: boolean; read_handshake: boolean; write_handshake: boolean; pops: 0..WBUF;
       x: rbeat_t; line: line_t;
   begin
     o := st;
@@ -534,27 +540,29 @@ ruleset rready: boolean; bready: boolean; wvalid: boolean do
       txn[n].w_sent := txn[n].w_sent + 1;
     end;
 
-    -- Request handshake with the crossbar register of its channel
-    handshake := o.request.full & !xreg[o.request.line].full;
-    if handshake then
-      if o.request.write then
-        assert st.wtable[o.request.tag].data = o.request.beats "write command ahead of its data";
-        assert o.wtable[o.request.tag].state = stamped "write command for an entry that expects none";
-      end;
-      xreg[o.request.line] := o.request;
-      clear_command(st.request);
+    -- Hand each command to the crossbar register of its channel, in turn when both share it
+    same := o.read_command.full & o.write_command.full
+      & o.read_command.line = o.write_command.line;
+    read_handshake := o.read_command.full & !xreg[o.read_command.line].full
+      & (LANE_TURN = 0 | !same | !write_turn);
+    write_handshake := o.write_command.full & !xreg[o.write_command.line].full
+      & (LANE_TURN = 0 | !same | write_turn);
+    if same & (read_handshake | write_handshake) then
+      write_turn := !write_turn;
+    end;
+    if read_handshake then
+      xreg[o.read_command.line] := o.read_command;
+      clear_command(st.read_command);
+    end;
+    if write_handshake then
+      assert st.wtable[o.write_command.tag].data = o.write_command.beats "write command ahead of its data";
+      assert o.wtable[o.write_command.tag].state = stamped "write command for an entry that expects none";
+      xreg[o.write_command.line] := o.write_command;
+      clear_command(st.write_command);
     end;
 
-    -- Stamp: the request register takes a read piece or a released write, in turn
-    load_request := !o.request.full | handshake;
-    take_read := false;
-    if load_request & read_stamp_ready(o) then
-      take_read := true;
-      if o.pend_count > 0 & o.pend[0].state = released then
-        take_read := !o.last_read;
-      end;
-    end;
-    if load_request & take_read then
+    -- Stamp a read piece into the read command register
+    if (!o.read_command.full | read_handshake) & read_stamp_ready(o) then
       s := o.read_hashed.serial;
       k := o.read_hashed.piece;
       b := piece_beats(txn[s].shape, k);
@@ -581,21 +589,22 @@ ruleset rready: boolean; bready: boolean; wvalid: boolean do
       st.pieces[st.piece_count].left := b;
       st.pieces[st.piece_count].entry := e;
       st.piece_count := st.piece_count + 1;
-      st.request.full := true;
-      st.request.write := false;
-      st.request.line := o.read_hashed.line;
-      st.request.beats := b;
-      st.request.tag := o.tail;
-      st.last_read := true;
+      st.read_command.full := true;
+      st.read_command.write := false;
+      st.read_command.line := o.read_hashed.line;
+      st.read_command.beats := b;
+      st.read_command.tag := o.tail;
       undefine st.read_hashed;
       st.read_hashed.full := false;
-    elsif load_request & o.pend_count > 0 & o.pend[0].state = released then
-      st.request.full := true;
-      st.request.write := true;
-      st.request.line := o.pend[0].line;
-      st.request.beats := o.pend[0].beats;
-      st.request.tag := o.pend[0].tag;
-      st.last_read := false;
+    end;
+
+    -- Release the pending head into the write command register
+    if (!o.write_command.full | write_handshake) & o.pend_count > 0 & o.pend[0].state = released then
+      st.write_command.full := true;
+      st.write_command.write := true;
+      st.write_command.line := o.pend[0].line;
+      st.write_command.beats := o.pend[0].beats;
+      st.write_command.tag := o.pend[0].tag;
       for j: 0..PENDING-1 do
         if j + 1 < PENDING then
           st.pend[j] := st.pend[j + 1];

@@ -4,7 +4,7 @@ set -u
 
 here=$(cd "$(dirname "$0")" && pwd)
 build=${MODEL_BUILD:-/var/cache/hagfish-build/murphi}
-threads=8
+threads=${MODEL_THREADS:-8}
 limit=300
 failures=0
 
@@ -88,8 +88,12 @@ run cex_apply_drain port stuttering deadlock \
 run cex_apply_without_copy port stuttering 'hashed under two maps' \
   's/^  APPLY_RULE: 1;/  APPLY_RULE: 2;/' || failures=$((failures + 1))
 
+# Seeded fault: both lanes load one crossbar register, and the lost read must be noticed
+run cex_lanes_without_turn port stuttering deadlock \
+  's/^  LANE_TURN: 1;/  LANE_TURN: 0;/' || failures=$((failures + 1))
+
 if [ $failures -ne 0 ]; then
   echo "MODEL FAIL: $failures run(s) failed"
   exit 1
 fi
-echo "MODEL PASS: 7 runs"
+echo "MODEL PASS: 8 runs"

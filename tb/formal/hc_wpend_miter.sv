@@ -9,12 +9,12 @@ module hc_wpend_miter #(parameter PORT = 0) (
     input wire emit_first, input wire table_space, input wire entry_room,
     input wire [127:0] w_data, input wire [15:0] w_strobe, input wire w_push,
     input wire wreq_grant,
-    input wire read_command, input wire read_needs_request, input wire [2:0] read_channel,
+    input wire read_command, input wire [2:0] read_channel,
     input wire [32:0] read_address, input wire [1:0] read_length, input wire [6:0] read_slot,
-    input wire req_ready
+    input wire rcmd_ready, input wire wcmd_ready
 );
-    wire [214:0] out_a;
-    wire [214:0] out_b;
+    wire [254:0] out_a;
+    wire [254:0] out_b;
     wire valid_a, valid_b, beat_a, beat_b;
     wire [2:0] channel_a, channel_b;
     wire [1:0] len_a, len_b;
@@ -29,10 +29,12 @@ module hc_wpend_miter #(parameter PORT = 0) (
         .wreq_valid(valid_a), .wreq_channel(channel_a), .wreq_len(len_a), .wreq_grant(wreq_grant),
         .wbeat_valid(beat_a), .wbeat_data(out_a[130:3]), .wbeat_strb(out_a[146:131]), .wbeat_last(out_a[147]),
         .wbeat_tag(out_a[157:148]), .error_done_valid(out_a[158]), .error_done_entry(out_a[163:159]),
-        .read_command(read_command), .read_needs_request(read_needs_request), .read_channel(read_channel),
+        .read_command(read_command), .read_channel(read_channel),
         .read_address(read_address), .read_length(read_length), .read_slot(read_slot), .read_go(out_a[164]),
-        .req_valid(out_a[165]), .req_channel(out_a[168:166]), .req_write(out_a[169]), .req_addr(out_a[202:170]),
-        .req_len(out_a[204:203]), .req_tag(out_a[214:205]), .req_ready(req_ready)
+        .rcmd_valid(out_a[165]), .rcmd_channel(out_a[168:166]), .rcmd_addr(out_a[201:169]),
+        .rcmd_len(out_a[203:202]), .rcmd_slot(out_a[210:204]), .rcmd_ready(rcmd_ready),
+        .wcmd_valid(out_a[211]), .wcmd_channel(out_a[214:212]), .wcmd_addr(out_a[247:215]),
+        .wcmd_len(out_a[249:248]), .wcmd_entry(out_a[254:250]), .wcmd_ready(wcmd_ready)
     );
 
     hc_wpend_mutant #(.PORT(PORT)) b (
@@ -45,10 +47,12 @@ module hc_wpend_miter #(parameter PORT = 0) (
         .wreq_valid(valid_b), .wreq_channel(channel_b), .wreq_len(len_b), .wreq_grant(wreq_grant),
         .wbeat_valid(beat_b), .wbeat_data(out_b[130:3]), .wbeat_strb(out_b[146:131]), .wbeat_last(out_b[147]),
         .wbeat_tag(out_b[157:148]), .error_done_valid(out_b[158]), .error_done_entry(out_b[163:159]),
-        .read_command(read_command), .read_needs_request(read_needs_request), .read_channel(read_channel),
+        .read_command(read_command), .read_channel(read_channel),
         .read_address(read_address), .read_length(read_length), .read_slot(read_slot), .read_go(out_b[164]),
-        .req_valid(out_b[165]), .req_channel(out_b[168:166]), .req_write(out_b[169]), .req_addr(out_b[202:170]),
-        .req_len(out_b[204:203]), .req_tag(out_b[214:205]), .req_ready(req_ready)
+        .rcmd_valid(out_b[165]), .rcmd_channel(out_b[168:166]), .rcmd_addr(out_b[201:169]),
+        .rcmd_len(out_b[203:202]), .rcmd_slot(out_b[210:204]), .rcmd_ready(rcmd_ready),
+        .wcmd_valid(out_b[211]), .wcmd_channel(out_b[214:212]), .wcmd_addr(out_b[247:215]),
+        .wcmd_len(out_b[249:248]), .wcmd_entry(out_b[254:250]), .wcmd_ready(wcmd_ready)
     );
 
     // W buffer count of the AXI input, whose wready is low at four beats

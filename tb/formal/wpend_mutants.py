@@ -11,13 +11,13 @@ OUT = os.path.join(ROOT, "build", "formal", "wpend")
 # Each mutant as the mutation run reports it: line, instance port, text replaced, and the
 # verdict the proof must give. Mutant 97 is caught by the bench and must fail here.
 MUTANTS = [
-    ("m91", "hc_wpend.v:212, 'left != 2'd0' stuck at 1", 0, "pass",
+    ("m91", "hc_wpend.v:217, 'left != 2'd0' stuck at 1", 0, "pass",
      "            wbeat_valid <= wreq_grant | ((left != 2'd0) & ~dropping);",
      "            wbeat_valid <= wreq_grant | (1'b1 & ~dropping);"),
-    ("m104", "hc_wpend.v:187, dropping stuck at 0", 1, "pass",
+    ("m104", "hc_wpend.v:192, dropping stuck at 0", 1, "pass",
      "            dropping <= next_error;",
      "            dropping <= 1'b0;"),
-    ("m98", "hc_wpend.v:180, load condition of wreq_len stuck at 1", 5, "pass",
+    ("m98", "hc_wpend.v:185, load condition of wreq_len stuck at 1", 5, "pass",
      """        end else if (!wreq_valid && (candidate || emit)) begin
             wreq_channel <= candidate ? candidate_channel : emit_channel;
             wreq_len <= candidate ? candidate_length : emit_length;
@@ -28,7 +28,7 @@ MUTANTS = [
             end
             wreq_len <= candidate ? candidate_length : emit_length;
         end"""),
-    ("m97", "hc_wpend.v:212, 'left != 2'd0' stuck at 0", 1, "fail",
+    ("m97", "hc_wpend.v:217, 'left != 2'd0' stuck at 0", 1, "fail",
      "            wbeat_valid <= wreq_grant | ((left != 2'd0) & ~dropping);",
      "            wbeat_valid <= wreq_grant | (1'b0 & ~dropping);"),
 ]
@@ -41,11 +41,17 @@ GATED = [
      """            always @(posedge clk) begin
                 if (~count[2] & (tail == entry)) piece <= {push_error, push_entry, push_length, push_address, push_channel};
             end"""),
-    ("""    always @(posedge spare_clk) begin
-        spare <= incoming;
+    ("""    always @(posedge read_spare_clk) begin
+        read_spare <= read_incoming;
     end""",
      """    always @(posedge clk) begin
-        if (~spare_valid) spare <= incoming;
+        if (~read_spare_valid) read_spare <= read_incoming;
+    end"""),
+    ("""    always @(posedge write_spare_clk) begin
+        write_spare <= write_incoming;
+    end""",
+     """    always @(posedge clk) begin
+        if (~write_spare_valid) write_spare <= write_incoming;
     end"""),
 ]
 

@@ -369,3 +369,73 @@ off, which the documents did not say.
      - The script requires a failed base case at the expected assertion
        and the engine's trace, for each loosened copy.
      - ``make formal``.
+
+Review of the command lanes
+===========================
+
+Each port's read lane and write lane now reach the request crossbar through
+command registers of their own. Before, one request register took reads and
+released writes in turn, so a command that its channel could not take held
+the port's commands of the other kind to every other channel. The change was
+reviewed before its layout by an engineer who had no part in it, with the
+requirements, the plan and the documents. The review traced the order within
+each lane, the tags, the write-data-before-command rule, the latencies and
+the reset values through the RTL, ran the bench with two extra random seeds
+and short directed cases of its own, and found no functional fault. The table
+gives its findings and how each was resolved.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 10 35 28 20
+
+   * - ID
+     - Severity
+     - Finding
+     - Resolution
+     - Covered by
+   * - CL-1
+     - Should fix
+     - The load of each holding register was decoded through the lane's
+       ready, so every holding register of a port reached the clock gate of
+       every other. On an unplaced netlist of the crossbar the latest gate
+       enable rose from 177 ps (5 cells) to 284 ps (9 cells).
+     - Each pair's load is decoded from its own holding register and the
+       lane fields, and the write data are selected without the holding
+       register. The same estimate gives 131 ps for that enable.
+     - The slack check of the whole sign-off run.
+   * - CL-2
+     - Should fix
+     - Neither fault had a bench case, and all twelve bench runs passed on
+       the RTL before the change.
+     - The ``loaded_reset`` case (in the ``reset_apb`` run) and the
+       ``lanes`` case (in the ``write_data`` run). On the RTL before the
+       change, 17 of 19 STATUS reads gave LOADED at 0, writes behind a
+       contended read took up to 13 cycles, and requests behind commands
+       for a full channel waited until it was released.
+     - The bench.
+   * - CL-3
+     - Should fix
+     - The equivalence proofs of the write-pending mutants no longer ran,
+       because the miter still named the old request register.
+     - The miter and its script take the two command registers, and the
+       three proofs pass again with the mutant that the bench catches
+       still failing.
+     - ``python3 tb/formal/wpend_mutants.py``.
+   * - CL-4
+     - Should fix
+     - The protocol models and their document still described the
+       alternating request register.
+     - Both models have the two command registers and the turn between
+       the lanes, and a seeded run in which both lanes load one holding
+       register in the same cycle loses a read and fails.
+     - ``make model``.
+   * - CL-5
+     - Note
+     - Before and after the change, a write command waits up to 10 cycles
+       when a read of the same port to the same channel goes 3 to 4 cycles
+       ahead of it, because a holding register takes a new command only
+       every other cycle.
+     - The Interface document gives this as a condition of the request
+       bounds. Changing it would take a second holding register for each
+       pair.
+     - The reviewer's directed sweep, not a bench run.

@@ -86,8 +86,12 @@ West edge signals
      - APB inputs
    * - ``apb_prdata[31:0]``, ``apb_pready``, ``apb_pslverr``
      - APB outputs
-   * - ``clk_mc``, ``pclk``, ``scan_clk``
-     - Clocks of 937 ps, 10 ns and 10 ns
+   * - ``clk_mc``
+     - Clock of 937 ps
+   * - ``pclk``
+     - Clock of 10 ns or longer, asynchronous to clk_mc
+   * - ``scan_clk``
+     - Clock of 10 ns
    * - ``mc_rst_n``, ``presetn``
      - Resets of the clk_mc and pclk domains, active low
    * - ``test_mode``, ``scan_en``
@@ -106,8 +110,9 @@ A port accepts INCR bursts (AxBURST = 2'b01) of 16-byte beats
 every beat is 16-byte aligned. Beat n of a burst has the address
 AxADDR + 16n, and a burst that crosses a 4 KB boundary is not checked. The
 lock, cache, prot, qos, region and user signals are not ports. W beats may
-arrive before their AW, and wready stays low while the block has no room for
-them. Write strobes are carried to the channel with each beat.
+arrive before their AW. wready is 1 while the four-beat W buffer has room,
+whether or not the AW has arrived, and 0 while it is full. Write strobes are
+carried to the channel with each beat.
 
 Error responses
 ---------------
@@ -148,7 +153,11 @@ Outstanding requests
      - A read piece waits at stamping until its slots are free.
    * - Read pieces
      - 32
-     - The read lane waits.
+     - The read lane waits. A read piece is freed when its last beat leaves
+       the reorder buffer. Up to three beats wait after it in the R output
+       stages, so up to 35 one-beat reads hold a piece or an R stage while
+       rready is low. The AR skid register and the read lane's hash register
+       take three more, so 38 AR handshakes can complete.
    * - Write table
      - 32 pieces
      - The write lane waits.
@@ -245,7 +254,9 @@ The controller sends one acknowledgement per write piece, with ``btag`` equal
 to the piece's tag and its response in ``bresp``. It has no backpressure, and
 the block takes acknowledgements from all channels in one cycle. The
 controller frees the piece's write-buffer entry before it sends the
-acknowledgement, because the block may reuse the tag from then on.
+acknowledgement, because the block may reuse the tag from then on. The
+piece's ``wcredit`` pulse comes in the cycle of its acknowledgement or
+earlier.
 
 Responses
 ---------
@@ -292,12 +303,12 @@ A credit is a one-cycle pulse, and n credits are n pulses on n cycles.
    * - ``cmd_credit``
      - to the block
      - one entry of the controller's command queue
-     - the queue depth
+     - the queue depth, at most 255
      - when the controller takes a command out of its queue
    * - ``wcredit``
      - to the block
      - one write-buffer entry, holding a whole piece of up to 4 beats
-     - the number of entries
+     - the number of entries, at most 255
      - once, when the entry is freed
    * - ``rcredit``
      - from the block
@@ -328,7 +339,14 @@ Latency and throughput
 
 The latency bounds hold when the path's resources are free: the channel's
 ingress queue is empty, the needed credit is held, no other port competes
-for the same channel, and for read data the master holds rready high.
+for the same channel, and for read data the master holds rready high. A
+request bound also needs the port to have room for the request and no
+earlier request of the same lane of that port still waiting for its channel.
+The read-data bound applies to a beat that is its port's oldest outstanding
+beat when the channel returns it. The two lanes of a port share one command
+register for each channel, which takes a new command every other cycle, so a
+command of the other lane for the same channel that goes just ahead can add
+up to 2 cycles to a request bound.
 
 .. list-table::
    :header-rows: 1
@@ -361,11 +379,13 @@ for each credit and never holds more than four. A returned credit says
 nothing about how full the block's buffer is.
 
 With evenly hashed addresses, half reads and half writes, four-beat bursts,
-and every master and controller always ready, the block is to sustain 7.0
-beats a cycle over its eight channel links, counting read and write beats
-together. The bench's ``workload`` run measures this figure over a steady
-window, and the measured value is in the Verification document under Bench
-results.
+every master always ready and the bench's controller model on every channel,
+the block is to sustain 7.0 beats a cycle over its eight channel links,
+counting read and write beats together. That controller has 16 command-queue
+entries and 8 write-buffer entries, performs commands in arrival order, and
+returns the first beat of a read in the cycle after the command. The
+bench's ``workload`` run measures this figure over a steady window, and the
+measured value is in the Verification document under Bench results.
 
 Requests that meet
 ==================
@@ -393,8 +413,11 @@ Requests that meet
        written data. A read issued earlier may return the old or the new
        data.
    * - Several ports send to one channel
-     - The channel takes one command a cycle, round-robin among the ports.
-       The order from one port to one channel is kept.
+     - The channel takes one command a cycle, round-robin among the ports
+       with a command ready. The order from one port to one channel is
+       kept within each lane. A write command is ready only after its data have gone out
+       against a write credit, so with few write-buffer entries writes get a
+       small share of a channel whose queue is full of reads.
    * - Several channels return beats to one port
      - A beat for the port's reorder head wins, and the others are taken
        round-robin.
@@ -433,13 +456,13 @@ ends. Addresses are byte addresses, and all registers are 32 bits.
      - 0
      - Bit 0 BUSY, 1 while the apply request or the synchronized
        acknowledge is high. Bit 1 LOADED, 1 once an apply has loaded since
-       the last clk_mc reset.
+       the last clk_mc reset. LOADED is not changed by a pclk reset.
    * - 0x008
      - GRANULE
      - RW
      - 0
      - Bits [2:0], interleave granule of 64 B shifted left by the value,
-       from 0 (64 B) to 6 (4 KB).
+       from 0 (64 B) to 6 (4 KB). Bits [31:3] are ignored and read 0.
    * - 0x00C
      - MASK0
      - RW
@@ -459,7 +482,7 @@ ends. Addresses are byte addresses, and all registers are 32 bits.
 An access gets PSLVERR and changes nothing in these cases:
 
 * a write of 1 to CTRL.APPLY while STATUS.BUSY is 1,
-* a write of 7 to GRANULE,
+* a write to GRANULE whose bits [2:0] are 7,
 * any access to another offset, including an offset that is not a multiple
   of 4, which also reads 0.
 
@@ -514,15 +537,17 @@ Resets
    * - ``presetn``
      - 4 pclk cycles, with pclk running
      - Resets the APB registers and the apply request. The active
-       configuration, the staging register and all AXI and channel traffic
-       are untouched.
+       configuration, the staging register, LOADED and all AXI and channel
+       traffic are untouched.
    * - Both
      - Both minimums
      - The effects of both rows above.
 
-Each reset is synchronized in its clock domain. The block enters reset
-within 3 cycles of the falling edge of the pin and leaves it 2 to 3 cycles
-after the rising edge.
+Each reset is synchronized in its clock domain. Counting edges of the
+domain's own clock from the first edge that samples the pin's new level, the
+outputs take their reset values after the third edge once the pin falls.
+After the pin rises, the readies return to 1, and an APB access that waited
+completes, after the third edge.
 
 After a reset every handshake, credit and last output is known: valids and
 credits are 0 and the readies are as stated below. Data fields, responses
@@ -563,8 +588,8 @@ LOADED reads 1 once BUSY falls. An apply started after both domains have
 left reset always loads.
 
 After a pclk reset alone, the APB registers read their reset values while the
-ports keep the active configuration. A reset that cuts an apply short is
-described under Apply handshake.
+ports keep the active configuration. LOADED is not changed by a pclk reset.
+A reset that cuts an apply short is described under Apply handshake.
 
 A master may hold a valid high through a reset. The transfer completes on the
 first cycle after the reset in which the ready is high.

@@ -30,8 +30,11 @@ tracker counts the outstanding bursts of each AXI ID. Each piece is then
 stamped with a tag. A read piece is stamped with the reorder slot of its
 first beat and a write piece with its write-table entry.
 
-The request crossbar holds one command register for each port and channel
-pair beside the channel, and it delivers one command a cycle to each channel. A command
+Each lane offers its commands to the request crossbar through a command
+register of its own, so a command that waits for a full channel holds up only
+the later commands of its lane. The request crossbar holds one command
+register for each port and channel pair beside the channel, which either lane
+of the port can load, and it delivers one command a cycle to each channel. A command
 that finds the channel's ingress queue empty goes straight to the link
 register, and otherwise it waits in the queue, a 64x64 macro that absorbs
 imbalance between channels.
@@ -92,7 +95,8 @@ Units
    * - ``hc_wpend``
      - 8
      - Four stamped write pieces waiting for their data. It steers the W
-       buffer into the write-data crossbar.
+       buffer into the write-data crossbar and holds the port's two command
+       registers, one for each lane, each with a spare.
    * - ``hc_rob``
      - 8
      - 128 beat slots in two 128x64 macros, valid and response bits in
@@ -105,8 +109,9 @@ Units
    * - ``hc_req_xbar``
      - 1
      - One 43-bit holding register per port and channel pair beside the
-       channel, each loaded through its own clock gate, and a round-robin
-       pick of one command a cycle per channel.
+       channel, each loaded through its own clock gate from either lane of
+       the port, the two lanes taking turns when both want it, and a
+       round-robin pick of one command a cycle per channel.
    * - ``hc_wdata_xbar``
      - 1
      - Round-robin grant per channel among complete pieces, read directly
@@ -323,8 +328,8 @@ twice the added entries, so the buffer stays at six.
 
 Command credits stand for the controller's command queue and write credits
 for its write-buffer entries, each holding one piece. Their depths are the
-controller's, and the block sends a command or grants a piece only while it
-holds a credit.
+controller's, and each of the two depths is at most 255. The block sends a
+command or grants a piece only while it holds a credit.
 
 Tracker size
 ------------
@@ -504,10 +509,14 @@ boundaries.
      - Bits
      - Buses
      - Wires
-   * - Request (valid, channel, write, address, length, tag)
-     - 50
+   * - Read command (valid, channel, address, length, slot)
+     - 46
      - 8 ports
-     - 400
+     - 368
+   * - Write command (valid, channel, address, length, entry)
+     - 44
+     - 8 ports
+     - 352
    * - Write beat (valid, data, strobes, last, tag)
      - 156
      - 8 ports
@@ -523,12 +532,12 @@ boundaries.
    * - Total across each column boundary
      -
      -
-     - 2,856
+     - 3,176
 
 Between the macro rows, M2 (36 nm), M4 (48 nm) and M6 (64 nm) give 64.2
 horizontal tracks per um, or about 6,400 tracks over 100 um. The global
 router's 25% layer adjustment leaves about 4,800, and the crossbars need
-about 60% of them. The longest buses are routed on M4 and M6. Over the macro
+about 66% of them. The longest buses are routed on M4 and M6. Over the macro
 rows only M6 runs horizontally.
 
 The trial global route of run 02 reached 37.6% usage with an overflow of
@@ -558,7 +567,7 @@ Clocks and resets
      - Memory PLL, shared with the network-on-chip bridge and the channel
        controllers. Runs the whole datapath.
    * - ``pclk``
-     - 10 ns
+     - 10 ns or longer
      - APB registers. Asynchronous to clk_mc.
    * - ``scan_clk``
      - 10 ns

@@ -84,7 +84,8 @@ Runs
 ----
 
 The runs are named by their plusargs, and ``random`` runs with
-``+seed=1`` and ``+seed=2``.
+``+seed=1`` and ``+seed=2``. A run can name several tests, separated by
+commas, which run one after another, and each test also runs alone.
 
 .. list-table::
    :header-rows: 1
@@ -107,9 +108,13 @@ The runs are named by their plusargs, and ``random`` runs with
        after each reset, and a check of the credits. The reset then falls in
        each cycle of the apply handshake, followed by a new apply that must
        load. The controllers have 4 command credits and 2 write credits.
-   * - ``+test=reset_apb``
+   * - ``+test=reset_apb,loaded_reset``
      - ``presetn`` alone at its minimum length, in mid-traffic and in each
        cycle of the apply handshake, with an access in the first cycle after.
+       Then ``loaded_reset``: after an apply, a STATUS read waits through a
+       ``presetn`` pulse of 4 and of 5 pclk cycles, started at each pclk
+       cycle from the falling edge to 4 cycles after the rising edge, and it
+       and the read after it must return LOADED at 1 (19 trials).
    * - ``+test=reset_both``
      - Both resets together at their minimum lengths in mid-traffic and in
        each cycle of the apply handshake, with accesses in the first cycle
@@ -135,7 +140,13 @@ The runs are named by their plusargs, and ``random`` runs with
      - W before AW for pieces of 1 to 4 beats on every port, a slow W master,
        and AW with AR on every port while W is held back for 200 cycles. It
        prints ``FIGURE w_before_aw_latency`` and
-       ``FIGURE read_latency_w_held``.
+       ``FIGURE read_latency_w_held``. Then ``lanes``: with GRANULE 6 and no
+       masks, port p's request to channel B must reach B's pins within 8
+       cycles while p's requests of the other kind wait for channel A: a
+       write behind a long read that three other ports contend for on A (24
+       trials), a write behind two reads for a frozen, full A (8 trials),
+       and a read behind two writes for a frozen, full A (8 trials), with p,
+       A and B random.
    * - ``+test=long``
      - 256-beat bursts with slow masters, and read tags across the slot wrap.
    * - ``+test=return``
@@ -559,9 +570,9 @@ and the placement's port and repair buffers are reported apart), the macro
 keep-outs, the pin edges, the macro orientation, the 16 scan
 chains and the routing layers against the floorplan.
 
-The clock pin slew and constraint coverage checks stand in for the sign-off
+The clock pin slew and constraint coverage checks run beside the sign-off
 command's clocks, sdc, constrained and exceptions checks, whose shared timing
-audit could not finish on this design (``signoff/pending``). The constraint
+audit needs about six hours on this design. The constraint
 check leaves out shift mode: there the timer passes no clock edge through a
 clock gate whose test enable is held at 1, so the registers behind the gates
 show as unconstrained. ``signoff --early`` in CI judges both modes with ideal
@@ -621,7 +632,11 @@ Each project check that runs today was seen to fail on a bad input:
        ``chain 9 breaks at net 1'b0``.
    * - Clock tree check (``make pnr-check-clock``)
      - The routed trial of run 06, whose register mean, port registers and
-       reorder clocks miss the plan: ``FAIL`` on each of those items.
+       reorder clocks miss the plan: ``FAIL`` on each of those items. The
+       routed layout of release 1.0, whose reorder clocks meet the plan on
+       their means but not at every macro: ``FAIL reorder_read ... earliest
+       -18.5 ps ..., latest +39.0 ps ..., 6 beyond 15 ps`` and the same for
+       reorder_write (-20.6 and +20.1 ps).
    * - Clock pin slew (``make pnr-check-clock-slew``)
      - The routed design of run 07 itself: ``FAIL`` at the register files'
        clocks (80.7 ps) and a clock-gate copy (62.2 ps) in both modes.
@@ -635,9 +650,10 @@ Each project check that runs today was seen to fail on a bad input:
    * - Equivalence (``make equiv``)
      - A netlist with one AND2 swapped for an OR2: the verdict was NOT-EQUIVALENT.
    * - Protocol models (``make model``)
-     - Four variants of the rules (no reserved tracker entries, a read joining the
-       write-only entry, the plan's apply drain, a load without per-lane maps) must each
-       keep giving their counterexample, and do.
+     - Five variants of the rules (no reserved tracker entries, a read joining the
+       write-only entry, the plan's apply drain, a load without per-lane maps, two
+       lanes loading one holding register in the same cycle) must each keep giving
+       their counterexample, and do.
 
 The sign-off items that are still pending are listed in ``signoff/pending``,
 and the Status section of the README says which items are closed and which

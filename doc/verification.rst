@@ -201,10 +201,12 @@ run that covers each finding.
 Bench results
 -------------
 
-All 12 runs pass on commit 2d1883f and later. The bench printed these
-figures in run 09 (``make bench`` with the six-beat return buffer). The whole
-sign-off run of run 07 (RTL of commit f060fc9) gave the same figures, except
-6.88 beats a cycle and a contention latency of 8 cycles.
+All 12 runs pass on commit 1f070c6 and later. The bench printed these
+figures in the bench check of run 17 (RTL with the command registers of each
+lane). Run 09 (``make bench`` with the six-beat return buffer) gave the same
+figures but 7.23 beats a cycle, and the whole sign-off run of run 07 (RTL of
+commit f060fc9) gave 6.88 beats a cycle and a contention latency of 8
+cycles.
 
 .. list-table::
    :header-rows: 1
@@ -215,7 +217,7 @@ sign-off run of run 07 (RTL of commit f060fc9) gave the same figures, except
      - Run
      - Target
    * - ``beats_per_cycle``
-     - 7.23
+     - 7.16
      - ``workload``
      - 7.0
    * - ``w_before_aw_latency``
@@ -252,25 +254,31 @@ sign-off run of run 07 (RTL of commit f060fc9) gave the same figures, except
      - 13 cycles
 
 The workload run was also repeated with other seeds (``+seed=N``) on the
-same build, since one seed left a margin of 0.23 beats a cycle.
+RTL of run 09 and on that of run 17, since one seed leaves a margin of
+0.16 to 0.23 beats a cycle. The idle cycles are those of run 09.
 
 .. list-table::
    :header-rows: 1
 
    * - Seed
-     - ``beats_per_cycle``
+     - ``beats_per_cycle``, run 09
+     - ``beats_per_cycle``, run 17
      - Idle cycles for read credits
    * - 1
      - 7.23
+     - 7.16
      - 1,307
    * - 2
      - 7.17
+     - 7.28
      - 1,324
    * - 3
      - 7.20
+     - 7.25
      - 1,464
    * - 4
      - 7.11
+     - 7.27
      - 1,316
 
 Since run 10 the ``return`` run also prints ``FIGURE return_spread``, which
@@ -282,9 +290,10 @@ Coverage
 Sign-off measures line and branch coverage of the RTL over all runs
 together, and counts each module once however many instances it has. Both
 arms of every ``if`` and ``?:`` and every ``case`` item are branches. The
-figures below are from ``make coverage`` in run 09, with the six-beat return
-buffer. The whole sign-off run of run 07 gave 840 of 840 lines and 322 of 322
-branches on the frozen RTL.
+figures below are from the coverage check run alone on commit 1f070c6, with
+the command registers of each lane (run 17). Run 09 gave 868 of 868 lines and
+333 of 333 branches, and the whole sign-off run of run 07 gave 840 of 840
+lines and 322 of 322 branches on the frozen RTL.
 
 .. list-table::
    :header-rows: 1
@@ -295,11 +304,11 @@ branches on the frozen RTL.
      - Share
      - Bar
    * - Lines
-     - 868 of 868
+     - 896 of 896
      - 100%
      - 90%
    * - Branches
-     - 333 of 333
+     - 346 of 346
      - 100%
      - 90%
 
@@ -323,8 +332,9 @@ and 20 more in control logic, and the bench must catch 26 and 14 of them. The
 first mutation run (run 03) caught 26 and 14, with ten survivors. The bench
 was then extended for them in run 10, later for the test clock mux, and once
 more for the tracker's write count. The mutation check of the whole release
-run of commit 74cca87 (run 14) and of the whole run of commit 63d9576 (run 15)
-gave these figures, with the same survivors as
+run of commit 74cca87 (run 14), of the whole run of commit 63d9576 (run 15)
+and of the check run alone on commit 1f070c6 (run 17, with the command
+registers of each lane) gave these figures, with the same survivors as
 the check run alone on commit d4583c8 (``signoff run ... --only mutants``,
 recorded with run 13) and on commit d774333 (run 10). On
 commit 85b234b, before the tracker turnover case, the check run alone passed
@@ -346,7 +356,7 @@ among the survivors.
    * - Control logic
      - 17 of 20
      - 14 of 20
-     - 3, all proved equivalent below (``hc_wpend.v:212``, ``:180``, ``:187``)
+     - 3, all proved equivalent below (``hc_wpend.v:217``, ``:185``, ``:192``)
 
 The table gives the state of each survivor of run 03, and of the one that
 the test clock mux brought into the draw since.
@@ -357,17 +367,17 @@ the test clock mux brought into the draw since.
 
    * - Survivor
      - State
-   * - ``hc_tracker.v:148``, port 4's write priority stuck at 0
+   * - ``hc_tracker.v:147``, port 4's write priority stuck at 0
      - Caught by the tracker case in ``ordering``.
    * - ``hc_cfg_sync.v:104``, the staging copy loaded every cycle
      - Caught in ``apply`` by a second apply right after one that presetn cut short.
-   * - ``hc_req_xbar.v:142``, bit 0 of ``winner - 8'd1`` stuck at 0, so port 0
+   * - ``hc_req_xbar.v:179``, bit 0 of ``winner - 8'd1`` stuck at 0, so port 0
        stays above the pointer and wins whenever it requests
      - Caught in ``return`` by the request order check, on every channel
        (``commands 0 to 7 on channel 0 come from ports 00000011 only``). The
        older fairness check ran on channel 6 alone and passed any share
        above a sixteenth.
-   * - ``hc_tracker.v:236``, port 1's entry 11 counting a write and a B on
+   * - ``hc_tracker.v:234``, port 1's entry 11 counting a write and a B on
        its ID in one cycle as a B alone
      - Caught by the tracker turnover case in ``ordering`` (``[560] check
        write_order_port failed: port 1 B for write 347 port 1 id 37 addr
@@ -386,13 +396,13 @@ the test clock mux brought into the draw since.
    * - ``hc_rob.v:339``, the tracker release flag losing its reset
      - Not reachable: it can be 1 for at most one cycle in reset, while its only load
        is in reset too.
-   * - ``hc_wpend.v:212``, port 0's ``left != 2'd0`` stuck at 1 in
-       ``wbeat_valid``, and ``hc_wpend.v:187``, port 1's ``dropping``
+   * - ``hc_wpend.v:217``, port 0's ``left != 2'd0`` stuck at 1 in
+       ``wbeat_valid``, and ``hc_wpend.v:192``, port 1's ``dropping``
        stuck at 0
      - Equivalent, proved. ``wbeat_valid`` goes only to the write-data
        crossbar, which reads it only in the port's owner window, and the
        mutants change it only outside that window.
-   * - ``hc_wpend.v:180``, port 5's ``wreq_len`` loaded in every cycle
+   * - ``hc_wpend.v:185``, port 5's ``wreq_len`` loaded in every cycle
      - Equivalent, proved. A value loaded while the request is up equals
        the one it replaces, and the crossbar reads ``wreq_len`` only under
        ``wreq_valid``.
@@ -422,8 +432,9 @@ FIFO space, a stamp in the cycle after each promise, and grants only to a
 request that was up and never in two cycles running. Clock-gated registers
 are read as enable registers. ``python3 tb/formal/wpend_mutants.py`` runs
 the proofs, and it fails unless each gives the verdict below. The same check
-fails on mutant 97
-(``hc_wpend.v:212``, ``left != 2'd0`` stuck at 0), which the bench catches.
+fails on mutant 98
+(``hc_wpend.v:217``, ``left != 2'd0`` stuck at 0), which the bench catches.
+Mutant numbers and times are from run 17.
 
 .. list-table::
    :header-rows: 1
@@ -432,18 +443,18 @@ fails on mutant 97
    * - Mutant
      - Verdict
      - Time
-   * - 91, ``hc_wpend.v:212``, ``left != 2'd0`` stuck at 1, port 0
+   * - 91, ``hc_wpend.v:217``, ``left != 2'd0`` stuck at 1, port 0
+     - proved
+     - 40 s
+   * - 106, ``hc_wpend.v:192``, ``dropping`` stuck at 0, port 1
+     - proved
+     - 75 s
+   * - 99, ``hc_wpend.v:185``, load of ``wreq_len`` in every cycle, port 5
      - proved
      - 106 s
-   * - 104, ``hc_wpend.v:187``, ``dropping`` stuck at 0, port 1
-     - proved
-     - 154 s
-   * - 98, ``hc_wpend.v:180``, load of ``wreq_len`` in every cycle, port 5
-     - proved
-     - 244 s
-   * - 97, ``hc_wpend.v:212``, ``left != 2'd0`` stuck at 0, port 1
+   * - 98, ``hc_wpend.v:217``, ``left != 2'd0`` stuck at 0, port 1
      - difference found
-     - 16 s
+     - 10 s
 
 Protocol models
 ===============

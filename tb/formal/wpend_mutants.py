@@ -9,15 +9,15 @@ ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", ".."))
 OUT = os.path.join(ROOT, "build", "formal", "wpend")
 
 # Each mutant as the mutation run reports it: line, instance port, text replaced, and the
-# verdict the proof must give. Mutant 97 is caught by the bench and must fail here.
+# verdict the proof must give. Mutant 98 is caught by the bench and must fail here.
 MUTANTS = [
     ("m91", "hc_wpend.v:217, 'left != 2'd0' stuck at 1", 0, "pass",
      "            wbeat_valid <= wreq_grant | ((left != 2'd0) & ~dropping);",
      "            wbeat_valid <= wreq_grant | (1'b1 & ~dropping);"),
-    ("m104", "hc_wpend.v:192, dropping stuck at 0", 1, "pass",
+    ("m106", "hc_wpend.v:192, dropping stuck at 0", 1, "pass",
      "            dropping <= next_error;",
      "            dropping <= 1'b0;"),
-    ("m98", "hc_wpend.v:185, load condition of wreq_len stuck at 1", 5, "pass",
+    ("m99", "hc_wpend.v:185, load condition of wreq_len stuck at 1", 5, "pass",
      """        end else if (!wreq_valid && (candidate || emit)) begin
             wreq_channel <= candidate ? candidate_channel : emit_channel;
             wreq_len <= candidate ? candidate_length : emit_length;
@@ -28,7 +28,7 @@ MUTANTS = [
             end
             wreq_len <= candidate ? candidate_length : emit_length;
         end"""),
-    ("m97", "hc_wpend.v:217, 'left != 2'd0' stuck at 0", 1, "fail",
+    ("m98", "hc_wpend.v:217, 'left != 2'd0' stuck at 0", 1, "fail",
      "            wbeat_valid <= wreq_grant | ((left != 2'd0) & ~dropping);",
      "            wbeat_valid <= wreq_grant | (1'b0 & ~dropping);"),
 ]

@@ -89,6 +89,7 @@ proc mean { values } {
 # Registers are the rising-edge flops. Clock gates drive the tree and are no sinks, and
 # the register files are checked by group below.
 set register_arrival [dict create]
+set register_pin [dict create]
 foreach pin [all_registers -rise_clock clk_mc -edge_triggered -clock_pins] {
   set cell [get_cells -of_objects $pin]
   if { ![regexp {^(SDF|DFF)} [get_property $cell ref_name]] } {
@@ -97,6 +98,7 @@ foreach pin [all_registers -rise_clock clk_mc -edge_triggered -clock_pins] {
   set time [clock_arrival $pin]
   if { $time ne "" } {
     dict set register_arrival [get_property $cell full_name] $time
+    dict set register_pin [get_property $cell full_name] [get_full_name $pin]
   }
 }
 set register_count [dict size $register_arrival]
@@ -213,7 +215,41 @@ if { [llength $port_times] >= 1000 } {
     [format "port registers from %+.1f to %+.1f ps of the register mean (window %.1f ps)" $early $late $window]
 }
 
-# Check each skew plan group against its offset
+# Check every sink of each skew plan group against its plan
+# Each sink must land within 15 ps of the register mean plus its group's offset. A group
+# whose mean is on plan can still hold a west macro that is early and an east one that is late.
+proc check_group { name offset sinks } {
+  global register_mean corner
+  if { [dict size $sinks] == 0 } {
+    result 0 "$name has no sinks"
+    return
+  }
+  set planned [expr { $register_mean + $offset }]
+  set earliest {"" 1e9}
+  set latest {"" -1e9}
+  set missed 0
+  dict for {pin time} $sinks {
+    set error [expr { $time - $planned }]
+    if { $error < [lindex $earliest 1] } {
+      set earliest [list $pin $error]
+    }
+    if { $error > [lindex $latest 1] } {
+      set latest [list $pin $error]
+    }
+    if { abs($error) > 15.0 } {
+      incr missed
+    }
+  }
+  set mean_offset [expr { [mean [dict values $sinks]] - $register_mean }]
+  set summary [format "%s: %d sinks, plan %.1f ps (offset %+d), mean offset %+.1f ps, earliest %+.1f ps at %s, latest %+.1f ps at %s" \
+    $name [dict size $sinks] $planned $offset $mean_offset \
+    [lindex $earliest 1] [lindex $earliest 0] [lindex $latest 1] [lindex $latest 0]]
+  if { $corner eq "SS" } {
+    append summary ", $missed beyond 15 ps"
+  }
+  result [expr { $missed == 0 }] $summary
+}
+
 set groups {
   {reorder_read  -60 {^g_port\[[0-7]\]\.u_port\.u_rob\.u_ram_(low|high)\.u_macro/rclk$}}
   {reorder_write -40 {^g_port\[[0-7]\]\.u_port\.u_rob\.u_ram_(low|high)\.u_macro/wclk$}}
@@ -222,33 +258,22 @@ set groups {
 }
 foreach group $groups {
   lassign $group name offset pattern
-  set times {}
+  set sinks [dict create]
   dict for {pin time} $macro_arrival {
     if { [regexp $pattern $pin] } {
-      lappend times $time
+      dict set sinks $pin $time
     }
   }
-  if { [llength $times] == 0 } {
-    result 0 "$name has no sinks"
-    continue
-  }
-  set realized [expr { [mean $times] - $register_mean }]
-  result [expr { abs($realized - $offset) <= 15.0 }] [format "%s: %d sinks, offset %.1f ps against %d ps planned (%.1f to %.1f ps)" \
-    $name [llength $times] $realized $offset [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+  check_group $name $offset $sinks
 }
-set head_times {}
+
+set head_sinks [dict create]
 dict for {name time} $register_arrival {
   if { [regexp {^g_port\[[0-7]\]\.u_port\.u_rob\.(head|slot_valid)\[} $name] } {
-    lappend head_times $time
+    dict set head_sinks [dict get $register_pin $name] $time
   }
 }
-if { [llength $head_times] == 0 } {
-  result 0 "head_loop has no sinks"
-} else {
-  set realized [expr { [mean $head_times] - $register_mean }]
-  result [expr { abs($realized) <= 15.0 }] [format "head_loop: %d sinks, offset %.1f ps against 0 ps planned" \
-    [llength $head_times] $realized]
-}
+check_group head_loop 0 $head_sinks
 
 if { $failures } {
   puts "check_clock: $failures checks failed"

@@ -5,9 +5,9 @@ hagfish-chr useful skew plan
 clk_mc enters the block at the west edge, where its test clock mux is the
 root of two trees. The register tree serves the registers at a mean insertion
 delay near 300 ps at SS (290 ps planned, 298 ps routed, as the insertion
-budget below explains). A spine of three buffers along the middle of the core
-feeds the register files' clock gates on branches of their own, so that the
-macro clocks arrive earlier than the mean by the offsets below. The offsets buy
+budget below explains). A spine along the middle of the core feeds the
+register files' clock gates on branches of their own, so that the macro clocks
+arrive earlier than the mean by the offsets below. The offsets buy
 time on the macro paths, and each of them has a cost in setup on the paths
 into the macro and in hold elsewhere. pclk and scan_clk have no offsets.
 
@@ -24,13 +24,13 @@ Limits
      - at most 350 ps
    * - Insertion delay at every port register, at SS
      - 250 to 330 ps
-   * - Realized offset of each group against plan, at SS
+   * - Arrival at every sink of each group against its plan, at SS
      - within 15 ps
 
-Offsets are measured against the mean insertion delay of the clk_mc
-registers at SS. The port registers must match the trees of the neighbors,
-which is why their window is fixed, and the port budgets count from the mean
-arrival at those registers.
+Offsets are measured against the mean insertion delay of the clk_mc registers
+at SS, and the plan of a sink is that mean plus its group's offset. The port
+registers must match the trees of the neighbors, which is why their window is
+fixed, and the port budgets count from the mean arrival at those registers.
 
 Groups
 ======
@@ -118,8 +118,8 @@ estimates for that reason.
      - Fewer hold buffers on the 71 or 72 write pins of each macro
 
 The head loop reads the valid bit of the head slot from a 128-bit bitmap and
-steps the pointer in one cycle. Its flops stay at the mean, and the skew plan
-does not touch it.
+steps the pointer in one cycle. Its flops stay at the mean, and the flow
+delays the early leaves among them (see Balancing the register tree).
 
 Insertion headroom
 ==================
@@ -218,20 +218,21 @@ it in five buffer levels.
      - 327
 
 Each level costs 35 to 65 ps at SS, of which the wire to it is 5 to 30 ps; the
-trunk's 160 um cost 30 ps of wire alone. Without the root delay buffer the tree
-gave a register mean of 273 ps on the frozen netlist (run 08) and 286 ps on the
-netlist of run 09, which leaves the register files' gates too little time: a
-branch from the spine to a register file at the east end takes about 240 ps
-however it is buffered, since the spine itself reaches three quarters of the
-core width only at 184 ps. The flow therefore aims the register tree at 295 ps
-after the tree, which came to 307.2 ps once routed in run 12 and 298.3 ps in
-run 13. The register mean moves from the plan's 290 ps to about 300 ps, within
-the limits: in run 13 the latest sink is 315.7 ps against 350 ps, and the port
-registers lie from 262.7 to 315.7 ps against 250 to 330 ps. The register files'
-clocks ran as follows on the layout of run 12, where each register file had a
-copy of its gate; in run 13 one ICGx8DC, placed midway between the two register
-files of its reorder buffer, drives both clock pins, which put 44.6 ps of slew
-on them at TT (25.0 ps with the copies, limit 60):
+trunk's 160 um cost 30 ps of wire alone. Without the root delay buffer the
+tree gave a register mean of 273 ps on the frozen netlist (run 08) and 286 ps
+on the netlist of run 09, which leaves the register files' gates too little
+time: a branch from the spine of that layout to a register file at the east
+end took about 240 ps however it was buffered, since the spine itself reached
+three quarters of the core width only at 184 ps. The flow therefore aims the
+register tree at 295 ps after the tree, which came to 307.2 ps once routed in
+run 12 and 298.3 ps in run 13. The register mean moves from the plan's 290 ps
+to about 300 ps, within the limits: in run 13 the latest sink is 315.7 ps
+against 350 ps, and the port registers lie from 262.7 to 315.7 ps against 250
+to 330 ps. The register files' clocks ran as follows on the layout of run 12,
+where each register file had a copy of its gate; in run 13 one ICGx8DC, placed
+midway between the two register files of its reorder buffer, drives both clock
+pins, which put 44.6 ps of slew on them at TT (25.0 ps with the copies, limit
+60):
 
 .. list-table::
    :header-rows: 1
@@ -270,23 +271,75 @@ on them at TT (25.0 ps with the copies, limit 60):
      - 247
      - 272
 
-A macro near the clock entry gets delay buffers until it lands at its
-target, and the last buffer is taken out again where it would overshoot by
-more than it closes. The macros of the east quarter arrive up to 25 ps after
-their targets, so each group meets its offset on its mean with the spread
-that the next section gives.
+On the spine of one leg the macros of the east quarter arrived up to 25 ps
+(run 12) and 39 ps (run 13) after their targets. The flow now lays the spine
+in two legs from the test clock mux. The near leg has taps at the clock entry
+and the middle of the core. The far leg drives nothing else on its way to two
+taps at 0.85 of the core width, and one of them feeds only the read gates of
+the east reorder buffers, which have the earliest targets and the longest way.
+On these two taps the branch buffer stands one repeater step toward its gate,
+to save a stage.
+
+Each gate is hung from every tap in turn and keeps the nearest one that
+reaches its target, or the earliest where none does. Delay buffers ahead of
+its branch buffer then add what is left, and the last of them is given the
+threshold voltage, or is taken out, whichever lands the macro pins nearest the
+target. The targets count from the register mean measured once the spine is
+laid, because the spine loads the mux. Repair and legal placement then move
+the pins by up to 11 ps, so after repair every pin is measured again and its
+delay is trimmed. Every macro pin, the east quarter included, is thus aimed at
+its own plan rather than at its group's mean. Note that the far leg's first
+buffer is one more load on the test clock mux, which delays the register tree
+and its mean as well.
+
+Balancing the register tree
+===========================
+
+The tree builder holds the skew of the register tree within 40 ps, which is
+more than the head loop and the port window allow. The late branches are those
+that reach the east edge of the core, and a stronger buffer does not bring
+them in, because their delay lies in the wires of the upper levels. Once the
+tree is built, the flow reshapes it in three steps, and the log of the clock
+tree stage reports the register mean after each of them.
+
+* The root delay buffer on the mux output is a BUFx6f. The mux also drives
+  both legs of the spine, and the small input of this buffer makes the mux,
+  and with it both trees, a few picoseconds faster.
+* Each buffer of the third level whose branches hold registers more than
+  20 ps after the mean gives its two latest branches to a copy of itself. The
+  copy is fed from the same net and stands halfway toward those branches, so
+  both nets are lighter. Moving more branches made the copy as slow as the
+  original and loaded the level above.
+* Each leaf buffer that drives head loop registers more than 7 ps before the
+  mean gets a delay buffer beside it, of the threshold voltage that leaves
+  the least error. The leaves are measured again after repair, and a delay
+  whose leaf has become late is taken out where that lands it nearer the
+  mean.
+
+Note that the branches moved to a copy arrive earlier than their former
+neighbors, which costs setup on the paths from those neighbors into them.
+
+The far leg of the spine stays on the mux. Fed from the west tap instead, it
+took about 7 ps off the register mean at the clock tree stage but put the east
+taps 2 ps later, so the east reorder read clocks landed 15 ps after their
+targets.
 
 Realized arrivals
 =================
 
-The realized figures come from the routed database with ``make pnr-check-clock``,
-which fails when a group misses its plan by more than 15 ps at SS or a sink exceeds a
-limit, and reports the same figures at FF. The table gives the layout of the sign-off
-run of commit 85b234b (run 13), in which each reorder buffer's read and write gates
-drive the clock pins of both its register files. The release run of commit 74cca87 (run
-14) built the same layout byte for byte, and its clock check gave the same figures.
-Offsets are against the register mean
-of each corner, 298.3 ps at SS and 204.2 ps at FF.
+The realized figures come from the routed database with
+``make pnr-check-clock``, which fails when any sink of a group lands more than
+15 ps from its plan at SS or a sink exceeds a limit, and reports the same
+figures at FF. For each group it gives the earliest and the latest sink
+against plan, with their pins, and the number of sinks beyond 15 ps. The table
+gives the layout of the sign-off run of commit 85b234b (run 13), in which each
+reorder buffer's read and write gates drive the clock pins of both its
+register files. The release run of commit 74cca87 (run 14) built the same
+layout byte for byte, and its clock check gave the same figures. Offsets are
+against the register mean of each corner, 298.3 ps at SS and 204.2 ps at FF.
+They are group means, taken with the spine of one leg, and on that layout the
+check of every sink fails the reorder read clocks (18.5 ps early to 39.0 ps
+late) and the reorder write clocks (20.6 ps early to 20.1 ps late).
 
 .. list-table::
    :header-rows: 1
@@ -333,12 +386,14 @@ of each corner, 298.3 ps at SS and 204.2 ps at FF.
      - met
      - 217.6 ps
 
-At FF every delay shrinks by about a third, and the offsets less so, so the read
-clocks still land about 50 ps early there. The spread within a group comes
-from the distance to the clock entry, because the spine and its branches cost
-about 0.4 ps a micron at SS. A group's mean meets its offset, but a macro of
-the east quarter gains less than its planned offset. That cost little on the
-layout of run 12: at SS the paths into the four macros of the east quarter kept
-at least 79 ps of setup slack and 97 ps of hold slack, and their read data
-paths over 440 ps. Those path figures were not measured again on run 13's
-layout; its sign-off slack check covers every path.
+At FF every delay shrinks by about a third, and the offsets less so, so the
+read clocks still land about 50 ps early there. On the spine of one leg the
+spread within a group came from the distance to the clock entry, because the
+spine and its branches cost about 0.4 ps a micron at SS, and a macro of the
+east quarter gained less than its planned offset. That cost little on the
+layout of run 12: at SS the paths into the four macros of the east quarter
+kept at least 79 ps of setup slack and 97 ps of hold slack, and their read
+data paths over 440 ps. Those path figures were not measured again on run 13's
+layout, and its sign-off slack check covers every path. The spine of two legs
+aims every macro pin at its own plan, so the east macros are meant to gain
+their full offset within the 15 ps limit.

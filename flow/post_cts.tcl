@@ -1,6 +1,8 @@
 # Timing repair after the clock tree
 
 set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
 
 # Free the test clock muxes for the edits below
 unset_dont_touch [get_cells {u_clk_mc_mux.u_cell u_pclk_mux.u_cell}]
@@ -94,6 +96,20 @@ while { $added < 3 } {
 }
 puts [format "post_cts: clk_mc registers at %.1f ps after %d root delay buffers" $register_mean $added]
 
+# Drive the root delay buffers with a small one
+# The buffer on the mux output is one of three loads there, beside both legs of the macro
+# spine. A BUFx6f has half the input capacitance of a BUFx16f, which speeds up the mux and
+# so both trees. At the clock tree stage the register mean fell by about 6 ps and the east
+# spine taps by 3 ps.
+foreach iterm [[[$mc_mux findITerm Y] getNet] getITerms] {
+  if { ![$iterm isOutputSignal] && [string match register_tree_delay* [[$iterm getInst] getName]] } {
+    [$iterm getInst] swapMaster [$db findMaster BUFx6f_ASAP7_75t_SL]
+  }
+}
+estimate_parasitics -placement
+set register_mean [mean_arrival clk_mc]
+puts [format "post_cts: clk_mc registers at %.1f ps with a BUFx6f on the mux" $register_mean]
+
 # Delay the pclk tree to the clk_mc mean
 # In shift mode scan_clk drives both trees, so the APB registers must arrive with the
 # others, or every path between the two domains and the pclk chain's scan output misses
@@ -109,162 +125,6 @@ while { $apb_mean < $register_mean - 15.0 && $added < 12 } {
   incr added
 }
 puts [format "post_cts: pclk registers at %.1f ps after %d delay buffers" $apb_mean $added]
-
-# Lay the macro clock spine
-# The register files' gates take their clock from a spine of their own, fed by the test
-# mux beside the root of the register tree, so that their branches load no net of that
-# tree. Its three taps stand at the clock entry, the middle and three quarters of the core
-# width, where they are earlier than any point of the register tree.
-set dbu [$block getDbUnitsPerMicron]
-set db [ord::get_db]
-set core [$block getCoreArea]
-set spine_y [expr { ([$core yMin] + [$core yMax]) / 2 }]
-set spine_net [[$mc_mux findITerm Y] getNet]
-set spine {}
-foreach {name share} {macro_spine_west 0.0 macro_spine_middle 0.5 macro_spine_east 0.75} {
-  set inst [odb::dbInst_create $block [$db findMaster BUFx24_ASAP7_75t_SL] $name]
-  [$inst findITerm A] connect $spine_net
-  set spine_net [odb::dbNet_create $block ${name}_clock]
-  $spine_net setSigType CLOCK
-  [$inst findITerm Y] connect $spine_net
-  if { $share == 0.0 } {
-    $inst setLocation [$mux_box xMax] [$mux_box yMin]
-  } else {
-    $inst setLocation [expr { [$core xMin] + int($share * ([$core xMax] - [$core xMin])) }] $spine_y
-  }
-  $inst setPlacementStatus PLACED
-  lappend spine $inst
-}
-estimate_parasitics -placement
-set taps {}
-foreach inst $spine {
-  set box [$inst getBBox]
-  lappend taps [list [[$inst findITerm Y] getNet] [clock_arrival [$inst getName]/Y] \
-    [expr { [$box xMin] / double($dbu) }] [expr { [$box yMin] / double($dbu) }]]
-}
-puts "post_cts: macro clock spine taps at [lmap tap $taps { format %.1f [lindex $tap 1] }] ps"
-
-# Hang the macro clock gates at their offsets
-# Each gate gets a branch buffer of its own, placed at the tap that feeds it, so that the
-# long wire to the gate loads no level of the register tree. Of the taps whose estimated
-# arrival at the macro pins lands below the target, the latest is taken, or the earliest
-# where none does. The estimate is corrected by what the timer then sees, and buffers in
-# front of the gate add what is left.
-set offsets {read -60.0 write -40.0}
-set tolerance 6.0
-set branch_delay_per_um 0.4
-set repeater_pitch 90.0
-foreach gate_name $::macro_clock_gates {
-  set gate [$block findInst $gate_name]
-  regexp {\.u_(read|write)_gate\.} $gate_name -> kind
-  set target [expr { $register_mean + [dict get $offsets $kind] }]
-  set gated_net [[$gate findITerm GCLK] getNet]
-  set macro_pins {}
-  foreach iterm [$gated_net getITerms] {
-    if { [[$iterm getInst] getMaster] ne [$gate getMaster] } {
-      lappend macro_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    }
-  }
-  set box [$gate getBBox]
-  set gate_x [expr { [$box xCenter] / double($dbu) }]
-  set gate_y [expr { [$box yCenter] / double($dbu) }]
-  set clock_pin [$gate findITerm CLK]
-  set gate_delay 90.0
-  set branch ""
-  set repeaters {}
-
-  # Choose the tap, then correct the estimate by what was seen
-  for { set attempt 0 } { $attempt < 4 } { incr attempt } {
-    set ranked {}
-    foreach tap $taps {
-      lassign $tap net time x y
-      set distance [expr { abs($x - $gate_x) + abs($y - $gate_y) }]
-      lappend ranked [list $net [expr { $time + $gate_delay + $branch_delay_per_um * $distance }] $x $y $distance]
-    }
-    set ranked [lsort -real -index 1 $ranked]
-    set best [lindex $ranked 0]
-    foreach tap $ranked {
-      if { [lindex $tap 1] <= $target } {
-        set best $tap
-      }
-    }
-    lassign $best tap_net estimate tap_x tap_y distance
-    if { $branch ne "" } {
-      [$branch findITerm A] disconnect
-      [$branch findITerm A] connect $tap_net
-    } else {
-      if { [$clock_pin getNet] ne "NULL" } {
-        $clock_pin disconnect
-      }
-      $clock_pin connect $tap_net
-      insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -load_pins [list $gate_name/CLK] \
-        -buffer_name macro_clock_branch -net_name macro_clock_branch
-      foreach iterm [[$clock_pin getNet] getITerms] {
-        if { [$iterm isOutputSignal] } {
-          set branch [$iterm getInst]
-        }
-      }
-    }
-    $branch setLocation [expr { int($tap_x * $dbu) }] [expr { int($tap_y * $dbu) }]
-    $branch setPlacementStatus PLACED
-
-    # Repeat a long branch
-    # A branch longer than the repeater pitch gets buffers along the way from the tap to
-    # the gate, so that its delay grows with the distance and not with its square.
-    foreach repeater $repeaters {
-      if { [llength [get_cells -quiet [$repeater getName]]] == 1 } {
-        remove_buffers [$repeater getName]
-      }
-    }
-    set repeaters {}
-    set count [expr { int($distance / $repeater_pitch) }]
-    for { set index 1 } { $index <= $count } { incr index } {
-      set share [expr { double($index) / ($count + 1) }]
-      insert_buffer -buffer_cell BUFx16f_ASAP7_75t_SL -load_pins [list $gate_name/CLK] \
-        -buffer_name macro_clock_repeater -net_name macro_clock_repeater
-      foreach iterm [[$clock_pin getNet] getITerms] {
-        if { [$iterm isOutputSignal] } {
-          set repeater [$iterm getInst]
-        }
-      }
-      $repeater setLocation [expr { int(($tap_x + $share * ($gate_x - $tap_x)) * $dbu) }] \
-        [expr { int(($tap_y + $share * ($gate_y - $tap_y)) * $dbu) }]
-      $repeater setPlacementStatus PLACED
-      lappend repeaters $repeater
-    }
-    estimate_parasitics -placement
-    set arrival [clock_arrival [lindex $macro_pins 0]]
-    if { $arrival <= $target + $tolerance || $best eq [lindex $ranked 0] } {
-      break
-    }
-    set gate_delay [expr { $gate_delay + $arrival - $estimate + 1.0 }]
-  }
-
-  # Add delay in front of the gate
-  # A delay buffer adds 18 to 30 ps, far more than the tolerance, so the last one is taken
-  # out again when it leaves the pin further from the target than before.
-  set added 0
-  while { $target - $arrival > $tolerance && $added < 8 } {
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [list $gate_name/CLK] \
-      -buffer_name macro_clock_delay -net_name macro_clock_delay
-    foreach iterm [[$clock_pin getNet] getITerms] {
-      if { [$iterm isOutputSignal] } {
-        set delay [$iterm getInst]
-      }
-    }
-    estimate_parasitics -placement
-    set delayed [clock_arrival [lindex $macro_pins 0]]
-    if { $delayed - $target > $target - $arrival } {
-      remove_buffers [$delay getName]
-      estimate_parasitics -placement
-      break
-    }
-    set arrival $delayed
-    incr added
-  }
-  puts [format "post_cts: %s %s target %.1f arrival %.1f, tap %.0f um away, %d delay buffers" \
-    $gate_name $kind $target $arrival $distance $added]
-}
 
 # Split the leaves of clock gates
 # The builder clusters clock gates like flops, and a leaf of 38 gates spread over a port's
@@ -425,6 +285,441 @@ foreach port {scan_en test_mode} {
 }
 estimate_parasitics -placement
 
+# Lay the macro clock spine
+# The register files' gates take their clock from a spine of their own, fed by the test
+# mux beside the root of the register tree, so that their branches load no net of that
+# tree. A near leg has taps at the clock entry and the middle of the core. A far leg
+# drives nothing else on its way to two taps at 0.85 of the core width, and one of them
+# feeds the east reorder read gates alone. With a single leg, whose last tap stood at
+# three quarters of the width behind the branches of the first two, the east macros
+# landed up to 39 ps after their targets. Note that the far leg adds a load to the mux,
+# and the routed register mean rose from 298 to 309 ps with it. Feeding the far leg from
+# the west tap instead took 7 ps off the register mean at the clock tree stage but put the
+# east taps 2 ps later, and the east reorder read clocks then landed 15 ps after their
+# targets.
+set core [$block getCoreArea]
+set spine_y [expr { ([$core yMin] + [$core yMax]) / 2 }]
+set spine_net [dict create mux [[$mc_mux findITerm Y] getNet]]
+set taps {}
+foreach {name source share serves} {
+  macro_spine_west       mux                    0.0  *
+  macro_spine_middle     macro_spine_west       0.5  *
+  macro_spine_far_west   mux                    0.0  {}
+  macro_spine_far_middle macro_spine_far_west   0.45 {}
+  macro_spine_east       macro_spine_far_middle 0.85 *
+  macro_spine_east_read  macro_spine_far_middle 0.85 *.u_rob.u_read_gate.*
+} {
+  set inst [odb::dbInst_create $block [$db findMaster BUFx24_ASAP7_75t_SL] $name]
+  [$inst findITerm A] connect [dict get $spine_net $source]
+  set net [odb::dbNet_create $block ${name}_clock]
+  $net setSigType CLOCK
+  [$inst findITerm Y] connect $net
+  dict set spine_net $name $net
+  if { $share == 0.0 } {
+    $inst setLocation [$mux_box xMax] [$mux_box yMin]
+  } else {
+    $inst setLocation [expr { [$core xMin] + int($share * ([$core xMax] - [$core xMin])) }] $spine_y
+  }
+  $inst setPlacementStatus PLACED
+  if { $serves ne "" } {
+    lappend taps [list $inst $serves]
+  }
+}
+estimate_parasitics -placement
+set taps [lmap tap $taps {
+  lassign $tap inst serves
+  set box [$inst getBBox]
+  list [[$inst findITerm Y] getNet] [clock_arrival [$inst getName]/Y] \
+    [expr { [$box xMin] / double($dbu) }] [expr { [$box yMin] / double($dbu) }] \
+    [string match macro_spine_east* [$inst getName]] $serves
+}]
+puts "post_cts: macro clock spine taps at [lmap tap $taps { format %.1f [lindex $tap 1] }] ps"
+
+# Measure the register mean again
+# The spine loads the mux and the steps above move the leaves, so the mean taken before
+# them set every target about 14 ps early.
+set register_mean [mean_arrival clk_mc]
+puts [format "post_cts: clk_mc registers at %.1f ps before the macro clocks are hung" $register_mean]
+
+# Split the late branches of the upper tree
+# The builder hangs up to seven branches on each buffer of the third level, and those that
+# reach the east edge of the core land their latest registers (the channel command and
+# entry registers among them) 20 to 30 ps after the mean. Each such buffer gets
+# a copy fed from the same net and placed halfway toward them, which takes over its two
+# latest branches beyond 20 ps. Both buffers then drive lighter nets. Moving more
+# branches made the copy as slow as the original and loaded the level above.
+proc tree_registers { inst } {
+  set pins {}
+  set pending [list [[$inst findITerm Y] getNet]]
+  while { [llength $pending] } {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        continue
+      }
+      set child [$iterm getInst]
+      set master [[$child getMaster] getName]
+      if { [regexp {^(SDF|DFF)} $master] } {
+        lappend pins "[$child getName]/[[$iterm getMTerm] getName]"
+      } elseif { [regexp {^(BUF|ICG)} $master] } {
+        foreach output [$child getITerms] {
+          if { [$output isOutputSignal] && [$output getNet] ne "NULL" } {
+            lappend pending [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return $pins
+}
+
+set split_buffers 0
+foreach inst [$block getInsts] {
+  if { ![string match clkbuf_3_* [$inst getName]] } {
+    continue
+  }
+  set late {}
+  set branches 0
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if { [$iterm isOutputSignal] || ![string match BUF* [[[$iterm getInst] getMaster] getName]] } {
+      continue
+    }
+    incr branches
+    set times [lmap pin [tree_registers [$iterm getInst]] { clock_arrival $pin }]
+    if { [llength $times] && [tcl::mathfunc::max {*}$times] - $register_mean > 20.0 } {
+      lappend late [list $iterm [tcl::mathfunc::max {*}$times]]
+    }
+  }
+  set late [lrange [lsort -real -decreasing -index 1 $late] 0 1]
+  if { [llength $late] == 0 || [llength $late] == $branches } {
+    puts "post_cts: [$inst getName] keeps its $branches branches"
+    continue
+  }
+  set copy [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_late"]
+  [$copy findITerm A] connect [[$inst findITerm A] getNet]
+  set net [odb::dbNet_create $block "[$inst getName]_late"]
+  $net setSigType CLOCK
+  [$copy findITerm Y] connect $net
+  set box [$inst getBBox]
+  set x [$box xCenter]
+  set y [$box yCenter]
+  foreach branch $late {
+    set iterm [lindex $branch 0]
+    set child_box [[$iterm getInst] getBBox]
+    incr x [expr { ([$child_box xCenter] - [$box xCenter]) / (2 * [llength $late]) }]
+    incr y [expr { ([$child_box yCenter] - [$box yCenter]) / (2 * [llength $late]) }]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  $copy setLocation $x $y
+  $copy setPlacementStatus PLACED
+  puts [format "post_cts: %s gives %d of %d branches to a copy, latest at %.1f ps" \
+    [$inst getName] [llength $late] $branches [lindex $late 0 1]]
+  incr split_buffers
+}
+estimate_parasitics -placement
+set register_mean [mean_arrival clk_mc]
+puts [format "post_cts: clk_mc registers at %.1f ps after splitting %d buffers" $register_mean $split_buffers]
+
+# Hang the macro clock gates at their offsets
+# Each gate gets a branch buffer of its own, placed at the tap that feeds it, so that the
+# long wire to the gate loads no other branch. On the east taps the branch buffer stands
+# one repeater step toward the gate instead, since their few branches can load the tap.
+# The gate is hung from every tap that serves it, and the nearest tap that lands within
+# the tolerance of the target is kept, or the earliest where none does. Delay buffers
+# ahead of the branch buffer then add what is left.
+set offsets {read -60.0 write -40.0}
+set tolerance 4.0
+set repeater_pitch 90.0
+
+proc macro_arrival { pins } {
+  set times [lmap pin $pins { clock_arrival $pin }]
+  return [expr { [tcl::mathop::+ {*}$times] / [llength $times] }]
+}
+
+proc gate_driver { gate } {
+  foreach iterm [[[$gate findITerm CLK] getNet] getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return [$iterm getInst]
+    }
+  }
+  return "NULL"
+}
+
+proc hang_branch { gate tap repeater_pitch } {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign $tap tap_net time tap_x tap_y direct serves
+  set gate_name [$gate getName]
+  set clock_pin [$gate findITerm CLK]
+  set box [$gate getBBox]
+  set gate_x [expr { [$box xCenter] / double($dbu) }]
+  set gate_y [expr { [$box yCenter] / double($dbu) }]
+  set distance [expr { abs($tap_x - $gate_x) + abs($tap_y - $gate_y) }]
+
+  # Connect the branch buffer to the tap
+  if { [dict exists $::macro_clock_branches $gate_name] } {
+    lassign [dict get $::macro_clock_branches $gate_name] branch repeaters
+    foreach repeater $repeaters {
+      remove_buffers [$repeater getName]
+    }
+    [$branch findITerm A] disconnect
+    [$branch findITerm A] connect $tap_net
+  } else {
+    if { [$clock_pin getNet] ne "NULL" } {
+      $clock_pin disconnect
+    }
+    $clock_pin connect $tap_net
+    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -load_pins [list $gate_name/CLK] \
+      -buffer_name macro_clock_branch -net_name macro_clock_branch
+    set branch [gate_driver $gate]
+  }
+
+  # Repeat a long branch
+  # A branch longer than the repeater pitch gets buffers along the way from the tap to
+  # the gate, so that its delay grows with the distance and not with its square.
+  set count [expr { int($distance / $repeater_pitch) }]
+  set first [expr { $direct && $count > 0 ? 1 : 0 }]
+  set share [expr { double($first) / ($count + 1) }]
+  $branch setLocation [expr { int(($tap_x + $share * ($gate_x - $tap_x)) * $dbu) }] \
+    [expr { int(($tap_y + $share * ($gate_y - $tap_y)) * $dbu) }]
+  $branch setPlacementStatus PLACED
+  set repeaters {}
+  for { set index [expr { $first + 1 }] } { $index <= $count } { incr index } {
+    set share [expr { double($index) / ($count + 1) }]
+    insert_buffer -buffer_cell BUFx16f_ASAP7_75t_SL -load_pins [list $gate_name/CLK] \
+      -buffer_name macro_clock_repeater -net_name macro_clock_repeater
+    set repeater [gate_driver $gate]
+    $repeater setLocation [expr { int(($tap_x + $share * ($gate_x - $tap_x)) * $dbu) }] \
+      [expr { int(($tap_y + $share * ($gate_y - $tap_y)) * $dbu) }]
+    $repeater setPlacementStatus PLACED
+    lappend repeaters $repeater
+  }
+  dict set ::macro_clock_branches $gate_name [list $branch $repeaters]
+  estimate_parasitics -placement
+  return $distance
+}
+
+# Bring the macro pins to their target with delay buffers
+# Delay buffers are taken out while the pins are late and added ahead of the branch buffer
+# while they are early. There each costs about 18 ps, against 25 to 30 ps in front of the
+# gate's clock pin, which is still far more than the tolerance. The last one is therefore
+# given the threshold voltage, or taken out, that lands the pins nearest the target.
+proc delay_driver { branch } {
+  foreach iterm [[[$branch findITerm A] getNet] getITerms] {
+    if { [$iterm isOutputSignal] && [string match macro_clock_delay* [[$iterm getInst] getName]] } {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+proc tune_delay { gate pins target tolerance } {
+  set db [ord::get_db]
+  set branch [lindex [dict get $::macro_clock_branches [$gate getName]] 0]
+  set branch_pin "[$branch getName]/A"
+  set arrival [macro_arrival $pins]
+  while { $arrival - $target > $tolerance && [delay_driver $branch] ne "" } {
+    remove_buffers [[delay_driver $branch] getName]
+    estimate_parasitics -placement
+    set arrival [macro_arrival $pins]
+  }
+  set previous ""
+  set added 0
+  while { $target - $arrival > $tolerance && $added < 12 } {
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [list $branch_pin] \
+      -buffer_name macro_clock_delay -net_name macro_clock_delay
+    estimate_parasitics -placement
+    set previous $arrival
+    set arrival [macro_arrival $pins]
+    incr added
+  }
+
+  # Size the last delay buffer
+  set delay [delay_driver $branch]
+  if { $delay ne "" && abs($arrival - $target) > 1.0 } {
+    set best [list [[$delay getMaster] getName] $arrival]
+    foreach cell {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_SL} {
+      if { $cell eq [lindex $best 0] } {
+        continue
+      }
+      $delay swapMaster [$db findMaster $cell]
+      estimate_parasitics -placement
+      set time [macro_arrival $pins]
+      if { abs($time - $target) < abs([lindex $best 1] - $target) } {
+        set best [list $cell $time]
+      }
+    }
+    if { $previous ne "" && abs($previous - $target) < abs([lindex $best 1] - $target) } {
+      remove_buffers [$delay getName]
+      set arrival $previous
+    } else {
+      $delay swapMaster [$db findMaster [lindex $best 0]]
+      set arrival [lindex $best 1]
+    }
+    estimate_parasitics -placement
+  }
+  return $arrival
+}
+
+set ::macro_clock_branches [dict create]
+set macro_gates [dict create]
+foreach gate_name $::macro_clock_gates {
+  set gate [$block findInst $gate_name]
+  regexp {\.u_(read|write)_gate\.} $gate_name -> kind
+  set offset [dict get $offsets $kind]
+  set target [expr { $register_mean + $offset }]
+  set pins {}
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if { [$iterm getInst] ne $gate } {
+      lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  dict set macro_gates $gate_name [list $pins $offset]
+
+  # Try every tap that serves the gate
+  set tried {}
+  foreach tap $taps {
+    if { [string match [lindex $tap 5] $gate_name] } {
+      set distance [hang_branch $gate $tap $repeater_pitch]
+      lappend tried [list $tap [macro_arrival $pins] $distance]
+    }
+  }
+  set chosen [lindex [lsort -real -index 1 $tried] 0]
+  foreach try [lsort -real -decreasing -index 2 $tried] {
+    if { [lindex $try 1] <= $target + $tolerance } {
+      set chosen $try
+    }
+  }
+  set distance [hang_branch $gate [lindex $chosen 0] $repeater_pitch]
+  set arrival [tune_delay $gate $pins $target $tolerance]
+  puts [format "post_cts: %s %s target %.1f arrival %.1f, tap %.0f um away" \
+    $gate_name $kind $target $arrival $distance]
+}
+
+# Balance the leaves of the head loop
+# The head pointers and valid bitmaps of each reorder buffer span their port, and the
+# tree lands the leaves of the west ports up to 19 ps before the register mean, against
+# a plan of the mean within 15 ps. A leaf that drives head loop registers and lands more
+# than 7 ps early gets a delay buffer beside it, given the threshold voltage that leaves
+# the least error, or none where every choice does worse. A stronger leaf or parent buffer
+# did not bring a late leaf in, because its delay lies in the wires above it.
+set head_limit 7.0
+
+proc head_loop_leaves {} {
+  set leaves [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { ![regexp {^g_port\[[0-7]\]\.u_port\.u_rob\.(head|slot_valid)\[} [string map {\\ ""} [$inst getName]]] } {
+      continue
+    }
+    if { ![regexp {^(SDF|DFF)} [[$inst getMaster] getName]] } {
+      continue
+    }
+    set driver [gate_driver $inst]
+    if { $driver ne "NULL" } {
+      dict lappend leaves [$driver getName] "[$inst getName]/CLK"
+    }
+  }
+  return $leaves
+}
+
+# Earliest and latest arrival of a list of pins against the register mean
+proc head_error { pins mean } {
+  set times [lmap pin $pins { expr { [clock_arrival $pin] - $mean } }]
+  return [list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+}
+
+proc worst_error { range } {
+  return [tcl::mathfunc::max [expr { -[lindex $range 0] }] [lindex $range 1]]
+}
+
+proc head_delay { leaf } {
+  foreach iterm [[[$leaf findITerm A] getNet] getITerms] {
+    if { [$iterm isOutputSignal] && [string match head_loop_delay* [[$iterm getInst] getName]] } {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+proc trim_head_leaf { leaf pins mean limit } {
+  set db [ord::get_db]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set range [head_error $pins $mean]
+
+  # Take out the delay of a leaf that is late, where that leaves less error
+  set delay [head_delay $leaf]
+  if { $delay ne "" } {
+    if { [lindex $range 1] > $limit } {
+      set master [[$delay getMaster] getName]
+      set box [$delay getBBox]
+      set location [list [expr { [$box xMin] / double($dbu) }] [expr { [$box yMin] / double($dbu) }]]
+      remove_buffers [$delay getName]
+      estimate_parasitics -placement
+      set trial [head_error $pins $mean]
+      if { [worst_error $trial] < [worst_error $range] } {
+        return $trial
+      }
+      insert_buffer -buffer_cell $master -load_pins [list "[$leaf getName]/A"] -location $location \
+        -buffer_name head_loop_delay -net_name head_loop_delay
+      estimate_parasitics -placement
+      return [head_error $pins $mean]
+    }
+    return $range
+  }
+  if { [lindex $range 0] >= -$limit } {
+    return $range
+  }
+
+  # Delay an early leaf
+  set box [$leaf getBBox]
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [list "[$leaf getName]/A"] \
+    -location [list [expr { [$box xMin] / double($dbu) }] [expr { [$box yMin] / double($dbu) }]] \
+    -buffer_name head_loop_delay -net_name head_loop_delay
+  set delay [head_delay $leaf]
+  set best [list "" $range]
+  foreach cell {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_SL} {
+    $delay swapMaster [$db findMaster $cell]
+    estimate_parasitics -placement
+    set trial [head_error $pins $mean]
+    if { [worst_error $trial] < [worst_error [lindex $best 1]] } {
+      set best [list $cell $trial]
+    }
+  }
+  if { [lindex $best 0] eq "" } {
+    remove_buffers [$delay getName]
+  } else {
+    $delay swapMaster [$db findMaster [lindex $best 0]]
+  }
+  estimate_parasitics -placement
+  return [lindex $best 1]
+}
+
+proc trim_head_loop { mean limit } {
+  set trimmed 0
+  set earliest 1e9
+  set latest -1e9
+  dict for {leaf_name pins} [head_loop_leaves] {
+    set leaf [[ord::get_db_block] findInst $leaf_name]
+    set range [head_error $pins $mean]
+    if { [worst_error $range] > $limit && [string match BUF* [[$leaf getMaster] getName]] } {
+      set before $range
+      set range [trim_head_leaf $leaf $pins $mean $limit]
+      if { $range ne $before } {
+        puts [format "post_cts: head loop leaf %s from %+.1f/%+.1f to %+.1f/%+.1f ps" \
+          $leaf_name {*}$before {*}$range]
+        incr trimmed
+      }
+    }
+    set earliest [expr { min($earliest, [lindex $range 0]) }]
+    set latest [expr { max($latest, [lindex $range 1]) }]
+  }
+  puts [format "post_cts: trimmed %d head loop leaves, now %+.1f to %+.1f ps of the mean" \
+    $trimmed $earliest $latest]
+}
+
+trim_head_loop $register_mean $head_limit
+
 # Read the constraints against the tree
 # The port delays count from the mean clock arrival of the registers, which exists only once
 # the tree is built, so the flow's own repair before this hook is skipped. Both modes are
@@ -455,5 +750,22 @@ foreach bterm [$block getBTerms] {
 
 # Repair setup and hold
 repair_timing_helper
+detailed_placement
+
+# Bring the macro clocks back to their targets
+# Between the hanging and the end of repair the macro pins moved 2 to 11 ps later and the
+# register mean 2 ps, so every pin is measured again and its delay is trimmed.
+estimate_parasitics -placement
+set register_mean [mean_arrival clk_mc]
+puts [format "post_cts: clk_mc registers at %.1f ps after repair" $register_mean]
+dict for {gate_name entry} $macro_gates {
+  lassign $entry pins offset
+  set gate [$block findInst $gate_name]
+  set target [expr { $register_mean + $offset }]
+  set before [macro_arrival $pins]
+  set arrival [tune_delay $gate $pins $target $tolerance]
+  puts [format "post_cts: %s target %.1f arrival %.1f, was %.1f" $gate_name $target $arrival $before]
+}
+trim_head_loop $register_mean $head_limit
 detailed_placement
 check_placement -verbose

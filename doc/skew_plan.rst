@@ -4,7 +4,7 @@ hagfish-chr useful skew plan
 
 clk_mc enters the block at the west edge, where its test clock mux is the
 root of two trees. The register tree serves the registers at a mean insertion
-delay near 300 ps at SS (290 ps planned, 298 ps routed, as the insertion
+delay near 300 ps at SS (290 ps planned, 305 ps routed, as the insertion
 budget below explains). A spine along the middle of the core feeds the
 register files' clock gates on branches of their own, so that the macro clocks
 arrive earlier than the mean by the offsets below. The offsets buy
@@ -127,8 +127,8 @@ Insertion headroom
 The 350 ps cap leaves 60 ps above the 290 ps mean. The early groups sit at
 230 and 250 ps, well inside it. The port registers can spread by 40 ps on
 either side of the mean. A core register at the 0 offset may arrive at most
-60 ps after the mean. At the routed mean of 298.3 ps (run 13) the cap
-leaves 52 ps, and the latest sink uses 17 of them.
+60 ps after the mean. At the routed mean of 305.5 ps (run 17) the cap
+leaves 44.5 ps, and the latest sink uses 22.6 of them.
 
 Hold exposure at FF
 ===================
@@ -158,8 +158,9 @@ more than that allowance. Run 07 built a tree of this plan whose registers sat
 90 ps later than planned, and repair then added 33,574 hold cells (9.0% of cell
 area). With the tree of run 08d, 297.5 ps at the mean, repair added 15,870
 (4.3%), because the uncommon part of each path, which the 5% derate acts on,
-is shorter. The layout of run 12 needed 17,804 (4.6%) and that of run 13, with
-one gate for both register files of a reorder buffer, 17,683 (4.7%).
+is shorter. The layout of run 12 needed 17,804 (4.6%), that of run 13, with
+one gate for both register files of a reorder buffer, 17,683 (4.7%), and that
+of run 17, with the command lanes and the balanced tree, 17,916 (4.5%).
 
 Insertion budget
 ================
@@ -225,10 +226,11 @@ time: a branch from the spine of that layout to a register file at the east
 end took about 240 ps however it was buffered, since the spine itself reached
 three quarters of the core width only at 184 ps. The flow therefore aims the
 register tree at 295 ps after the tree, which came to 307.2 ps once routed in
-run 12 and 298.3 ps in run 13. The register mean moves from the plan's 290 ps
-to about 300 ps, within the limits: in run 13 the latest sink is 315.7 ps
-against 350 ps, and the port registers lie from 262.7 to 315.7 ps against 250
-to 330 ps. The register files' clocks ran as follows on the layout of run 12,
+run 12, 298.3 ps in run 13 and, with the far leg of the spine on the test
+clock mux, 305.5 ps in run 17. The register mean moves from the plan's 290 ps
+to about 305 ps, within the limits: in run 17 the latest sink is 328.1 ps
+against 350 ps, and the port registers lie from 284.7 to 328.1 ps against 250
+to 330 ps, 1.9 ps inside the window. The register files' clocks ran as follows on the layout of run 12,
 where each register file had a copy of its gate; in run 13 one ICGx8DC, placed
 midway between the two register files of its reorder buffer, drives both clock
 pins, which put 44.6 ps of slew on them at TT (25.0 ps with the copies, limit
@@ -332,68 +334,67 @@ The realized figures come from the routed database with
 15 ps from its plan at SS or a sink exceeds a limit, and reports the same
 figures at FF. For each group it gives the earliest and the latest sink
 against plan, with their pins, and the number of sinks beyond 15 ps. The table
-gives the layout of the sign-off run of commit 85b234b (run 13), in which each
-reorder buffer's read and write gates drive the clock pins of both its
-register files. The release run of commit 74cca87 (run 14) built the same
-layout byte for byte, and its clock check gave the same figures. Offsets are
-against the register mean of each corner, 298.3 ps at SS and 204.2 ps at FF.
-They are group means, taken with the spine of one leg, and on that layout the
-check of every sink fails the reorder read clocks (18.5 ps early to 39.0 ps
-late) and the reorder write clocks (20.6 ps early to 20.1 ps late).
+gives the layout of commit 513e603 (run 17), built from a clean clone, with
+the spine of two legs and the balanced register tree. Plans are against the
+register mean of each corner, 305.5 ps at SS and 208.6 ps at FF.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 18 18 18 18
+   :widths: 24 14 20 22 20
 
    * - Group
      - Plan at SS
      - Realized at SS
-     - Offset at SS
-     - Offset at FF
+     - Against plan at SS
+     - Against plan at FF
    * - Reorder read clock
-     - -60 ps
-     - 220 to 277 ps
-     - -56.6 ps, met
-     - -45.8 ps
+     - 245.5 ps
+     - 239.1 to 254.2 ps
+     - -6.4 to +8.7 ps, met
+     - -4.7 to +30.5 ps
    * - Reorder write clock
-     - -40 ps
-     - 238 to 278 ps
-     - -40.3 ps, met
-     - -35.8 ps
+     - 265.5 ps
+     - 257.4 to 271.7 ps
+     - -8.1 to +6.2 ps, met
+     - -13.4 to +20.8 ps
    * - Queue read clock
-     - -60 ps
-     - 243 to 252 ps
-     - -52.4 ps, met
-     - -44.5 ps
+     - 245.5 ps
+     - 235.9 to 254.9 ps
+     - -9.6 to +9.4 ps, met
+     - -5.5 to +30.3 ps
    * - Queue write clock
-     - -40 ps
-     - 251 to 266 ps
-     - -37.2 ps, met
-     - -33.6 ps
-   * - Reorder head loop
-     - 0
-     - 1,080 sinks
-     - -3.6 ps, met
-     - -1.7 ps
+     - 265.5 ps
+     - 261.4 to 272.6 ps
+     - -4.1 to +7.1 ps, met
+     - -11.8 to +20.2 ps
+   * - Reorder head loop, 1,080 sinks
+     - 305.5 ps
+     - 295.4 to 319.8 ps
+     - -10.1 to +14.3 ps, met
+     - -5.9 to +12.6 ps
    * - Port registers
      - 250 to 330 ps
-     - 262.7 to 315.7 ps
-     - -35.6 to +17.4 ps, met
-     - 180.1 to 217.6 ps
+     - 284.7 to 328.1 ps
+     - -20.8 to +22.6 ps of the mean, met
+     - 188.8 to 225.2 ps
    * - All sinks, maximum
      - at most 350 ps
-     - 315.7 ps
+     - 328.1 ps
      - met
-     - 217.6 ps
+     - 225.6 ps
+
+The layout of release 1.0 (runs 13 to 16), with the spine of one leg, met
+the plan on each group's mean but not at every sink: its reorder read clocks
+lay from 18.5 ps early to 39.0 ps late and its reorder write clocks from 20.6
+ps early to 20.1 ps late.
 
 At FF every delay shrinks by about a third, and the offsets less so, so the
-read clocks still land about 50 ps early there. On the spine of one leg the
+read clocks still land 44 to 46 ps early on their means there. The spread
+within a group is wider at FF, up to 30.5 ps after the plan scaled to FF,
+because the delay buffers that place each macro at SS do not scale like the
+wires they stand in for. The limit applies at SS only, and the sign-off slack
+check at FF covers the paths at those pins. On the spine of one leg the
 spread within a group came from the distance to the clock entry, because the
 spine and its branches cost about 0.4 ps a micron at SS, and a macro of the
-east quarter gained less than its planned offset. That cost little on the
-layout of run 12: at SS the paths into the four macros of the east quarter
-kept at least 79 ps of setup slack and 97 ps of hold slack, and their read
-data paths over 440 ps. Those path figures were not measured again on run 13's
-layout, and its sign-off slack check covers every path. The spine of two legs
-aims every macro pin at its own plan, so the east macros are meant to gain
-their full offset within the 15 ps limit.
+east quarter gained less than its planned offset. The spine of two legs aims
+every macro pin at its own plan.

@@ -398,7 +398,7 @@ foreach inst [$block getInsts] {
   }
   set copy [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_late"]
   [$copy findITerm A] connect [[$inst findITerm A] getNet]
-  set net [odb::dbNet_create $block "[$inst getName]_late"]
+  set net [odb::dbNet_create $block "[$inst getName]_late_clock"]
   $net setSigType CLOCK
   [$copy findITerm Y] connect $net
   set box [$inst getBBox]

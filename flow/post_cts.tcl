@@ -231,9 +231,23 @@ foreach bterm [$block getBTerms] {
     set cell BUFx16f_ASAP7_75t_L
   }
   set box [$bterm getBBox]
-  insert_buffer -buffer_cell $cell -net [$net getName] \
-    -location [list [expr { [$box xCenter] / double($dbu) }] [expr { [$box yCenter] / double($dbu) }]] \
-    -buffer_name port_buffer -net_name port_buffer
+  set location [list [expr { [$box xCenter] / double($dbu) }] [expr { [$box yCenter] / double($dbu) }]]
+
+  # Give an output that shares its net with internal loads a buffer of its own
+  # A buffer on the whole net would drive the port and those loads together, and then the
+  # delay to another output depends on this port's load, which no timing model can hold
+  # (a scan chain's last flop also drives apb_prdata[9]).
+  if { [$bterm getIoType] eq "OUTPUT" && [llength $iterms] > 1 } {
+    set port [get_ports [$bterm getName]]
+    if { [llength $port] != 1 } {
+      error "post_cts: no single port named [$bterm getName]"
+    }
+    insert_buffer -buffer_cell $cell -load_pins $port -location $location \
+      -buffer_name port_buffer -net_name port_buffer
+  } else {
+    insert_buffer -buffer_cell $cell -net [$net getName] -location $location \
+      -buffer_name port_buffer -net_name port_buffer
+  }
   incr added
 }
 puts "post_cts: buffered $added ports"

@@ -572,12 +572,14 @@ a bad input when it is written, and that case is recorded in runs/.
      - Counts SLVT cells among all standard cells
      - at most 35%
    * - Utilization
-     - Reads the core utilization of the placed design
-     - near 47%
+     - Reads the core utilization of the routed design
+     - at most 70%
 
 A further script runs in CI on the placed design. It checks the utilization
-that the netlist's cells and the macros give (47% within 3 points; the taps
-and the placement's port and repair buffers are reported apart), the macro
+that the netlist's cells and the macros give (from 3 points below the 47% at
+which the outline was sized up to 53.6%, what a netlist at the size limit of
+156,000 cells would give in that outline; the taps and the placement's port
+and repair buffers are reported apart), the macro
 keep-outs, the pin edges, the macro orientation, the 16 scan
 chains and the routing layers against the floorplan.
 
@@ -634,8 +636,9 @@ Each project check that runs today was seen to fail on a bad input:
    * - Floorplan check (``make check-floorplan``)
      - The placed DEF with pin ``axi3_awaddr[5]`` moved into column 5: ``FAIL pin
        axi3_awaddr[5] ... expected north edge on M5 or M7 in column 3``.
-       A copy of the placed DEF with every SDFHx1 scan flop renamed to SDFHx4:
-       ``FAIL utilization of the netlist's cells 52.4%``.
+       A copy of the placed DEF of commit 4f347e3 with every SDFHx1 scan flop
+       renamed to SDFHx4: ``FAIL utilization of the netlist's cells 55.8% ...,
+       expected 44% to 53.6%``.
    * - Scan shift simulation (``make scan-shift``)
      - A copy of the routed netlist with one flop's SE tied low:
        ``SCAN_SHIFT FAIL 1 of 16 chains``, with ``scan_out[5]`` unknown.

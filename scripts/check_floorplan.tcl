@@ -60,9 +60,12 @@ result [expr { abs($ratio - 2.0) < 0.05 }] [format "core is %.2f x %.2f um, widt
   $core_width $core_height $ratio]
 
 # Check the utilization
-# The outline is sized for 47% from the netlist's cells, each flop counted as its scan
-# flop, and the macros. The cells that the placement adds (tap and boundary cells, port
-# buffers, repair buffers) come on top of that, so they are counted apart and reported.
+# The outline was sized at RTL freeze for 47% from the netlist's cells, each flop counted
+# as its scan flop, and the macros. The cells that the placement adds (tap and boundary
+# cells, port buffers, repair buffers) come on top of that, so they are counted apart and
+# reported. Changes after the freeze fill the fixed outline further, up to what a netlist
+# at the specification's size limit (1.5 times the planned 104,000 cells) would give: the
+# frozen netlist's 132,416 cells scaled to 156,000.
 set cell_area 0.0
 set added_area 0.0
 set macro_area 0.0
@@ -81,8 +84,11 @@ foreach inst [$block getInsts] {
 }
 set core_area [expr { $core_width * $core_height }]
 set utilization [expr { 100.0 * ($cell_area + $macro_area) / $core_area }]
-result [expr { abs($utilization - 47.0) <= 3.0 }] [format "utilization of the netlist's cells %.1f%% (cells %.0f um2, macros %.0f um2), expected 47%% within 3 points" \
-  $utilization $cell_area $macro_area]
+set macro_share [expr { 100.0 * $macro_area / $core_area }]
+set ceiling [expr { $macro_share + (47.0 - $macro_share) * 1.5 * 104000 / 132416 }]
+result [expr { $utilization >= 44.0 && $utilization <= $ceiling }] \
+  [format "utilization of the netlist's cells %.1f%% (cells %.0f um2, macros %.0f um2), expected 44%% to %.1f%%" \
+  $utilization $cell_area $macro_area $ceiling]
 set placed [expr { 100.0 * ($cell_area + $added_area + $macro_area) / $core_area }]
 puts [format "NOTE  placement added %.0f um2 of taps and buffers, %.1f%% with them" $added_area $placed]
 

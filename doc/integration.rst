@@ -21,6 +21,12 @@ So did run 15, the whole sign-off run of commit 63d9576
 (``runs/r15_signoff.rst``), whose merged GDS differs from the view of record
 only in the dates of its headers.
 
+The RTL and the clock tree have changed since (run 17, ``runs/r17_signoff.rst``),
+so the views of the current layout differ from those of run 13. On run 17's
+layout ``make handoff`` passed, with both timing models within 0.5 ps (SS)
+and 0.3 ps (FF) of the routed design on every judged figure. The other
+figures below were not taken again on that layout.
+
 Hand-off views
 ==============
 
@@ -368,10 +374,10 @@ for functional operation. The chain lengths come with the netlist.
 Open items
 ==========
 
-* The block is not signed off. Its release run, run 14
-  (``runs/r14_release.rst``), failed on the four open rows listed in the
-  README and in ``doc/release_1.0.rst``; the whole run of the same layout
-  without the release bars, run 15, gave SIGNOFF OPEN on those four rows.
+* The block is not signed off. Release 1.0's release run, run 14
+  (``runs/r14_release.rst``), failed on the four checks of the timing audit,
+  and the current layout (run 17) has not had a whole sign-off run. The
+  README gives the state of each check.
 * The timing models carry no arc for the functional mode's exceptions at the
   reset and scan pins. Those pins must be constrained at the chip by hand.
 * Both SPEF files carry the one RC corner of the ASAP7 rules, with no maximum

@@ -4,7 +4,7 @@ hagfish-chr useful skew plan
 
 clk_mc enters the block at the west edge, where its test clock mux is the
 root of two trees. The register tree serves the registers at a mean insertion
-delay near 300 ps at SS (290 ps planned, 305 ps routed, as the insertion
+delay near 300 ps at SS (290 ps planned, 301 ps routed, as the insertion
 budget below explains). A spine along the middle of the core feeds the
 register files' clock gates on branches of their own, so that the macro clocks
 arrive earlier than the mean by the offsets below. The offsets buy
@@ -127,8 +127,8 @@ Insertion headroom
 The 350 ps cap leaves 60 ps above the 290 ps mean. The early groups sit at
 230 and 250 ps, well inside it. The port registers can spread by 40 ps on
 either side of the mean. A core register at the 0 offset may arrive at most
-60 ps after the mean. At the routed mean of 305.5 ps (run 17) the cap
-leaves 44.5 ps, and the latest sink uses 22.6 of them.
+60 ps after the mean. At the routed mean of 300.8 ps (run 17) the cap
+leaves 49.2 ps, and the latest sink uses 24.0 of them.
 
 Hold exposure at FF
 ===================
@@ -160,7 +160,7 @@ area). With the tree of run 08d, 297.5 ps at the mean, repair added 15,870
 (4.3%), because the uncommon part of each path, which the 5% derate acts on,
 is shorter. The layout of run 12 needed 17,804 (4.6%), that of run 13, with
 one gate for both register files of a reorder buffer, 17,683 (4.7%), and that
-of run 17, with the command lanes and the balanced tree, 17,916 (4.5%).
+of run 17, with the command lanes and the balanced tree, 17,333 (4.4%).
 
 Insertion budget
 ================
@@ -227,10 +227,10 @@ end took about 240 ps however it was buffered, since the spine itself reached
 three quarters of the core width only at 184 ps. The flow therefore aims the
 register tree at 295 ps after the tree, which came to 307.2 ps once routed in
 run 12, 298.3 ps in run 13 and, with the far leg of the spine on the test
-clock mux, 305.5 ps in run 17. The register mean moves from the plan's 290 ps
-to about 305 ps, within the limits: in run 17 the latest sink is 328.1 ps
-against 350 ps, and the port registers lie from 284.7 to 328.1 ps against 250
-to 330 ps, 1.9 ps inside the window. The register files' clocks ran as follows on the layout of run 12,
+clock mux, 300.8 ps in run 17. The register mean moves from the plan's 290 ps
+to about 300 ps, within the limits: in run 17 the latest sink is 324.8 ps
+against 350 ps, and the port registers lie from 281.1 to 324.8 ps against 250
+to 330 ps, 5.2 ps inside the window. The register files' clocks ran as follows on the layout of run 12,
 where each register file had a copy of its gate; in run 13 one ICGx8DC, placed
 midway between the two register files of its reorder buffer, drives both clock
 pins, which put 44.6 ps of slew on them at TT (25.0 ps with the copies, limit
@@ -334,9 +334,9 @@ The realized figures come from the routed database with
 15 ps from its plan at SS or a sink exceeds a limit, and reports the same
 figures at FF. For each group it gives the earliest and the latest sink
 against plan, with their pins, and the number of sinks beyond 15 ps. The table
-gives the layout of commit 513e603 (run 17), built from a clean clone, with
-the spine of two legs and the balanced register tree. Plans are against the
-register mean of each corner, 305.5 ps at SS and 208.6 ps at FF.
+gives the layout of commit 16fcdfd (run 17, with its routed ECO), with the
+spine of two legs and the balanced register tree. Plans are against the
+register mean of each corner, 300.8 ps at SS and 204.9 ps at FF.
 
 .. list-table::
    :header-rows: 1
@@ -348,40 +348,40 @@ register mean of each corner, 305.5 ps at SS and 208.6 ps at FF.
      - Against plan at SS
      - Against plan at FF
    * - Reorder read clock
-     - 245.5 ps
-     - 239.1 to 254.2 ps
-     - -6.4 to +8.7 ps, met
-     - -4.7 to +30.5 ps
+     - 240.8 ps
+     - 240.1 to 248.9 ps
+     - -0.7 to +8.1 ps, met
+     - +1.5 to +27.8 ps
    * - Reorder write clock
-     - 265.5 ps
-     - 257.4 to 271.7 ps
-     - -8.1 to +6.2 ps, met
-     - -13.4 to +20.8 ps
+     - 260.8 ps
+     - 250.8 to 267.2 ps
+     - -10.0 to +6.4 ps, met
+     - -11.0 to +17.8 ps
    * - Queue read clock
-     - 245.5 ps
-     - 235.9 to 254.9 ps
-     - -9.6 to +9.4 ps, met
-     - -5.5 to +30.3 ps
+     - 240.8 ps
+     - 241.5 to 248.1 ps
+     - +0.7 to +7.3 ps, met
+     - +0.9 to +29.1 ps
    * - Queue write clock
-     - 265.5 ps
-     - 261.4 to 272.6 ps
-     - -4.1 to +7.1 ps, met
-     - -11.8 to +20.2 ps
+     - 260.8 ps
+     - 254.0 to 267.8 ps
+     - -6.8 to +7.0 ps, met
+     - -8.8 to +18.1 ps
    * - Reorder head loop, 1,080 sinks
-     - 305.5 ps
-     - 295.4 to 319.8 ps
-     - -10.1 to +14.3 ps, met
-     - -5.9 to +12.6 ps
+     - 300.8 ps
+     - 289.5 to 312.6 ps
+     - -11.3 to +11.8 ps, met
+     - -8.0 to +11.4 ps
    * - Port registers
      - 250 to 330 ps
-     - 284.7 to 328.1 ps
-     - -20.8 to +22.6 ps of the mean, met
-     - 188.8 to 225.2 ps
+     - 281.1 to 324.8 ps
+     - -19.7 to +24.0 ps of the mean, met
+     - 186.3 to 222.2 ps
    * - All sinks, maximum
      - at most 350 ps
-     - 328.1 ps
+     - 324.8 ps
      - met
-     - 225.6 ps
+     - 222.2 ps
 
 The layout of release 1.0 (runs 13 to 16), with the spine of one leg, met
 the plan on each group's mean but not at every sink: its reorder read clocks
@@ -389,8 +389,8 @@ lay from 18.5 ps early to 39.0 ps late and its reorder write clocks from 20.6
 ps early to 20.1 ps late.
 
 At FF every delay shrinks by about a third, and the offsets less so, so the
-read clocks still land 44 to 46 ps early on their means there. The spread
-within a group is wider at FF, up to 30.5 ps after the plan scaled to FF,
+read clocks still land about 43 ps early on their means there. The spread
+within a group is wider at FF, up to 29.1 ps after the plan scaled to FF,
 because the delay buffers that place each macro at SS do not scale like the
 wires they stand in for. The limit applies at SS only, and the sign-off slack
 check at FF covers the paths at those pins. On the spine of one leg the

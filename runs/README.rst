@@ -163,3 +163,12 @@ sign-off timing.
      - 
      - passed, 141 windows
      - 28,608
+   * - ``r17_signoff.rst``
+     - 4f347e3, 16fcdfd
+     - command lanes and per-sink clock tree; sign-off checks outside the timing audit (24 passed, PARTIAL), then a routed ECO for one clock-pin slew miss
+     - +21.1 (sign-off)
+     - 0
+     - +8.1 ps, 17,333 cells
+     - 
+     - passed, 141 windows
+     - 29,355

@@ -589,10 +589,13 @@ the modes.
 
 clk_mc enters at the west edge, and its test clock mux is the root of two
 trees. The register tree is built by the tree builder behind one delay buffer,
-which sets the mean insertion delay near 300 ps (307 ps routed). A spine of three buffers
-along the middle of the core feeds the register files' clock gates on
-branches of their own, so that the macro clocks arrive early by the offsets
-that the Useful Skew Plan document gives.
+which sets the mean insertion delay near 300 ps (300.8 ps routed in run 17). A
+spine along the middle of the core, with a far leg that forks into two taps at
+0.85 of the core width, feeds the register files' clock gates on branches of
+their own, so that every macro clock pin arrives early by the offset of its
+group within 15 ps, as the Useful Skew Plan document gives. After routing, a
+repair step upsizes or splits any clock driver whose pins' slew would exceed
+the 60 ps limit at TT.
 
 All flops use a synchronous reset, because ASAP7 has no scan flop with an
 asynchronous reset. Each reset pin is synchronized in its domain by two

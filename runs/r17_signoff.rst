@@ -173,7 +173,9 @@ The ECO layout's routed DEF has the MD5 sum ``79d04763...``. Its checks:
    signoff --only slack,electrical,parasitics,corners: 4 passed,
      setup +21.1 ps (func, SS), hold +8.1 ps (FF)
 
-The command's other checks were not run on the ECO layout. It differs from
+A clean clone of commit 63b1bae, built from an empty build folder after this
+run, gave the same routed DEF byte for byte (``79d04763...``) and the same
+netlist. The command's other checks were not run on the ECO layout. It differs from
 the layout above only in the six resized drivers, the split net and the
 rerouted nets, but drc, LVS, equivalence, gate-level simulation, routing, IR
 drop and power have not judged it.
@@ -240,8 +242,12 @@ What failed or went unchecked
   judged (62.6 ps at one leaf). The routed ECO of commit 16fcdfd mends it,
   and on the ECO layout only the project's checks and four of the command's
   checks ran.
-* drc ran on 141 of the die's 703 windows, as the command draws them.
-  No run with another ``--seed`` had ended when this record was written.
+* drc ran on 141 of the die's 703 windows, as the command draws them. On
+  the ECO layout, three more draws (``signoff run ... --only drc --seed N``
+  with N = 2, 3 and 4, each in its own output folder and with no audit
+  running) passed, 141 windows each, 1,710 to 1,721 s, with 72,210 to 72,797
+  markers in the stock rule classes. The draws may overlap, so together they
+  cover at most 564 of the 703 windows.
 * equivalence compares with ``scan_en = 0`` only, and its outputs leave out
   the 16 scan outputs.
 * The landing checks ran on a separate build of the same netlist, not inside

@@ -175,10 +175,10 @@ The ECO layout's routed DEF has the MD5 sum ``79d04763...``. Its checks:
 
 A clean clone of commit 63b1bae, built from an empty build folder after this
 run, gave the same routed DEF byte for byte (``79d04763...``) and the same
-netlist. The command's other checks were not run on the ECO layout. It differs from
-the layout above only in the six resized drivers, the split net and the
-rerouted nets, but drc, LVS, equivalence, gate-level simulation, routing, IR
-drop and power have not judged it.
+netlist. The command's other checks were not run on the ECO layout, but for
+three drc draws (below). It differs from the layout above only in the six
+resized drivers, the split net and the rerouted nets, but LVS, equivalence,
+gate-level simulation, routing, IR drop and power have not judged it.
 
 Before and after
 ================

@@ -175,10 +175,53 @@ The ECO layout's routed DEF has the MD5 sum ``79d04763...``. Its checks:
 
 A clean clone of commit 63b1bae, built from an empty build folder after this
 run, gave the same routed DEF byte for byte (``79d04763...``) and the same
-netlist. The command's other checks were not run on the ECO layout, but for
-three drc draws (below). It differs from the layout above only in the six
-resized drivers, the split net and the rerouted nets, but LVS, equivalence,
-gate-level simulation, routing, IR drop and power have not judged it.
+netlist. The command's other checks on that clean build follow below.
+
+The ECO layout from a clean clone
+=================================
+
+From 18:35 ``make signoff`` ran with the same ``--only`` list on the clean
+clone of commit 4eda878 (documents only since 63b1bae), whose layout is the
+ECO layout byte for byte, with 8 jobs. Every check that ran passed:
+
+.. code-block:: text
+
+   signoff 1.6d: hagfish_chr (block, asap7); logs in build/signoff/run17b
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 69 s
+   PASS  design       14 of 14 items passed, 111 s
+   PASS  placement    4 of 4 items passed, 122 s
+   PASS  structure    7 of 7 items passed, 132 s
+   PASS  equiv        6 of 6 items passed, 378 s
+   PASS  bench        17 of 17 items passed, 454 s
+   PASS  coverage     3 of 3 items passed, 478 s
+   PASS  grid         7 of 7 items passed, 589 s
+   PASS  crossings    6 of 6 items passed, 659 s
+   PASS  macros       11 of 11 items passed, 1825 s
+   PASS  lvs          7 of 7 items passed, 2209 s
+   PASS  rtl          7 of 7 items passed, 2248 s
+   PASS  power        4 of 4 items passed, 2255 s
+   PASS  parasitics   3 of 3 items passed, 2417 s
+   PASS  electrical   13 of 13 items passed, 2419 s
+   PASS  slack        36 of 36 items passed, 2434 s
+   PASS  corners      11 of 11 items passed, 2434 s
+   PASS  gatesim      24 of 24 items passed, 2557 s
+   PASS  ir           2 of 2 items passed, 2877 s
+   PASS  drc          3 of 3 items passed, 3537 s
+   PASS  routing      5 of 5 items passed, 3707 s
+   PASS  mutants      2 of 2 items passed, 3828 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   SIGNOFF PARTIAL hagfish_chr (not signed off): 24 passed; not applicable: frozen, antenna, rebuilt, levels, faults; not run: clocks, sdc, constrained, exceptions, record
+
+``make signoff`` printed ``7 passed, 1 failed``: every project check passed, and the
+command's step failed only because its verdict is SIGNOFF PARTIAL, as
+``--only`` leaves the four audit checks and record out. Setup is +21.1 ps and
+hold +8.1 ps, as on the layout before the ECO.
 
 Before and after
 ================
@@ -238,10 +281,9 @@ What failed or went unchecked
   session after the layout was built. record was not run either; the figures
   in ``runs/signoff.csv`` are release 1.0's, so the next whole run needs
   ``--record``. The layout is therefore not signed off.
-* The project's clock pin slew check failed on the layout that the command
-  judged (62.6 ps at one leaf). The routed ECO of commit 16fcdfd mends it,
-  and on the ECO layout only the project's checks and four of the command's
-  checks ran.
+* The project's clock pin slew check failed on the first layout that the
+  command judged (62.6 ps at one leaf). The routed ECO of commit 16fcdfd
+  mends it, and on the ECO layout every check outside the audit passed.
 * drc ran on 141 of the die's 703 windows, as the command draws them. On
   the ECO layout, three more draws (``signoff run ... --only drc --seed N``
   with N = 2, 3 and 4, each in its own output folder and with no audit

@@ -172,3 +172,12 @@ sign-off timing.
      - 
      - passed, 141 windows
      - 29,355
+   * - ``r18_signoff.rst``
+     - 7bfef85
+     - whole sign-off with --record, ECO layout of run 17 from a clean clone; checks outside the timing audit passed, audit running when recorded
+     - +21.1 (sign-off)
+     - 0
+     - +8.1 ps, 17,333 cells
+     - 
+     - passed, 141 windows
+     - 29,355

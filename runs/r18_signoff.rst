@@ -1,0 +1,136 @@
+=====================================================================
+Run 18: the whole sign-off of the command-lanes layout, with --record
+=====================================================================
+
+Run 18 is ``make signoff SIGNOFF_ARGS=--record SIGNOFF_CORES=6`` on a clean
+clone of commit 7bfef85, built from an empty build folder. Its layout is the
+ECO layout of run 17 (``runs/r17_signoff.rst``): the two fault repairs
+(commits 12d8fe3 and 1f070c6), the clock tree that meets the skew plan at
+every sink (513e603, 0ffdee3, 4f347e3) and the routed ECO step for clock pin
+slew (16fcdfd). The commits after 4eda878 change only documents and run
+records. It is the first run on this layout to include the four checks that
+share the timing audit (clocks, sdc, constrained and exceptions) and record.
+
+**This record is interim.** It was written while the timing audit was still
+running; the verdict and the audit's checks are not in it yet.
+
+How it ran
+==========
+
+The clone of 7bfef85 (``/work/rel18``) had its build folder linked to an empty
+folder under ``/var/cache``. ``make pnr-final PNR_NUM_CORES=8`` built
+synthesis and the layout from 20:16:12 to 20:27:46, and ``make signoff`` started
+at 20:28 on the same build, alone on a machine of 15 cores and 47 GB. The
+routed DEF has the MD5 sum ``79d04763...`` and the synthesized netlist
+``9ea6b970...``, the sums of run 17's ECO layout and netlist: the clean build
+gives that layout byte for byte for the third time.
+
+The sign-off command ran with 6 jobs, and the project's own checks and the
+hand-off views ran beside it. Memory in use, sampled every 20 seconds, peaked
+at 34.0 GiB at 21:34, while the audit's two sessions ran beside the checks
+that had not yet ended.
+
+The command's results outside the audit
+=======================================
+
+The command's lines up to the audit, with the notes left out:
+
+.. code-block:: text
+
+   signoff 1.6d: hagfish_chr (block, asap7)
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 56 s
+   PASS  design       14 of 14 items passed, 94 s
+   PASS  structure    7 of 7 items passed, 132 s
+   PASS  placement    4 of 4 items passed, 241 s
+   PASS  equiv        6 of 6 items passed, 486 s
+   PASS  crossings    6 of 6 items passed, 672 s
+   PASS  grid         7 of 7 items passed, 672 s
+   PASS  coverage     3 of 3 items passed, 1161 s
+   PASS  bench        17 of 17 items passed, 2004 s
+   PASS  parasitics   3 of 3 items passed, 2664 s
+   PASS  electrical   13 of 13 items passed, 2664 s
+   PASS  slack        36 of 36 items passed, 2680 s
+   PASS  corners      11 of 11 items passed, 2682 s
+   PASS  macros       11 of 11 items passed, 2707 s
+   PASS  rtl          7 of 7 items passed, 2792 s
+   PASS  lvs          7 of 7 items passed, 2828 s
+   PASS  power        4 of 4 items passed, 2974 s
+   PASS  gatesim      24 of 24 items passed, 3191 s
+   PASS  ir           2 of 2 items passed, 3647 s
+   PASS  drc          3 of 3 items passed, 5122 s
+   PASS  routing      5 of 5 items passed, 5202 s
+   PASS  mutants      2 of 2 items passed, 5551 s
+
+Notes of these checks that bound what they judged:
+
+.. code-block:: text
+
+   equiv   compared only with scan_en = 0; outputs not compared: scan_out[0] to
+           scan_out[15]
+   rtl     not a full proof: 46 of 131201 compare points rest on 20000 random cycles
+           (the hash lanes' output pieces)
+   drc     the deck ran on 141 of the die's 703 windows; --seed draws others;
+           73244 markers lie in 14 rules that stock blocks break too, and are not judged
+   mutants survivors 14, 29 (all) and 91 (control), among the five of run 17
+
+Worst slack in each mode and corner, from the slack check's reports
+(``timing/MODE/CORNER/setup.rpt`` and ``hold.rpt`` of the run's folder), in ns:
+
+.. code-block:: text
+
+   mode   corner   setup    hold
+   func   SS       0.0211   0.0234
+   func   TT       0.1650   0.0157
+   func   FF       0.2314   0.0081
+   shift  SS       4.3662   0.0234
+   shift  TT       4.5464   0.0157
+   shift  FF       4.6401   0.0085
+
+These are run 17's figures on the same layout: setup +21.1 ps on a port's
+AW/AR skid register (the burst-address step), hold +8.1 ps at FF.
+
+The project's own checks
+========================
+
+Every step passed beside the command, by 20:32:
+
+.. code-block:: text
+
+   == scan-shift   passed (SCAN_SHIFT PASS 16 chains)
+   == reset-x      passed (RESET_X PASS)
+   == clock-tree   passed
+      PASS  latest clk_mc sink 324.8 ps (limit 350)
+      PASS  15040 port registers from 281.1 to 324.8 ps, 0 outside 250 to 330 ps
+      PASS  port registers from -19.7 to +24.0 ps of the register mean (window 46.9 ps)
+      PASS  reorder_read:  16 sinks, plan 240.8 ps, earliest -0.7 ps, latest +8.1 ps, 0 beyond 15 ps
+      PASS  reorder_write: 16 sinks, plan 260.8 ps, earliest -10.0 ps, latest +6.4 ps, 0 beyond 15 ps
+      PASS  queue_read:     8 sinks, plan 240.8 ps, earliest +0.7 ps, latest +7.3 ps, 0 beyond 15 ps
+      PASS  queue_write:    8 sinks, plan 260.8 ps, earliest -6.8 ps, latest +7.0 ps, 0 beyond 15 ps
+      PASS  head_loop:   1080 sinks, plan 300.8 ps, earliest -11.3 ps, latest +11.8 ps, 0 beyond 15 ps
+   == clock-slew   passed: func and shift TT, registers 46.7 ps, clock_gates 50.5 ps,
+                   register_files 44.9 ps (limit 60)
+   == constraints  passed: 0 pins without a constraint in func; clk_mc to pclk 2 setup
+                   ends and pclk to clk_mc 97, each bounded, 0 hold ends
+   == cells        passed: hold-fix 17333 cells, 1286 um2, 4.4% of cell area (limit 10%);
+                   SLVT 12181 cells, 6.5% (limit 35%); utilization 56.1% of 63626 um2 (limit 70%)
+   == handoff      passed; both timing models' checks: every judged figure within 5 ps
+
+The timing audit
+================
+
+The audit's sessions wrote their scripts at 21:11:57 and started at 21:14:40
+(shift) and 21:17:19 (func), 47 and 49 minutes into the command. At 22:04, a
+sampler beside the run counted 1,368 distinct ports in the first pass of func
+mode and 1,337 in shift mode, of about 6,250 a pass; run 16 needed 371 (func)
+and 348 (shift) minutes for both passes, so the verdict is expected after
+03:00.
+
+What is not in this record yet
+==============================
+
+* The verdict, the four audit checks, goals and record, and the figures that
+  record writes to ``runs/signoff.csv``.

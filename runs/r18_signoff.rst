@@ -123,11 +123,57 @@ The timing audit
 ================
 
 The audit's sessions wrote their scripts at 21:11:57 and started at 21:14:40
-(shift) and 21:17:19 (func), 47 and 49 minutes into the command. At 22:04, a
-sampler beside the run counted 1,368 distinct ports in the first pass of func
-mode and 1,337 in shift mode, of about 6,250 a pass; run 16 needed 371 (func)
-and 348 (shift) minutes for both passes, so the verdict is expected after
-03:00.
+(shift) and 21:17:19 (func), 47 and 49 minutes into the command. They trace
+the ports one at a time, first in a census before the SDC's exceptions are
+applied and then again after them. The table gives, every 30 minutes, the
+distinct ports of the ``before-port`` rows (first pass) and ``after-port``
+rows (second pass) of each mode's ``audit.tsv``, counted by a sampler beside
+the run (written in blocks, so a count lags by a few ports), and the
+machine's load:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Time
+     - func
+     - shift
+     - Load
+   * - 22:04:01
+     - 1,368 (first pass)
+     - 1,337 (first pass)
+     - 2.09
+   * - 22:34:01
+     - 2,923 (first pass)
+     - 2,786 (first pass)
+     - 2.00
+   * - 23:04:02
+     - 4,565 (first pass)
+     - 4,175 (first pass)
+     - 2.04
+   * - 23:34:02
+     - 6,212 (first pass)
+     - 5,919 (first pass)
+     - 2.00
+   * - 00:04:02
+     - 6,217 + 799 (second pass)
+     - 6,251 + 761 (second pass)
+     - 2.01
+   * - 00:34:03
+     - 6,217 + 1,666 (second pass)
+     - 6,251 + 1,710 (second pass)
+     - 2.01
+   * - 01:04:03
+     - 6,217 + 2,534 (second pass)
+     - 6,251 + 2,868 (second pass)
+     - 2.06
+   * - 01:34:03
+     - 6,217 + 3,438 (second pass)
+     - 6,251 + 4,211 (second pass)
+     - 2.04
+
+The first passes ran at about 50 ports a minute (run 16: 40 and 37), since
+every other check had ended by 22:00. At the pace of the last hour the shift
+audit ends near 02:20 and the func audit near 03:10.
 
 What is not in this record yet
 ==============================

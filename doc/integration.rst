@@ -23,7 +23,8 @@ only in the dates of its headers.
 
 The RTL and the clock tree have changed since (run 17, ``runs/r17_signoff.rst``),
 so the views of the current layout differ from those of run 13. On run 17's
-layout ``make handoff`` passed, with both timing models within 0.5 ps (SS)
+layout (signed off in run 18, where the views were built again and passed their
+checks) ``make handoff`` passed, with both timing models within 0.5 ps (SS)
 and 0.3 ps (FF) of the routed design on every judged figure. The other
 figures below were not taken again on that layout.
 
@@ -374,10 +375,10 @@ for functional operation. The chain lengths come with the netlist.
 Open items
 ==========
 
-* The block is not signed off. Release 1.0's release run, run 14
-  (``runs/r14_release.rst``), failed on the four checks of the timing audit,
-  and the current layout (run 17) has not had a whole sign-off run. The
-  README gives the state of each check.
+* The current layout passed the whole sign-off (run 18,
+  ``runs/r18_signoff.rst``, SIGNOFF PASS), but no release run has been made on
+  it; release 1.0's release run, run 14 (``runs/r14_release.rst``), failed on
+  the four checks of the timing audit. The README gives the state of each check.
 * The timing models carry no arc for the functional mode's exceptions at the
   reset and scan pins. Those pins must be constrained at the chip by hand.
 * Both SPEF files carry the one RC corner of the ASAP7 rules, with no maximum

@@ -335,7 +335,9 @@ The realized figures come from the routed database with
 figures at FF. For each group it gives the earliest and the latest sink
 against plan, with their pins, and the number of sinks beyond 15 ps. The table
 gives the layout of commit 16fcdfd (run 17, with its routed ECO), with the
-spine of two legs and the balanced register tree. Plans are against the
+spine of two legs and the balanced register tree; run 18, the whole sign-off of
+that layout (SIGNOFF PASS), read the same figures, and its clocks check passed
+with a clk_mc port skew of 23.7 ps at SS against 46.85 ps. Plans are against the
 register mean of each corner, 300.8 ps at SS and 204.9 ps at FF.
 
 .. list-table::

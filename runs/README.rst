@@ -174,7 +174,7 @@ sign-off timing.
      - 29,355
    * - ``r18_signoff.rst``
      - 7bfef85
-     - whole sign-off with --record, ECO layout of run 17 from a clean clone; checks outside the timing audit passed, audit running when recorded
+     - whole sign-off with --record, ECO layout of run 17 from a clean clone; SIGNOFF PASS, 28 passed, the audit's four checks included
      - +21.1 (sign-off)
      - 0
      - +8.1 ps, 17,333 cells

@@ -11,8 +11,12 @@ slew (16fcdfd). The commits after 4eda878 change only documents and run
 records. It is the first run on this layout to include the four checks that
 share the timing audit (clocks, sdc, constrained and exceptions) and record.
 
-**This record is interim.** It was written while the timing audit was still
-running; the verdict and the audit's checks are not in it yet.
+Its verdict is SIGNOFF PASS: 28 checks passed, the four audit checks among
+them, with five not applicable, and record wrote the run's figures to
+``runs/signoff.csv`` without comparing them, as ``--record`` rules. Every
+project check beside the command passed, the per-sink clock check included,
+and ``make signoff`` ended with ``8 passed, 0 failed`` and exit status 0. The
+layout of commit 16fcdfd (with its routed ECO) is signed off.
 
 How it ran
 ==========
@@ -75,7 +79,7 @@ Notes of these checks that bound what they judged:
            (the hash lanes' output pieces)
    drc     the deck ran on 141 of the die's 703 windows; --seed draws others;
            73244 markers lie in 14 rules that stock blocks break too, and are not judged
-   mutants survivors 14, 29 (all) and 91 (control), among the five of run 17
+   mutants survivors 14, 29 (all) and 91, 99, 106 (control), the five of run 17
 
 Worst slack in each mode and corner, from the slack check's reports
 (``timing/MODE/CORNER/setup.rpt`` and ``hold.rpt`` of the run's folder), in ns:
@@ -171,12 +175,93 @@ machine's load:
      - 6,251 + 4,211 (second pass)
      - 2.04
 
+   * - 02:04:04
+     - 6,217 + 4,849 (second pass)
+     - 6,251 + 5,949 (second pass)
+     - 2.08
+   * - 02:34:04
+     - 6,217 + 6,185 (second pass)
+     - 6,251 + 6,251 (second pass)
+     - 1.00
+
 The first passes ran at about 50 ports a minute (run 16: 40 and 37), since
-every other check had ended by 22:00. At the pace of the last hour the shift
-audit ends near 02:20 and the func audit near 03:10.
+every other check had ended by 22:00, and ended near 23:35 (func) and 23:42
+(shift). The verdict came at 02:37:40, 6 hours 10 minutes after the command
+started and 6 hours 21 minutes after the build began (run 16, with no build:
+6 hours 50 minutes); exceptions, clocks, constrained and sdc ended 22,182 to
+22,190 s into the command. The func audit took about 320 minutes of its
+480-minute time-out.
 
-What is not in this record yet
-==============================
+The command's remaining lines, with long notes cut:
 
-* The verdict, the four audit checks, goals and record, and the figures that
-  record writes to ``runs/signoff.csv``.
+.. code-block:: text
+
+   PASS  exceptions   3 of 3 items passed, 22182 s
+   PASS  clocks       13 of 13 items passed, 22184 s
+   PASS  constrained  19 of 19 items passed, 22185 s
+   PASS  sdc          22 of 22 items passed, 22190 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        2 of 2 items passed, 0 s
+           note: the design's goal.claimed (7.0) is not judged; this run gives 7.16
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       24 figures were written to runs/signoff.csv, not compared
+   figures: bench_beats_per_cycle=7.16 bench_cycles=13692 bench_w_before_aw_latency=8 ...
+   SIGNOFF PASS hagfish_chr: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The clocks check's items, from the run's ``report.json`` (pins shortened):
+
+.. code-block:: text
+
+   pass tree/func: 41629 clock pins
+   pass port_skew/func/SS/clk_mc: 0.023668 ns (at most 0.04685), latest
+        g_port[5]...g_skid[0].spare[39] at 0.33, mean 0.3064; 0 of 16448 port registers over
+   pass port_skew/func/SS/pclk: 0.0016646 ns (at most 0.5); 0 of 138 over
+   pass slew/func/TT: 44.844 ps (at most 60), u_req_xbar.g_hold[37].command[30]; 0 of 41605 pins over
+   pass port_skew/func/TT/clk_mc: 0.019202 ns (at most 0.04685)
+   pass port_skew/func/FF/clk_mc: 0.0192 ns (at most 0.04685)
+   pass port_skew/func/TT/pclk, FF/pclk: 0.0019488 and 0.002247 ns (at most 0.5)
+   pass tree/shift: 41629 clock pins
+   pass port_skew/shift/SS, TT, FF/scan_clk: 0.023719, 0.022622, 0.034202 ns (at most 0.5)
+   pass slew/shift/TT: 44.844 ps (at most 60)
+
+sdc passed its 22 items (read, no_help, derate, period, uncertainty, input
+and output delay, driver and load in both modes at three corners, and the
+targets 0.937, 10 and 10 ns); constrained its 19 (no input, output, clock or
+endpoint without a constraint in either mode, no cut loop, every crossing
+timed or bounded, no input cut in every mode, no held reset or enable, no
+register clocked in no mode); exceptions its 3 (all 21 exceptions have
+reasons and match a path; no blanket exception).
+
+The record's figures that changed from release 1.0's (``runs/signoff.csv``):
+
+.. code-block:: text
+
+   figure                 release 1.0 (run 16)   run 18
+   bench_beats_per_cycle  7.23                   7.16
+   bench_cycles           13684                  13692
+   cell_area_um2          28607.8                29355.6
+   hold_slack_ns          0.008265               0.008135
+   setup_slack_ns         0.048075               0.021111
+   power_mw               197.047                197.731
+   synth_cells            134091                 140602
+   timed_endpoints        176007                 178791
+   wire_length_um         1.89583e+06            1.9849e+06
+
+What failed or went unchecked
+=============================
+
+* Nothing failed. record was not judged, as the run wrote the record
+  (``--record``); its figures are committed in ``runs/signoff.csv`` with this
+  record.
+* drc ran its deck on 141 of the die's 703 windows, as the command draws
+  them; 73,244 markers in the 14 stock rule classes are not judged. No other
+  ``--seed`` draw was made in this run (none may run beside the audit); the
+  three of run 17 (seeds 2, 3, 4) on this same layout passed, so at most 564
+  windows have been judged.
+* equivalence compares with ``scan_en = 0`` only and leaves out the 16 scan
+  outputs; the RTL check rests on random simulation for 46 of 131,201
+  compare points.
+* No release run (``--release``) was made on this layout.
+* The margins stay small: setup +21.1 ps, the latest port register 5.2 ps
+  inside its 330 ps window at SS (project check), the latest head-loop sink
+  3.2 ps inside its 15 ps limit.

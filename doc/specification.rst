@@ -87,7 +87,9 @@ Units
      - ``TRACKED_IDS`` shared entries, one entry that only writes may take and
        one that only reads may take. An entry holds the AXI ID and the
        outstanding read and write bursts. The reserved entries count their
-       own direction only.
+       own direction only. Both lanes can take a new entry in the same
+       cycle; when only one shared entry is free, the lanes take turns for
+       it and the other lane takes its reserved entry.
    * - ``hc_wtable``
      - 8
      - 32 write pieces allocated in order, with the done bit, the worst

@@ -146,7 +146,11 @@ commas, which run one after another, and each test also runs alone.
        write behind a long read that three other ports contend for on A (24
        trials), a write behind two reads for a frozen, full A (8 trials),
        and a read behind two writes for a frozen, full A (8 trials), with p,
-       A and B random.
+       A and B random; then a one-piece write to B whose W beats start first,
+       with its AW at each of W beats 0 to 3 or after the last, and a read of
+       p to A whose AR comes 2 cycles before to 2 cycles after the AW, on two
+       new IDs or one, each setting twice (100 trials), where both the write
+       and the read must keep the bound.
    * - ``+test=long``
      - 256-beat bursts with slow masters, and read tags across the slot wrap.
    * - ``+test=return``

@@ -91,63 +91,79 @@ module hc_tracker #(
     assign read_hit_select = {read_match[READ_SPARE] & ~read_shared_hit, 1'b0, read_match[TRACKED_IDS-1:0]};
     assign write_hit_select = {1'b0, write_match[WRITE_SPARE] & ~write_shared_hit, write_match[TRACKED_IDS-1:0]};
 
-    // Pick the lowest free shared entry, else the lane's spare
+    // A read takes the lowest free shared entry and a write the highest, else the lane's spare
     wire [TRACKED_IDS-1:0] shared_free;
     reg  [TRACKED_IDS-1:0] free_below;
+    reg  [TRACKED_IDS-1:0] free_above;
     wire [TRACKED_IDS-1:0] lowest_free;
+    wire [TRACKED_IDS-1:0] highest_free;
     wire                   free_seen;
+    wire                   second_free_seen;
     integer                shift;
     integer                scan;
 
     assign shared_free = ~entry_valid[TRACKED_IDS-1:0];
 
-    // Spread the free bits upwards in log steps, so the choice is a few gates deep
+    // Spread the free bits both ways in log steps, so each choice is a few gates deep
     always @* begin
         free_below = {shared_free[TRACKED_IDS-2:0], 1'b0};
+        free_above = {1'b0, shared_free[TRACKED_IDS-1:1]};
         for (shift = 1; shift < TRACKED_IDS; shift = shift * 2) begin
             free_below = free_below | (free_below << shift);
+            free_above = free_above | (free_above >> shift);
         end
     end
 
     assign lowest_free = shared_free & ~free_below;
+    assign highest_free = shared_free & ~free_above;
     assign free_seen = |shared_free;
-
-    wire               read_can_allocate;
-    wire               write_can_allocate;
-    wire [ENTRIES-1:0] read_allocate_select;
-    wire [ENTRIES-1:0] write_allocate_select;
-
-    // Promise a write entry for the next cycle only if one is left after a read takes one now
-    wire second_free_seen;
-
     assign second_free_seen = |(shared_free & free_below);
 
-    assign read_can_allocate = free_seen | ~entry_valid[READ_SPARE];
-    assign write_can_allocate = free_seen | ~entry_valid[WRITE_SPARE];
-    assign read_allocate_select = free_seen ? {2'b00, lowest_free} : {1'b1, 1'b0, {TRACKED_IDS{1'b0}}};
-    assign write_allocate_select = free_seen ? {2'b00, lowest_free} : {1'b0, 1'b1, {TRACKED_IDS{1'b0}}};
-
-    // Allow one new entry a cycle, taking turns when both lanes want one
-    // A write whose data request went out a cycle early wins the turn, because its grant
-    // may already be on its way. The read lane is alone in the next cycle.
+    // Both lanes may take a new entry in one cycle. Two new bursts of one ID share the read's
+    // entry; a write takes the lowest free entry whenever its ID is the read lane's, which
+    // needs no wait for the hit logic. When both want the last free shared entry, the lane with the turn takes it and
+    // the other takes its spare, or waits a cycle while its spare is busy; the turn changes
+    // at each such meeting. A write whose data request went out a cycle early has the turn,
+    // because its grant may already be on its way.
     wire read_new;
     wire write_new;
     wire conflict;
+    wire same_id;
+    wire contended;
+    wire write_turn;
+    wire read_shared;
+    wire write_shared;
+    wire read_can_allocate;
+    wire write_can_allocate;
     wire read_entry_ok;
     wire write_entry_ok;
     wire read_ready;
+    wire [ENTRIES-1:0] read_allocate_select;
+    wire [ENTRIES-1:0] write_allocate_select;
 
     assign read_new = read_valid & read_first & ~read_hit;
     assign write_new = write_valid & write_first & ~write_hit;
     assign conflict = read_new & write_new;
-    assign read_entry_ok = ~read_new | (read_can_allocate & ~(conflict & (write_priority | write_promised)));
-    assign write_entry_ok = ~write_new | (write_can_allocate & ~(conflict & ~write_priority & ~write_promised));
+    assign same_id = (read_id == write_id);
+    assign contended = conflict & ~same_id & ~second_free_seen;
+    assign write_turn = write_priority | write_promised;
+    assign read_shared = free_seen & ~(contended & write_turn);
+    assign write_shared = free_seen & ~(contended & ~write_turn);
+    assign read_can_allocate = read_shared | ~entry_valid[READ_SPARE];
+    assign write_can_allocate = write_shared | ~entry_valid[WRITE_SPARE];
+    assign read_allocate_select = read_shared ? {2'b00, lowest_free} : {1'b1, 1'b0, {TRACKED_IDS{1'b0}}};
+    assign write_allocate_select = write_shared ? {2'b00, same_id ? lowest_free : highest_free}
+                                                : {1'b0, 1'b1, {TRACKED_IDS{1'b0}}};
+    assign read_entry_ok = ~read_new | read_can_allocate;
+    assign write_entry_ok = ~write_new | write_can_allocate;
+
+    // Promise a write entry for the next cycle only if one is left after a read takes one now
     assign write_room = ~entry_valid[WRITE_SPARE] | second_free_seen | (free_seen & ~read_new);
 
     always @(posedge clk) begin
         if (!rst_n) begin
             write_priority <= 1'b0;
-        end else if (conflict && !write_promised) begin
+        end else if (contended && !write_promised) begin
             write_priority <= ~write_priority;
         end
     end

@@ -164,6 +164,7 @@ class hc_burst;
   int issue_cycle;
   int w_issue_cycle;
   bit w_early;
+  int aw_after_beats = -1;
   bit address_sent;
 
   int accept_cycle = -1;
@@ -432,6 +433,17 @@ class hc_model;
     return 1;
   endfunction
 
+  // A piece on the request path whose channel runs out of a credit it needs before its command
+  // arrives is not held to the bound. The credit view at entry can lag the block's, because a
+  // grant takes the block's credit two cycles before its data reaches the controller.
+  function void credit_lost(int channel, bit write);
+    foreach (path[i])
+      if (path[i].burst.write || !write)
+        foreach (path[i].burst.candidates[c])
+          if (maps[path[i].burst.candidates[c]].channel(path[i].address) == channel)
+            path[i].quiet = 0;
+  endfunction
+
   // Enter the request path. A piece of another burst already there voids the latency check of both
   function void enter(hc_piece piece, bit room);
     bit alone;
@@ -523,17 +535,23 @@ class hc_model;
       end
   endfunction
 
+  // A read beat is compared with memory only if no write touched its word under any candidate
+  // map since the read's AR. The keys are found by value, because the candidates can narrow
+  // after the snapshot and their order then no longer matches it.
   function bit read_clean(hc_burst burst, int beat);
     if (burst.racy)
       return 0;
     foreach (burst.candidates[c]) begin
-      int index;
       longint key;
-      index = c * burst.length + beat;
-      if (index >= burst.keys.size())
+      int found;
+      key = maps[burst.candidates[c]].key(burst.beat_address(beat));
+      found = -1;
+      foreach (burst.keys[i])
+        if (burst.keys[i] == key)
+          found = i;
+      if (found < 0)
         return 0;
-      key = burst.keys[index];
-      if ((touched.exists(key) ? touched[key] : 0) != burst.key_touch[index])
+      if ((touched.exists(key) ? touched[key] : 0) != burst.key_touch[found])
         return 0;
     end
     return 1;

@@ -694,6 +694,10 @@ module hc_tb;
     link.perform(cycle);
     model.command_credit[c] = !link.in_reset && link.command_credits_settled() >= 1;
     model.write_credit[c] = !link.in_reset && link.write_credits_settled() >= 1;
+    if (!model.command_credit[c])
+      model.credit_lost(c, 0);
+    if (!model.write_credit[c])
+      model.credit_lost(c, 1);
   endfunction
 
   // Run the AXI masters
@@ -713,7 +717,8 @@ module hc_tb;
 
       // present the write address
       if (port.aw_current == null && port.aw_queue.size() > 0)
-        if (port.aw_queue[0].issue_cycle <= cycle && (!port.aw_queue[0].w_early || port.aw_queue[0].w_count == port.aw_queue[0].length)) begin
+        if (port.aw_queue[0].issue_cycle <= cycle && (!port.aw_queue[0].w_early || port.aw_queue[0].w_count == port.aw_queue[0].length
+                                                       || (port.aw_queue[0].aw_after_beats >= 0 && port.aw_queue[0].w_count >= port.aw_queue[0].aw_after_beats))) begin
           port.aw_current = port.aw_queue.pop_front();
           port.aw_current.address_sent = 1;
         end
@@ -2144,6 +2149,54 @@ module hc_tb;
                port, kind, free_channel, lane_latency(probe), busy_channel, LANE_HOLD);
   endtask
 
+  // Port p's one-piece write to B and its read to A enter the tracker together or a few cycles apart
+  // The write's W beats start in cycle n and its AW completes its handshake with beat aw_beat
+  // (after the last one when aw_beat is 4); the AR completes its handshake ar_offset cycles later.
+  task automatic lane_both(hc_map map, int aw_beat, int ar_offset, bit same_id, inout int worst_write, inout int worst_read,
+                           inout int late, inout int trials);
+    int port;
+    int read_channel;
+    int write_channel;
+    int write_id;
+    int read_id;
+    int when;
+    string setting;
+    hc_burst read;
+    hc_burst write;
+    port = random.below(8);
+    read_channel = random.below(8);
+    write_channel = (read_channel + 1 + random.below(7)) % 8;
+    write_id = random.below(64);
+    read_id = same_id ? write_id : (write_id + 1 + random.below(63)) % 64;
+
+    when = cycle + 3;
+    write = make_burst(1, port, write_id, page_on(map, write_channel, port), 4);
+    write.w_early = 1;
+    write.aw_after_beats = aw_beat;
+    write.w_issue_cycle = when;
+    write.issue_cycle = when;
+    read = make_burst(0, port, read_id, page_on(map, read_channel, port), 1 + random.below(16));
+    read.issue_cycle = when + aw_beat + ar_offset;
+    send(write);
+    send(read);
+    wait_done(write, 400, "lane_write");
+    wait_done(read, 400, "lane_read");
+    wait_idle(2000);
+
+    if (write.w_cycle[0] != when || write.accept_cycle != when + aw_beat || read.accept_cycle != write.accept_cycle + ar_offset)
+      model.fail("bench", $sformatf("%s and %s took their handshakes in cycles %0d (AW), %0d (AR) with W from %0d, not %0d, %0d and %0d",
+                                    write.text(), read.text(), write.accept_cycle, read.accept_cycle, write.w_cycle[0],
+                                    when + aw_beat, when + aw_beat + ar_offset, when));
+    setting = $sformatf("with the AW at W beat %0d and the AR %0d cycles after the AW%s", aw_beat, ar_offset, same_id ? ", same ID" : "");
+    lane_check(write, write_channel, $sformatf("after the handshake that completes it, %s", setting), late);
+    lane_check(read, read_channel, $sformatf("after its AR, %s", setting), late);
+    if (lane_latency(write) > worst_write)
+      worst_write = lane_latency(write);
+    if (lane_latency(read) > worst_read)
+      worst_read = lane_latency(read);
+    trials++;
+  endtask
+
   task automatic test_lanes();
     hc_map map;
     int worst [3];
@@ -2172,6 +2225,26 @@ module hc_tb;
       lane_channel_full(map, 1, worst[2], late[2]);
     $display("[%0d] lanes: with channel A full, writes took up to %0d cycles and reads up to %0d, over %0d in %0d and %0d of 8 trials",
              cycle, worst[1], worst[2], LANE_LIMIT, late[1], late[2]);
+
+    $display("[%0d] lanes: a write to channel B and a read of the same port to channel A, both on new IDs, near each other", cycle);
+    begin
+      int worst_write;
+      int worst_read;
+      int both_late;
+      int trials;
+      worst_write = 0;
+      worst_read = 0;
+      both_late = 0;
+      trials = 0;
+      for (int aw_beat = 0; aw_beat <= 4; aw_beat++)
+        for (int ar_offset = -2; ar_offset <= 2; ar_offset++)
+          for (int same_id = 0; same_id < 2; same_id++)
+            // twice, so that a turn between the lanes that changes at each meeting is seen both ways
+            for (int repeat_trial = 0; repeat_trial < 2; repeat_trial++)
+              lane_both(map, aw_beat, ar_offset, same_id, worst_write, worst_read, both_late, trials);
+      $display("[%0d] lanes: with both lanes entering together, writes took up to %0d cycles and reads up to %0d, over %0d in %0d of %0d trials",
+               cycle, worst_write, worst_read, LANE_LIMIT, both_late, trials);
+    end
   endtask
 
   // Long bursts and the reorder slot wrap

@@ -431,11 +431,11 @@ gives its findings and how each was resolved.
      - ``make model``.
    * - CL-5
      - Note
-     - Before and after the change, a write command waits up to 10 cycles
-       when a read of the same port to the same channel goes 3 to 4 cycles
-       ahead of it, because a holding register takes a new command only
-       every other cycle.
+     - A write command waits up to 11 cycles when read commands of the
+       same port to the same channel go ahead of it, because a holding
+       register takes a new command only every other cycle.
      - The Interface document gives this as a condition of the request
        bounds. Changing it would take a second holding register for each
        pair.
-     - The reviewer's directed sweep, not a bench run.
+     - A directed sweep of 400 cases on the RTL with the tracker's
+       two-lane allocation, not a bench run.

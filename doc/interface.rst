@@ -343,10 +343,8 @@ for the same channel, and for read data the master holds rready high. A
 request bound also needs the port to have room for the request and no
 earlier request of the same lane of that port still waiting for its channel.
 The read-data bound applies to a beat that is its port's oldest outstanding
-beat when the channel returns it. The two lanes of a port share one command
-register for each channel, which takes a new command every other cycle, so a
-command of the other lane for the same channel that goes just ahead can add
-up to 2 cycles to a request bound.
+beat when the channel returns it. Commands of the other lane for the same
+channel that go ahead can add up to 3 cycles to a request bound.
 
 .. list-table::
    :header-rows: 1

@@ -28,8 +28,11 @@ PNR_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	CTS_TOOL_ARGS="$(PNR_CTS_ARGS)"
 
 # The tree builder's own options: skew bounded so that none is spent on data paths, the
-# leaves' slew at SS, and copies of the register clock gates allowed.
-PNR_CTS_ARGS = -max_skew 40 -useful_skew 0 -max_slew 60 -clone_clock_gates
+# leaves' slew at SS, and copies of the register clock gates allowed. The skew bound of
+# 25 ps also keeps the upper levels light: with 40 ps, one placement got second and third
+# level buffers of eight to eleven branches and a tree 22 ps later at its mean (skew plan,
+# Balancing the register tree).
+PNR_CTS_ARGS = -max_skew 25 -useful_skew 0 -max_slew 60 -clone_clock_gates
 
 LAYOUT_DIR = $(PROJECT_ROOT)/build/hagfish_chr/layout
 

@@ -297,8 +297,14 @@ and its mean as well.
 Balancing the register tree
 ===========================
 
-The tree builder holds the skew of the register tree within 40 ps, which is
-more than the head loop and the port window allow. The late branches are those
+The tree builder holds the skew of the register tree within 25 ps. With a
+bound of 40 ps, the placement of the tracker's two-lane allocation gave a tree
+whose second and third levels hung eight to eleven branches on a buffer (55 to
+66 fF, 54 to 71 ps a level at SS), with the registers at a mean of 298 ps and
+36 ps of skew before any delay was added; routed, 484 port registers landed
+after 330 ps and head loop sinks up to 25 ps after the mean. With 25 ps the
+builder gave a mean of 277 ps and 24 ps of skew on the same placement. Even
+25 ps is more than the head loop and the port window allow. The late branches are those
 that reach the east edge of the core, and a stronger buffer does not bring
 them in, because their delay lies in the wires of the upper levels. Once the
 tree is built, the flow reshapes it in three steps, and the log of the clock
@@ -307,11 +313,14 @@ tree stage reports the register mean after each of them.
 * The root delay buffer on the mux output is a BUFx6f. The mux also drives
   both legs of the spine, and the small input of this buffer makes the mux,
   and with it both trees, a few picoseconds faster.
-* Each buffer of the third level whose branches hold registers more than
-  20 ps after the mean gives its two latest branches to a copy of itself. The
-  copy is fed from the same net and stands halfway toward those branches, so
-  both nets are lighter. Moving more branches made the copy as slow as the
-  original and loaded the level above.
+* Each buffer of the third to the sixth level, taken level by level from the
+  top, whose branches hold registers more than 20 ps after the mean gives its
+  two latest branches to a copy of itself. The copy is fed from the same net
+  and stands halfway toward those branches, so both nets are lighter. Moving
+  more branches made the copy as slow as the original and loaded the level
+  above. The third level alone served the trees built with a bound of 40 ps;
+  with 25 ps the third level has one or two branches a buffer, and the late
+  port registers sat under long nets of the fifth and sixth levels.
 * Each leaf buffer that drives head loop registers more than 7 ps before the
   mean gets a delay buffer beside it, of the threshold voltage that leaves
   the least error. The leaves are measured again after repair, and a delay
@@ -320,6 +329,17 @@ tree stage reports the register mean after each of them.
 
 Note that the branches moved to a copy arrive earlier than their former
 neighbors, which costs setup on the paths from those neighbors into them.
+
+The routed design gets one more step, in the repair hook after detailed
+routing. The head loop sinks came out up to 5 ps earlier against the mean on
+the extracted wires than the clock tree stage had estimated, so each head loop
+leaf with a sink more than 13 ps before the mean is downsized one step, with
+the wires extracted again after each round, unless its latest sink is already
+6 ps after the mean or its clock pin slew 50 ps. The same hook reports the
+latest port register in each round. Upsizing the buffers and clock gates over
+late port registers, or splitting their leaves, was tried there and made those
+registers later each time, since their delay lies in the wires and the larger
+inputs load the level above.
 
 The far leg of the spine stays on the mux. Fed from the west tap instead, it
 took about 7 ps off the register mean at the clock tree stage but put the east
@@ -334,11 +354,12 @@ The realized figures come from the routed database with
 15 ps from its plan at SS or a sink exceeds a limit, and reports the same
 figures at FF. For each group it gives the earliest and the latest sink
 against plan, with their pins, and the number of sinks beyond 15 ps. The table
-gives the layout of commit 16fcdfd (run 17, with its routed ECO), with the
-spine of two legs and the balanced register tree; run 18, the whole sign-off of
-that layout (SIGNOFF PASS), read the same figures, and its clocks check passed
-with a clk_mc port skew of 23.7 ps at SS against 46.85 ps. Plans are against the
-register mean of each corner, 300.8 ps at SS and 204.9 ps at FF.
+gives the layout of the tracker's two-lane allocation (run 19), with the spine
+of two legs, the tree built with a skew bound of 25 ps, the late branches split
+on the third to the sixth level and the routed head loop step, which found no
+leaf to change. The whole sign-off of this layout, with its clocks check, has
+not yet been run. Plans are against the register mean of each corner, 298.8 ps
+at SS and 206.0 ps at FF.
 
 .. list-table::
    :header-rows: 1
@@ -350,40 +371,45 @@ register mean of each corner, 300.8 ps at SS and 204.9 ps at FF.
      - Against plan at SS
      - Against plan at FF
    * - Reorder read clock
-     - 240.8 ps
-     - 240.1 to 248.9 ps
-     - -0.7 to +8.1 ps, met
-     - +1.5 to +27.8 ps
+     - 238.8 ps
+     - 237.4 to 250.3 ps
+     - -1.4 to +11.5 ps, met
+     - -3.7 to +28.5 ps
    * - Reorder write clock
-     - 260.8 ps
-     - 250.8 to 267.2 ps
-     - -10.0 to +6.4 ps, met
-     - -11.0 to +17.8 ps
+     - 258.8 ps
+     - 253.5 to 270.1 ps
+     - -5.3 to +11.3 ps, met
+     - -13.5 to +19.1 ps
    * - Queue read clock
-     - 240.8 ps
-     - 241.5 to 248.1 ps
-     - +0.7 to +7.3 ps, met
-     - +0.9 to +29.1 ps
+     - 238.8 ps
+     - 230.1 to 249.0 ps
+     - -8.7 to +10.2 ps, met
+     - -2.4 to +28.0 ps
    * - Queue write clock
-     - 260.8 ps
-     - 254.0 to 267.8 ps
-     - -6.8 to +7.0 ps, met
-     - -8.8 to +18.1 ps
+     - 258.8 ps
+     - 253.9 to 266.4 ps
+     - -4.9 to +7.6 ps, met
+     - -13.7 to +13.1 ps
    * - Reorder head loop, 1,080 sinks
-     - 300.8 ps
-     - 289.5 to 312.6 ps
-     - -11.3 to +11.8 ps, met
-     - -8.0 to +11.4 ps
+     - 298.8 ps
+     - 286.8 to 304.1 ps
+     - -12.0 to +5.3 ps, met
+     - -5.1 to +5.9 ps
    * - Port registers
      - 250 to 330 ps
-     - 281.1 to 324.8 ps
-     - -19.7 to +24.0 ps of the mean, met
-     - 186.3 to 222.2 ps
+     - 263.8 to 319.0 ps
+     - -35.1 to +20.2 ps of the mean, met
+     - 178.8 to 220.9 ps
    * - All sinks, maximum
      - at most 350 ps
-     - 324.8 ps
+     - 320.9 ps
      - met
-     - 222.2 ps
+     - 220.9 ps
+
+The layout of the command lanes (commit 16fcdfd, runs 17 and 18, whose whole
+sign-off passed with a clk_mc port skew of 23.7 ps at SS against 46.85 ps) had
+its port registers from 281.1 to 324.8 ps and its head loop from 11.3 ps early
+to 11.8 ps late, on a register mean of 300.8 ps.
 
 The layout of release 1.0 (runs 13 to 16), with the spine of one leg, met
 the plan on each group's mean but not at every sink: its reorder read clocks
@@ -391,8 +417,8 @@ lay from 18.5 ps early to 39.0 ps late and its reorder write clocks from 20.6
 ps early to 20.1 ps late.
 
 At FF every delay shrinks by about a third, and the offsets less so, so the
-read clocks still land about 43 ps early on their means there. The spread
-within a group is wider at FF, up to 29.1 ps after the plan scaled to FF,
+read clocks still land about 45 ps early on their means there. The spread
+within a group is wider at FF, up to 28.5 ps after the plan scaled to FF,
 because the delay buffers that place each macro at SS do not scale like the
 wires they stand in for. The limit applies at SS only, and the sign-off slack
 check at FF covers the paths at those pins. On the spine of one leg the

@@ -361,7 +361,11 @@ puts [format "post_cts: clk_mc registers at %.1f ps before the macro clocks are 
 # entry registers among them) 20 to 30 ps after the mean. Each such buffer gets
 # a copy fed from the same net and placed halfway toward them, which takes over its two
 # latest branches beyond 20 ps. Both buffers then drive lighter nets. Moving more
-# branches made the copy as slow as the original and loaded the level above.
+# branches made the copy as slow as the original and loaded the level above. The tree of
+# the tracker's two-lane allocation, built with a skew bound of 25 ps, has one or two
+# branches on each buffer of the third level, and its late port registers sat under long
+# nets of the fifth and sixth levels (25 to 37 fF, 43 to 45 ps each), so the levels from
+# the third to the sixth are taken in turn, each measured after the one above.
 proc tree_registers { inst } {
   set pins {}
   set pending [list [[$inst findITerm Y] getNet]]
@@ -389,50 +393,52 @@ proc tree_registers { inst } {
 }
 
 set split_buffers 0
-foreach inst [$block getInsts] {
-  if { ![string match clkbuf_3_* [$inst getName]] } {
-    continue
-  }
-  set late {}
-  set branches 0
-  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
-    if { [$iterm isOutputSignal] || ![string match BUF* [[[$iterm getInst] getMaster] getName]] } {
+foreach level {3 4 5 6} {
+  foreach inst [$block getInsts] {
+    if { ![string match clkbuf_${level}_* [$inst getName]] || [string match *_late [$inst getName]] } {
       continue
     }
-    incr branches
-    set times [lmap pin [tree_registers [$iterm getInst]] { clock_arrival $pin }]
-    if { [llength $times] && [tcl::mathfunc::max {*}$times] - $register_mean > 20.0 } {
-      lappend late [list $iterm [tcl::mathfunc::max {*}$times]]
+    set late {}
+    set branches 0
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if { [$iterm isOutputSignal] || ![string match BUF* [[[$iterm getInst] getMaster] getName]] } {
+        continue
+      }
+      incr branches
+      set times [lmap pin [tree_registers [$iterm getInst]] { clock_arrival $pin }]
+      if { [llength $times] && [tcl::mathfunc::max {*}$times] - $register_mean > 20.0 } {
+        lappend late [list $iterm [tcl::mathfunc::max {*}$times]]
+      }
     }
+    set late [lrange [lsort -real -decreasing -index 1 $late] 0 1]
+    if { [llength $late] == 0 || [llength $late] == $branches } {
+      puts "post_cts: [$inst getName] keeps its $branches branches"
+      continue
+    }
+    set copy [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_late"]
+    [$copy findITerm A] connect [[$inst findITerm A] getNet]
+    set net [odb::dbNet_create $block "[$inst getName]_late_clock"]
+    $net setSigType CLOCK
+    [$copy findITerm Y] connect $net
+    set box [$inst getBBox]
+    set x [$box xCenter]
+    set y [$box yCenter]
+    foreach branch $late {
+      set iterm [lindex $branch 0]
+      set child_box [[$iterm getInst] getBBox]
+      incr x [expr { ([$child_box xCenter] - [$box xCenter]) / (2 * [llength $late]) }]
+      incr y [expr { ([$child_box yCenter] - [$box yCenter]) / (2 * [llength $late]) }]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+    puts [format "post_cts: %s gives %d of %d branches to a copy, latest at %.1f ps" \
+      [$inst getName] [llength $late] $branches [lindex $late 0 1]]
+    incr split_buffers
   }
-  set late [lrange [lsort -real -decreasing -index 1 $late] 0 1]
-  if { [llength $late] == 0 || [llength $late] == $branches } {
-    puts "post_cts: [$inst getName] keeps its $branches branches"
-    continue
-  }
-  set copy [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_late"]
-  [$copy findITerm A] connect [[$inst findITerm A] getNet]
-  set net [odb::dbNet_create $block "[$inst getName]_late_clock"]
-  $net setSigType CLOCK
-  [$copy findITerm Y] connect $net
-  set box [$inst getBBox]
-  set x [$box xCenter]
-  set y [$box yCenter]
-  foreach branch $late {
-    set iterm [lindex $branch 0]
-    set child_box [[$iterm getInst] getBBox]
-    incr x [expr { ([$child_box xCenter] - [$box xCenter]) / (2 * [llength $late]) }]
-    incr y [expr { ([$child_box yCenter] - [$box yCenter]) / (2 * [llength $late]) }]
-    $iterm disconnect
-    $iterm connect $net
-  }
-  $copy setLocation $x $y
-  $copy setPlacementStatus PLACED
-  puts [format "post_cts: %s gives %d of %d branches to a copy, latest at %.1f ps" \
-    [$inst getName] [llength $late] $branches [lindex $late 0 1]]
-  incr split_buffers
+  estimate_parasitics -placement
 }
-estimate_parasitics -placement
 set register_mean [mean_arrival clk_mc]
 puts [format "post_cts: clk_mc registers at %.1f ps after splitting %d buffers" $register_mean $split_buffers]
 

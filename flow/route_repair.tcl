@@ -242,3 +242,186 @@ for { set round 1 } { $round <= 3 } { incr round } {
     -output_maze $::env(RESULTS_DIR)/maze.log -verbose 1
   check_placement -verbose
 }
+
+# Head loop ECO
+# The skew plan lands every head loop sink within 15 ps of the register mean, at SS on the
+# extracted routed tree. On the layout of the tracker's two-lane allocation the routed tree
+# put three head loop sinks 0.6 ps early, although the clock tree stage had left them 10.4
+# ps early at most. Each round extracts the wires again and downsizes one step each head
+# loop leaf with a sink more than 13 ps before the mean, unless its latest sink is already
+# 6 ps after the mean or its clock pin slew 50 ps. The threshold keeps 2 ps for the wires
+# of the fill stage. Each round also reports the latest port register, which the plan
+# holds at 330 ps. Upsizing the tree buffers and clock gates over the late port registers,
+# or splitting their leaves, made those registers later in every trial, because the delay
+# of those levels lies in their wires and the larger inputs load the level above.
+set port_limit 328.0
+set head_early 13.0
+set head_late 6.0
+set downsize_ladder {BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx8_ASAP7_75t_SL}
+
+# The midpoint of the early and late rising arrival at SS, as the port budgets count it
+proc slow_arrival { pin } {
+  with_output_to_variable text { report_arrival -scene slow -digits 3 $pin }
+  if { [regexp {\(clk_mc \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late] } {
+    return [expr { ($early + $late) / 2.0 }]
+  }
+  return ""
+}
+
+# Registers fed from an AXI or channel port through repeaters, or feeding one
+proc port_register_names { block } {
+  set registers [dict create]
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if { ![regexp {^(axi|ch)[0-9]} [$bterm getName]] || $net eq "NULL" } {
+      continue
+    }
+    set input [expr { [$bterm getIoType] eq "INPUT" }]
+    set nets [list $net]
+    while { [llength $nets] } {
+      set net [lindex $nets 0]
+      set nets [lrange $nets 1 end]
+      foreach iterm [$net getITerms] {
+        if { $input == [$iterm isOutputSignal] } {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if { [regexp {^(SDF|DFF)} $master] } {
+          dict set registers [$inst getName] 1
+        } elseif { [regexp {^(BUF|HB|INV|CKINV)} $master] } {
+          foreach other [$inst getITerms] {
+            set other_net [$other getNet]
+            if { $other_net ne "NULL" && $other_net ne $net && \
+                 (($input && [$other isOutputSignal]) || (!$input && [$other isInputSignal])) } {
+              lappend nets $other_net
+            }
+          }
+        }
+      }
+    }
+  }
+  return [dict keys $registers]
+}
+
+set port_names [port_register_names $block]
+set head_names {}
+foreach inst [$block getInsts] {
+  if { [regexp {^g_port\[[0-7]\]\.u_port\.u_rob\.(head|slot_valid)\[} [string map {\\ ""} [$inst getName]]] && \
+       [regexp {^(SDF|DFF)} [[$inst getMaster] getName]] } {
+    lappend head_names [$inst getName]
+  }
+}
+puts "head loop ECO: [llength $port_names] port registers, [llength $head_names] head loop registers"
+
+for { set round 1 } { $round <= 3 } { incr round } {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(OBJECTS_DIR)/5_2_route_eco.spef
+  read_spef $::env(OBJECTS_DIR)/5_2_route_eco.spef
+  set_mode func
+
+  # Measure every register, then the two groups
+  set times {}
+  foreach pin [all_registers -rise_clock clk_mc -edge_triggered -clock_pins] {
+    if { [regexp {^(SDF|DFF)} [get_property [get_cells -of_objects $pin] ref_name]] } {
+      set time [slow_arrival $pin]
+      if { $time ne "" } {
+        lappend times $time
+      }
+    }
+  }
+  set mean [expr { [tcl::mathop::+ {*}$times] / double([llength $times]) }]
+  set late_cells [dict create]
+  set latest_port 0.0
+  foreach name $port_names {
+    set time [slow_arrival [get_pins "$name/CLK"]]
+    if { $time eq "" } {
+      continue
+    }
+    set latest_port [expr { max($latest_port, $time) }]
+    if { $time > $port_limit } {
+      set driver [net_driver [[[$block findInst $name] findITerm CLK] getNet]]
+      if { $driver ne "NULL" } {
+        dict set late_cells [$driver getName] 1
+      }
+    }
+  }
+  set leaves [dict create]
+  foreach name $head_names {
+    set time [slow_arrival [get_pins "$name/CLK"]]
+    if { $time eq "" } {
+      continue
+    }
+    set driver [net_driver [[[$block findInst $name] findITerm CLK] getNet]]
+    if { $driver ne "NULL" } {
+      dict lappend leaves [$driver getName] [expr { $time - $mean }]
+    }
+  }
+  set early_leaves {}
+  set head_range [list 1e9 -1e9]
+  dict for {leaf errors} $leaves {
+    set earliest [tcl::mathfunc::min {*}$errors]
+    set latest [tcl::mathfunc::max {*}$errors]
+    set head_range [list [expr { min([lindex $head_range 0], $earliest) }] [expr { max([lindex $head_range 1], $latest) }]]
+    if { $earliest < -$head_early } {
+      lappend early_leaves [list $leaf $earliest $latest]
+    }
+  }
+  puts [format "head loop ECO round %d: mean %.1f ps, latest port register %.1f ps, %d clock cells feed port registers after %.1f ps; head loop %+.1f to %+.1f ps, %d leaves early" \
+    $round $mean $latest_port [dict size $late_cells] $port_limit {*}$head_range [llength $early_leaves]]
+  if { [llength $early_leaves] == 0 } {
+    break
+  }
+  if { $round == 3 } {
+    puts "head loop ECO: giving up after three rounds"
+    break
+  }
+
+  global_route -start_incremental
+  set touched {}
+  set locations [dict create]
+  foreach inst [$block getInsts] {
+    dict set locations $inst [$inst getLocation]
+  }
+  foreach entry $early_leaves {
+    lassign $entry name earliest latest
+    set cell [$block findInst $name]
+    set old [[$cell getMaster] getName]
+    set index [lsearch $downsize_ladder $old]
+    set slew [net_worst_slew [[$cell findITerm Y] getNet] $clock_iterm_set]
+    if { $index < 0 || $index == [llength $downsize_ladder] - 1 || $latest > $head_late || $slew >= 50.0 } {
+      puts [format "head loop ECO: head loop leaf %s (%s) at %+.1f/%+.1f ps, slew %.1f ps, is left" $name $old $earliest $latest $slew]
+      continue
+    }
+    set new [lindex $downsize_ladder [expr { $index + 1 }]]
+    $cell swapMaster [[ord::get_db] findMaster $new]
+    lappend touched {*}[inst_nets $cell]
+    puts [format "head loop ECO: head loop leaf %s at %+.1f/%+.1f ps from %s to %s" $name $earliest $latest $old $new]
+  }
+  if { [llength $touched] == 0 } {
+    global_route -end_incremental
+    puts "head loop ECO: nothing left to change"
+    break
+  }
+
+  # Legalize and reroute the touched nets
+  detailed_placement
+  set moved 0
+  foreach inst [$block getInsts] {
+    if { [dict exists $locations $inst] && [dict get $locations $inst] ne [$inst getLocation] } {
+      lappend touched {*}[inst_nets $inst]
+      incr moved
+    }
+  }
+  global_route -end_incremental
+  set touched [lsort -unique $touched]
+  foreach net $touched {
+    if { [$net getWire] ne "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "head loop ECO: $moved cells moved, [llength $touched] nets routed again"
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
+    -output_maze $::env(RESULTS_DIR)/maze.log -verbose 1
+  check_placement -verbose
+}

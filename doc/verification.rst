@@ -23,7 +23,10 @@ each read's data from the writes ordered before it. It also predicts the R
 and B order of each port, the responses of unsupported bursts, and the worst
 response of a split write. Where the Interface document leaves an order free,
 for two ports on one address or a read issued before the B of a write, the
-model accepts any value that a legal order gives.
+model accepts any value that a legal order gives. It holds a request to the
+8-cycle bound only while no piece of another burst is on the request path, its
+port has room for it, and its channel keeps the command and write credits it
+needs until its command arrives.
 
 Testbench
 =========
@@ -150,7 +153,13 @@ commas, which run one after another, and each test also runs alone.
        with its AW at each of W beats 0 to 3 or after the last, and a read of
        p to A whose AR comes 2 cycles before to 2 cycles after the AW, on two
        new IDs or one, each setting twice (100 trials), where both the write
-       and the read must keep the bound.
+       and the read must keep the bound; then, with all but one shared tracker
+       entry held by reads, such a write and read on new IDs meeting at the
+       last entry, twice on each of two ports, where every R and B must carry
+       its own ID; then, with the tracker full, two reads and two writes on new
+       IDs waiting while held reads are let go one beat at a time, where the
+       first read and the first write must take the first two freed entries,
+       one each (4 trials).
    * - ``+test=long``
      - 256-beat bursts with slow masters, and read tags across the slot wrap.
    * - ``+test=return``
@@ -221,7 +230,7 @@ cycles.
      - Run
      - Target
    * - ``beats_per_cycle``
-     - 7.16
+     - 7.30
      - ``workload``
      - 7.0
    * - ``w_before_aw_latency``

@@ -121,10 +121,12 @@ module hc_tracker #(
 
     // Both lanes may take a new entry in one cycle. Two new bursts of one ID share the read's
     // entry; a write takes the lowest free entry whenever its ID is the read lane's, which
-    // needs no wait for the hit logic. When both want the last free shared entry, the lane with the turn takes it and
-    // the other takes its spare, or waits a cycle while its spare is busy; the turn changes
-    // at each such meeting. A write whose data request went out a cycle early has the turn,
-    // because its grant may already be on its way.
+    // needs no wait for the hit logic. When both want the one free shared entry, the lane
+    // with the turn takes it and the other takes its spare, or waits while its spare is
+    // busy. The turn changes at each such meeting and only then, not while both wait with
+    // no shared entry free, so the lanes take the last entries in turn. A write whose data
+    // request went out a cycle early has the turn, because its grant may already be on its
+    // way.
     wire read_new;
     wire write_new;
     wire conflict;
@@ -145,7 +147,7 @@ module hc_tracker #(
     assign write_new = write_valid & write_first & ~write_hit;
     assign conflict = read_new & write_new;
     assign same_id = (read_id == write_id);
-    assign contended = conflict & ~same_id & ~second_free_seen;
+    assign contended = conflict & ~same_id & free_seen & ~second_free_seen;
     assign write_turn = write_priority | write_promised;
     assign read_shared = free_seen & ~(contended & write_turn);
     assign write_shared = free_seen & ~(contended & ~write_turn);

@@ -2197,6 +2197,105 @@ module hc_tb;
     trials++;
   endtask
 
+  // Port p's tracker holds reads on all but one of its shared entries, held by rready, and a
+  // one-piece write and a read on two new IDs then reach it in the same cycle. The lane with
+  // the turn takes the last shared entry and the other its reserved one, so every later R and
+  // B carries its own ID. Run twice in a row on one port, the turn is seen both ways.
+  task automatic lane_last_entry(hc_map map, int port, inout int trials);
+    int when;
+    hc_burst holders [$];
+    hc_burst read;
+    hc_burst write;
+    master[port].rready_low_until = 1 << 30;
+    for (int k = 0; k < model.tracked_ids - 1; k++) begin
+      holders.push_back(make_burst(0, port, k, page_on(map, random.below(8), port), 1));
+      send(holders[k]);
+    end
+    while (holders[model.tracked_ids - 2].accept_cycle < 0)
+      @(posedge clk_mc);
+    wait_cycles(20);
+
+    when = cycle + 3;
+    write = make_burst(1, port, 40 + random.below(8), page_on(map, random.below(8), port), 4);
+    write.w_early = 1;
+    write.aw_after_beats = 2;
+    write.w_issue_cycle = when;
+    write.issue_cycle = when;
+    read = make_burst(0, port, 48 + random.below(8), page_on(map, random.below(8), port), 1 + random.below(4));
+    read.issue_cycle = when + 2;
+    send(write);
+    send(read);
+    wait_done(write, 400, "last_entry_write");
+    if (read.accept_cycle != write.accept_cycle)
+      model.fail("bench", $sformatf("%s and %s took their address handshakes in cycles %0d and %0d, not together",
+                                    write.text(), read.text(), write.accept_cycle, read.accept_cycle));
+    master[port].rready_low_until = cycle;
+    wait_done(read, 400, "last_entry_read");
+    wait_idle(2000);
+    trials++;
+  endtask
+
+  // Port p's tracker is full: reads on every shared entry and on the reads' reserved one, held
+  // by rready, and a write on the writes' reserved one, held by bready. Two reads and two
+  // writes on new IDs then wait for entries, and the held reads are let go one beat at a time.
+  // The lanes must take the freed entries in turn: one of the first read and the first write
+  // gets the first freed entry, and the other the second.
+  task automatic lane_turn(hc_map map, inout int late);
+    int port;
+    hc_burst holders [$];
+    hc_burst reads [$];
+    hc_burst writes [$];
+    hc_burst spare_write;
+    port = random.below(8);
+    master[port].rready_low_until = 1 << 30;
+    master[port].bready_low_until = 1 << 30;
+    for (int k = 0; k <= model.tracked_ids; k++) begin
+      holders.push_back(make_burst(0, port, k, page_on(map, random.below(8), port), 1));
+      send(holders[k]);
+    end
+    while (holders[model.tracked_ids].accept_cycle < 0)
+      @(posedge clk_mc);
+    wait_cycles(20);
+    spare_write = make_burst(1, port, 30, page_on(map, random.below(8), port), 1);
+    send(spare_write);
+    while (spare_write.accept_cycle < 0)
+      @(posedge clk_mc);
+    wait_cycles(30);
+    for (int k = 0; k < 2; k++) begin
+      reads.push_back(make_burst(0, port, 40 + k, page_on(map, random.below(8), port), 1));
+      writes.push_back(make_burst(1, port, 50 + k, page_on(map, random.below(8), port), 1));
+      send(reads[k]);
+      send(writes[k]);
+    end
+    wait_cycles(40);
+    if (lane_latency(reads[0]) >= 0 || lane_latency(writes[0]) >= 0)
+      model.fail("bench", $sformatf("port %0d: a request reached its channel while the tracker was full", port));
+
+    // let one held read go at a time, each freeing one shared entry
+    for (int step = 0; step < 2; step++) begin
+      int served;
+      master[port].rready_low_until = cycle;
+      while (!holders[step].done())
+        @(posedge clk_mc);
+      master[port].rready_low_until = 1 << 30;
+      wait_cycles(30);
+      served = (lane_latency(reads[0]) >= 0) + (lane_latency(writes[0]) >= 0);
+      if (served != step + 1) begin
+        model.fail("lane_turn", $sformatf("port %0d: after %0d freed tracker entries the first read %s and the first write %s",
+                                          port, step + 1, lane_latency(reads[0]) >= 0 ? "has its command" : "waits",
+                                          lane_latency(writes[0]) >= 0 ? "has its command" : "waits"));
+        late++;
+      end
+    end
+    master[port].rready_low_until = cycle;
+    master[port].bready_low_until = cycle;
+    foreach (reads[k])
+      wait_done(reads[k], 400, "lane_turn_read");
+    foreach (writes[k])
+      wait_done(writes[k], 400, "lane_turn_write");
+    wait_idle(2000);
+  endtask
+
   task automatic test_lanes();
     hc_map map;
     int worst [3];
@@ -2244,6 +2343,28 @@ module hc_tb;
               lane_both(map, aw_beat, ar_offset, same_id, worst_write, worst_read, both_late, trials);
       $display("[%0d] lanes: with both lanes entering together, writes took up to %0d cycles and reads up to %0d, over %0d in %0d of %0d trials",
                cycle, worst_write, worst_read, LANE_LIMIT, both_late, trials);
+    end
+
+    $display("[%0d] lanes: a write and a read on new IDs meet at the last free shared tracker entry", cycle);
+    begin
+      int trials;
+      trials = 0;
+      for (int pair = 0; pair < 2; pair++) begin
+        int port;
+        port = random.below(8);
+        lane_last_entry(map, port, trials);
+        lane_last_entry(map, port, trials);
+      end
+      $display("[%0d] lanes: %0d trials at the last free entry", cycle, trials);
+    end
+
+    $display("[%0d] lanes: two reads and two writes on new IDs wait at a full tracker as its entries free one at a time", cycle);
+    begin
+      int turn_late;
+      turn_late = 0;
+      for (int trial = 0; trial < 4; trial++)
+        lane_turn(map, turn_late);
+      $display("[%0d] lanes: the lanes took the freed entries in turn in %0d of 4 trials", cycle, 4 - turn_late);
     end
   endtask
 

@@ -28,11 +28,18 @@ PNR_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	CTS_TOOL_ARGS="$(PNR_CTS_ARGS)"
 
 # The tree builder's own options: skew bounded so that none is spent on data paths, the
-# leaves' slew at SS, and copies of the register clock gates allowed. The skew bound of
-# 25 ps also keeps the upper levels light: with 40 ps, one placement got second and third
-# level buffers of eight to eleven branches and a tree 22 ps later at its mean (skew plan,
-# Balancing the register tree).
-PNR_CTS_ARGS = -max_skew 25 -useful_skew 0 -max_slew 60 -clone_clock_gates
+# leaves' slew at SS, and copies of the register clock gates allowed. The bound also shapes
+# the upper levels, and the clock tree hook needs a tree well before its aim of 295 ps, so
+# that a delay buffer stands between the test clock mux and the root (skew plan, Balancing
+# the register tree). On the placement of commit d07e0e4 the bound of 40 ps gave a register
+# mean of 298.5 ps and 25 ps gave 276.8 ps; on that of commit f8d9189, 25 ps gave 293.8 ps
+# and 30 ps gave 266.3 ps.
+PNR_CTS_ARGS = -max_skew 30 -useful_skew 0 -max_slew 60 -clone_clock_gates
+
+# The builder's options are an input of the clock tree stage: a file holds them, written
+# again only when they change, so that its content stamp redoes the stage
+PNR_CTS_ARGS_FILE = $(PNR_WORK)/cts_args.txt
+$(shell mkdir -p $(PNR_WORK) && (printf '%s\n' '$(PNR_CTS_ARGS)' | cmp -s - $(PNR_CTS_ARGS_FILE) || printf '%s\n' '$(PNR_CTS_ARGS)' > $(PNR_CTS_ARGS_FILE)))
 
 LAYOUT_DIR = $(PROJECT_ROOT)/build/hagfish_chr/layout
 
@@ -76,7 +83,7 @@ $(PNR_RESULTS)/3_4_place_resized.odb: $(PNR_RESULTS)/3_3_place_gp.odb
 $(PNR_RESULTS)/3_place.odb: $(PNR_RESULTS)/3_4_place_resized.odb
 	$(PNR_FLOW) do-3_5_place_dp do-3_place do-3_place.sdc
 
-$(PNR_RESULTS)/4_cts.odb: $(PNR_RESULTS)/3_place.odb $(call content,$(PNR_HOOKS)/pre_cts.tcl $(PNR_HOOKS)/post_cts.tcl $(PNR_HOOKS)/clusters.tcl $(PNR_HOOKS)/modes.tcl $(PNR_SHIFT_SDC))
+$(PNR_RESULTS)/4_cts.odb: $(PNR_RESULTS)/3_place.odb $(call content,$(PNR_HOOKS)/pre_cts.tcl $(PNR_HOOKS)/post_cts.tcl $(PNR_HOOKS)/clusters.tcl $(PNR_HOOKS)/modes.tcl $(PNR_SHIFT_SDC) $(PNR_CTS_ARGS_FILE))
 	$(PNR_FLOW) do-cts
 
 $(PNR_RESULTS)/5_1_grt.odb: $(PNR_RESULTS)/4_cts.odb $(call content,$(PNR_HOOKS)/modes.tcl)

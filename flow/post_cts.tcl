@@ -362,10 +362,10 @@ puts [format "post_cts: clk_mc registers at %.1f ps before the macro clocks are 
 # a copy fed from the same net and placed halfway toward them, which takes over its two
 # latest branches beyond 20 ps. Both buffers then drive lighter nets. Moving more
 # branches made the copy as slow as the original and loaded the level above. The tree of
-# the tracker's two-lane allocation, built with a skew bound of 25 ps, has one or two
-# branches on each buffer of the third level, and its late port registers sat under long
-# nets of the fifth and sixth levels (25 to 37 fF, 43 to 45 ps each), so the levels from
-# the third to the sixth are taken in turn, each measured after the one above.
+# commit d07e0e4's layout, built with a skew bound of 25 ps, had one or two branches on
+# each buffer of the third level, and its late port registers sat under long nets of the
+# fifth and sixth levels (25 to 37 fF, 43 to 45 ps each), so the levels from the third to
+# the sixth are taken in turn, each measured after the one above.
 proc tree_registers { inst } {
   set pins {}
   set pending [list [[$inst findITerm Y] getNet]]

@@ -159,7 +159,11 @@ commas, which run one after another, and each test also runs alone.
        its own ID; then, with the tracker full, two reads and two writes on new
        IDs waiting while held reads are let go one beat at a time, where the
        first read and the first write must take the first two freed entries,
-       one each (4 trials).
+       one each (4 trials); then a one-piece write completed by its AW and a
+       read of 1 to 16 beats of the same port to the same channel, from 2
+       cycles before to 4 after the AW, where both must reach the channel
+       within 11 cycles, the bound with the 3 cycles that the other lane's
+       commands may add (40 trials).
    * - ``+test=long``
      - 256-beat bursts with slow masters, and read tags across the slot wrap.
    * - ``+test=return``

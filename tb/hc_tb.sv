@@ -2296,6 +2296,49 @@ module hc_tb;
     wait_idle(2000);
   endtask
 
+  // Port p's one-piece write to channel c completes with its AW, and a read of p for 1 to 16
+  // beats on c comes from 2 cycles before to 4 cycles after it. The two lanes share p's holding
+  // register for c, so read commands that go ahead can add up to 3 cycles to the write's bound
+  // (Interface, Latency and throughput), and the turn between the lanes keeps both within 11.
+  localparam int SHARED_LIMIT = LANE_LIMIT + 3;
+
+  task automatic lane_same_channel(hc_map map, inout int worst_write, inout int worst_read, inout int late);
+    int port;
+    int channel;
+    int when;
+    string setting;
+    hc_burst read;
+    hc_burst write;
+    port = random.below(8);
+    channel = random.below(8);
+    when = cycle + 3;
+    write = make_burst(1, port, random.below(32), page_on(map, channel, port) + 64 * (1 + random.below(8)), 4);
+    write.w_early = 1;
+    write.w_issue_cycle = when;
+    write.issue_cycle = when;
+    read = make_burst(0, port, 32 + random.below(32), page_on(map, channel, port) + 1024, 1 + random.below(16));
+    read.issue_cycle = when + 4 + random.below(7) - 2;
+    send(write);
+    send(read);
+    wait_done(write, 400, "shared_write");
+    wait_done(read, 400, "shared_read");
+    wait_idle(2000);
+    setting = $sformatf("with a %0d-beat read of port %0d to the same channel %0d cycles after the AW", read.length, port,
+                        read.accept_cycle - write.accept_cycle);
+    if (lane_latency(write) < 0 || lane_latency(write) > SHARED_LIMIT) begin
+      model.fail("lane_shared", $sformatf("%s took %0d cycles to reach channel %0d %s", write.text(), lane_latency(write), channel, setting));
+      late++;
+    end
+    if (lane_latency(read) < 0 || lane_latency(read) > SHARED_LIMIT) begin
+      model.fail("lane_shared", $sformatf("%s took %0d cycles to reach channel %0d %s", read.text(), lane_latency(read), channel, setting));
+      late++;
+    end
+    if (lane_latency(write) > worst_write)
+      worst_write = lane_latency(write);
+    if (lane_latency(read) > worst_read)
+      worst_read = lane_latency(read);
+  endtask
+
   task automatic test_lanes();
     hc_map map;
     int worst [3];
@@ -2365,6 +2408,20 @@ module hc_tb;
       for (int trial = 0; trial < 4; trial++)
         lane_turn(map, turn_late);
       $display("[%0d] lanes: the lanes took the freed entries in turn in %0d of 4 trials", cycle, 4 - turn_late);
+    end
+
+    $display("[%0d] lanes: a write and a read of one port to one channel, sharing its holding register", cycle);
+    begin
+      int worst_write;
+      int worst_read;
+      int shared_late;
+      worst_write = 0;
+      worst_read = 0;
+      shared_late = 0;
+      for (int trial = 0; trial < 40; trial++)
+        lane_same_channel(map, worst_write, worst_read, shared_late);
+      $display("[%0d] lanes: on a shared channel writes took up to %0d cycles and reads up to %0d, over %0d in %0d of 40 trials",
+               cycle, worst_write, worst_read, SHARED_LIMIT, shared_late);
     end
   endtask
 

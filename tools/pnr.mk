@@ -32,9 +32,10 @@ PNR_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # the upper levels, and the clock tree hook needs a tree well before its aim of 295 ps, so
 # that a delay buffer stands between the test clock mux and the root (skew plan, Balancing
 # the register tree). On the placement of commit d07e0e4 the bound of 40 ps gave a register
-# mean of 298.5 ps and 25 ps gave 276.8 ps; on that of commit f8d9189, 25 ps gave 293.8 ps
-# and 30 ps gave 266.3 ps.
-PNR_CTS_ARGS = -max_skew 30 -useful_skew 0 -max_slew 60 -clone_clock_gates
+# mean of 298.5 ps and 25 ps gave 276.8 ps. On that of commit f8d9189, 25 ps gave 293.8 ps,
+# with no room for the buffer, and 30 ps gave 266.3 ps, but its routed tree put head loop
+# sinks 24 ps and port registers 3 ps beyond their limits, where 25 ps came within 0.1 ps.
+PNR_CTS_ARGS = -max_skew 25 -useful_skew 0 -max_slew 60 -clone_clock_gates
 
 # The builder's options are an input of the clock tree stage: a file holds them, written
 # again only when they change, so that its content stamp redoes the stage

@@ -21,12 +21,14 @@ So did run 15, the whole sign-off run of commit 63d9576
 (``runs/r15_signoff.rst``), whose merged GDS differs from the view of record
 only in the dates of its headers.
 
-The RTL and the clock tree have changed since (run 17, ``runs/r17_signoff.rst``),
-so the views of the current layout differ from those of run 13. On run 17's
-layout (signed off in run 18, where the views were built again and passed their
-checks) ``make handoff`` passed, with both timing models within 0.5 ps (SS)
-and 0.3 ps (FF) of the routed design on every judged figure. The other
-figures below were not taken again on that layout.
+The RTL and the clock tree have changed since (runs 17 and 19,
+``runs/r17_signoff.rst`` and ``runs/r19_layout.rst``), so the views of the
+current layout differ from those of run 13. On layout A of run 19 (commit
+9007c8a) ``make handoff`` passed, with both timing models' checks passing,
+every judged figure within 5 ps of the routed design (on run 17's layout,
+signed off in run 18, within 0.5 ps at SS and 0.3 ps at FF). The views of the
+current layout, layout B, have not been built. The other figures below were
+not taken again on these layouts.
 
 Hand-off views
 ==============
@@ -375,10 +377,14 @@ for functional operation. The chain lengths come with the netlist.
 Open items
 ==========
 
-* The current layout passed the whole sign-off (run 18,
-  ``runs/r18_signoff.rst``, SIGNOFF PASS), but no release run has been made on
-  it; release 1.0's release run, run 14 (``runs/r14_release.rst``), failed on
-  the four checks of the timing audit. The README gives the state of each check.
+* The current layout (run 19's layout B, ``runs/r19_layout.rst``) misses the
+  skew plan at one register-file clock pin by 0.1 ps, and its whole sign-off
+  has not been run, so it is not signed off; the layout before the tracker's
+  changes passed the whole sign-off (run 18, ``runs/r18_signoff.rst``,
+  SIGNOFF PASS). No
+  release run has been made since release 1.0's, run 14
+  (``runs/r14_release.rst``), which failed on the four checks of the timing
+  audit. The README gives the state of each check.
 * The timing models carry no arc for the functional mode's exceptions at the
   reset and scan pins. Those pins must be constrained at the chip by hand.
 * Both SPEF files carry the one RC corner of the ASAP7 rules, with no maximum

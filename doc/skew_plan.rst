@@ -127,8 +127,8 @@ Insertion headroom
 The 350 ps cap leaves 60 ps above the 290 ps mean. The early groups sit at
 230 and 250 ps, well inside it. The port registers can spread by 40 ps on
 either side of the mean. A core register at the 0 offset may arrive at most
-60 ps after the mean. At the routed mean of 300.8 ps (run 17) the cap
-leaves 49.2 ps, and the latest sink uses 24.0 of them.
+60 ps after the mean. At the routed mean of 303.8 ps (run 19, layout B) the
+cap leaves 46.2 ps, and the latest sink uses 25.1 of them.
 
 Hold exposure at FF
 ===================
@@ -227,10 +227,12 @@ end took about 240 ps however it was buffered, since the spine itself reached
 three quarters of the core width only at 184 ps. The flow therefore aims the
 register tree at 295 ps after the tree, which came to 307.2 ps once routed in
 run 12, 298.3 ps in run 13 and, with the far leg of the spine on the test
-clock mux, 300.8 ps in run 17. The register mean moves from the plan's 290 ps
-to about 300 ps, within the limits: in run 17 the latest sink is 324.8 ps
-against 350 ps, and the port registers lie from 281.1 to 324.8 ps against 250
-to 330 ps, 5.2 ps inside the window. The register files' clocks ran as follows on the layout of run 12,
+clock mux, 300.8 ps in run 17 and 298.8 ps on layout A of run 19. The
+register mean moves from the plan's 290 ps to about 300 ps, within the limits:
+on layout A the latest sink is 320.9 ps against 350 ps, and the port registers
+lie from 263.8 to 319.0 ps against 250 to 330 ps, 11.0 ps inside the window.
+On layout B, whose tree had no room for the root delay buffer, the mean is
+303.8 ps and the latest port register 1.2 ps inside the window. The register files' clocks ran as follows on the layout of run 12,
 where each register file had a copy of its gate; in run 13 one ICGx8DC, placed
 midway between the two register files of its reorder buffer, drives both clock
 pins, which put 44.6 ps of slew on them at TT (25.0 ps with the copies, limit
@@ -297,14 +299,20 @@ and its mean as well.
 Balancing the register tree
 ===========================
 
-The tree builder holds the skew of the register tree within 25 ps. With a
-bound of 40 ps, the placement of the tracker's two-lane allocation gave a tree
+The tree builder holds the skew of the register tree within 25 ps. The bound
+also shapes the upper levels, and the flow works best with a tree well before
+its aim of 295 ps, so that a delay buffer stands between the test clock mux and
+the root. With a bound of 40 ps, the placement of commit d07e0e4 gave a tree
 whose second and third levels hung eight to eleven branches on a buffer (55 to
 66 fF, 54 to 71 ps a level at SS), with the registers at a mean of 298 ps and
 36 ps of skew before any delay was added; routed, 484 port registers landed
 after 330 ps and head loop sinks up to 25 ps after the mean. With 25 ps the
-builder gave a mean of 277 ps and 24 ps of skew on the same placement. Even
-25 ps is more than the head loop and the port window allow. The late branches are those
+builder gave a mean of 277 ps on that placement, but 294 ps on the placement
+of commit f8d9189, so the mux drives the root there and the spine taps come
+about 8 ps later. On that placement 30 ps gave 266 ps, but its routed tree put
+head loop sinks 24 ps after the mean. The builder's tree thus changes much with
+small changes of the placement, and even 25 ps is more than the head loop and
+the port window allow. The late branches are those
 that reach the east edge of the core, and a stronger buffer does not bring
 them in, because their delay lies in the wires of the upper levels. Once the
 tree is built, the flow reshapes it in three steps, and the log of the clock
@@ -354,12 +362,16 @@ The realized figures come from the routed database with
 15 ps from its plan at SS or a sink exceeds a limit, and reports the same
 figures at FF. For each group it gives the earliest and the latest sink
 against plan, with their pins, and the number of sinks beyond 15 ps. The table
-gives the layout of the tracker's two-lane allocation (run 19), with the spine
+gives layout A of run 19 (commit 9007c8a, the RTL of d07e0e4), with the spine
 of two legs, the tree built with a skew bound of 25 ps, the late branches split
 on the third to the sixth level and the routed head loop step, which found no
 leaf to change. The whole sign-off of this layout, with its clocks check, has
-not yet been run. Plans are against the register mean of each corner, 298.8 ps
-at SS and 206.0 ps at FF.
+not been run. Plans are against the register mean of each corner, 298.8 ps at
+SS and 206.0 ps at FF. Layout B of run 19 (commit 1ef02b7, the current RTL), on
+the same flow, misses the plan at one pin: on a register mean of 303.8 ps its
+reorder read clocks lie from 6.9 ps early to 15.1 ps late, its other register
+files from 6.1 ps early to 12.4 ps late, its head loop from 9.8 ps early to 7.1
+ps late, and its port registers from 268.4 to 328.8 ps.
 
 .. list-table::
    :header-rows: 1

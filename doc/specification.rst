@@ -591,8 +591,8 @@ the modes.
 
 clk_mc enters at the west edge, and its test clock mux is the root of two
 trees. The register tree is built by the tree builder behind one delay buffer,
-which sets the mean insertion delay near 300 ps (300.8 ps routed in run 17, the
-layout signed off in run 18). A spine along the middle of the core, with a far leg that forks into two taps at
+which sets the mean insertion delay near 300 ps (303.8 ps routed on the
+current layout, run 19's layout B). A spine along the middle of the core, with a far leg that forks into two taps at
 0.85 of the core width, feeds the register files' clock gates on branches of
 their own, so that every macro clock pin arrives early by the offset of its
 group within 15 ps, as the Useful Skew Plan document gives. After routing, a

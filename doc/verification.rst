@@ -375,8 +375,40 @@ among the survivors.
      - 14 of 20
      - 3, all proved equivalent below (``hc_wpend.v:217``, ``:185``, ``:192``)
 
-The table gives the state of each survivor of run 03, and of the one that
-the test clock mux brought into the draw since.
+The check run on layout A of run 19 (the RTL of commit d07e0e4, whose tracker
+lets both lanes take an entry in one cycle) passed its bars with 26 of 30 and
+14 of 20. Beside the five above, under new numbers, it left alive three
+mutants of the new contention logic in ``hc_tracker.v`` and two of the holding
+register's turn in ``hc_req_xbar.v``, which the tracker's change moved out of
+reach of the earlier cases. The check has not been run on the current RTL; the
+``lanes`` cases added since were run against each of these mutants, applied
+by hand to a copy of the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Survivor on layout A
+     - State
+   * - 26, port 4's ``write_priority`` stuck at 0
+     - Caught by ``lane_turn`` (four of four trials), which also fails on
+       d07e0e4 itself.
+   * - 102, ``contended`` inverted in ``read_shared``; 106,
+       ``~second_free_seen`` inverted in ``contended``
+     - Caught by ``lane_last_entry``: both lanes take the same entry, and a B
+       carries the read's ID (106) or the run stops at its watchdog (102).
+   * - 4, the holding register's turn never changes
+     - Caught by the shared-channel case: a write behind a 13- to 16-beat read
+       took 13 and 14 cycles (bound 11).
+   * - 90, ``rcmd_ready`` stuck at 1 in the turn's update, so the turn also
+       changes while the holding register is busy
+     - Survives. In the bench the read lane's command register is empty
+       whenever the holding register is busy, so the turn changes only on a
+       load, as in the RTL. A case that keeps both lanes' commands for one
+       channel waiting behind a busy holding register is missing.
+
+The table below gives the state of each survivor of run 03, and of the one
+that the test clock mux brought into the draw since.
 
 .. list-table::
    :header-rows: 1
@@ -385,7 +417,8 @@ the test clock mux brought into the draw since.
    * - Survivor
      - State
    * - ``hc_tracker.v:147``, port 4's write priority stuck at 0
-     - Caught by the tracker case in ``ordering``.
+     - Caught by the tracker case in ``ordering`` until commit d07e0e4, and now
+       by ``lane_turn`` (survivor 26 above).
    * - ``hc_cfg_sync.v:104``, the staging copy loaded every cycle
      - Caught in ``apply`` by a second apply right after one that presetn cut short.
    * - ``hc_req_xbar.v:179``, bit 0 of ``winner - 8'd1`` stuck at 0, so port 0

@@ -181,3 +181,12 @@ sign-off timing.
      - 
      - passed, 141 windows
      - 29,355
+   * - ``r19_layout.rst``
+     - 9007c8a (layout A), 1ef02b7 (layout B)
+     - tracker's two-lane allocation and its turn; clock tree flow changes; layout A: every project check and the sign-off checks outside the timing audit (24 passed, PARTIAL); layout B misses the skew plan by 0.1 ps at one register-file pin
+     - +38.9 (A), +18.2 (B), sign-off
+     - 0
+     - +4.5 ps, 17,498 cells (A); +7.2 ps, 22,833 cells (B)
+     - 80 (A, before detailed routing)
+     - passed, 141 windows (A)
+     - 29,378 (A)

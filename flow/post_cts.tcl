@@ -524,7 +524,11 @@ proc hang_branch { gate tap repeater_pitch } {
 # Delay buffers are taken out while the pins are late and added ahead of the branch buffer
 # while they are early. There each costs about 18 ps, against 25 to 30 ps in front of the
 # gate's clock pin, which is still far more than the tolerance. The last one is therefore
-# given the threshold voltage, or taken out, that lands the pins nearest the target.
+# given the cell, or taken out, that lands the pins nearest the target. The small buffers
+# of three threshold voltages alone left steps of 20 ps: on commit f8d9189's tree, port
+# 5's reorder read gate landed 10 ps early without its delay buffer and 10 ps late with the
+# fastest of them, and routed 15.1 ps after its target. A stronger buffer drives the branch
+# buffer's input faster; with a BUFx12f the same pins landed 3.8 ps late.
 proc delay_driver { branch } {
   foreach iterm [[[$branch findITerm A] getNet] getITerms] {
     if { [$iterm isOutputSignal] && [string match macro_clock_delay* [[$iterm getInst] getName]] } {
@@ -559,7 +563,8 @@ proc tune_delay { gate pins target tolerance } {
   set delay [delay_driver $branch]
   if { $delay ne "" && abs($arrival - $target) > 1.0 } {
     set best [list [[$delay getMaster] getName] $arrival]
-    foreach cell {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_SL} {
+    foreach cell {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL
+                  BUFx6f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} {
       if { $cell eq [lindex $best 0] } {
         continue
       }

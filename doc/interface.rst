@@ -346,6 +346,13 @@ The read-data bound applies to a beat that is its port's oldest outstanding
 beat when the channel returns it. Commands of the other lane for the same
 channel that go ahead can add up to 3 cycles to a request bound.
 
+When both lanes of a port have commands for one channel, they take turns for
+it however long other ports keep the channel. With the channel's ingress
+queue empty, at most two reads of the port reach the channel after a write's
+last data beat (or after the port's previous write command, if that is later)
+and before the write's command. While the port holds back an AR, no two of its
+writes reach the channel in a row.
+
 .. list-table::
    :header-rows: 1
    :widths: 18 36 28 18

@@ -163,7 +163,15 @@ commas, which run one after another, and each test also runs alone.
        read of 1 to 16 beats of the same port to the same channel, from 2
        cycles before to 4 after the AW, where both must reach the channel
        within 11 cycles, the bound with the 3 cycles that the other lane's
-       commands may add (40 trials).
+       commands may add (40 trials). Last, in eight rounds, eight ports and
+       then three, five or seven ports each queue 32 one-beat reads for one
+       random channel, and two of them also queue 12 one-beat writes, so that
+       both lanes of a writing port wait behind its holding register for odd
+       and even numbers of cycles. Every port writes in two rounds. The lanes
+       must take turns. After a write's last beat, or after the port's
+       previous write command if that is later, at most two reads of the port
+       may reach the channel before the write's command, and no two writes of
+       a port may arrive in a row while its AR is held back.
    * - ``+test=long``
      - 256-beat bursts with slow masters, and read tags across the slot wrap.
    * - ``+test=return``

@@ -572,6 +572,16 @@ module hc_tb;
   int share_count [8];
   bit [2:0] share_order [$];
 
+  // Commands and last write beats on one channel, for the turn between the lanes
+  typedef enum int {TURN_DATA, TURN_READ, TURN_WRITE} hc_turn_kind;
+  typedef struct {
+    int cycle;
+    int port;
+    hc_turn_kind kind;
+  } hc_turn_event;
+  int turn_channel = -1;
+  hc_turn_event turn_events [$];
+
   // Response stability
   bit r_waiting [8];
   bit [5:0] r_id [8];
@@ -630,8 +640,21 @@ module hc_tb;
       share_count[ch_cmd_tag[share_channel][9:7]]++;
       share_order.push_back(ch_cmd_tag[share_channel][9:7]);
     end
+    if (turn_channel >= 0)
+      watch_turns();
     if (cycle >= window_start && cycle < window_end)
       count_window();
+  endfunction
+
+  // Record a last write beat ahead of a command in the same cycle, because a write command
+  // can reach the pins together with its own last beat
+  function automatic void watch_turns();
+    int c;
+    c = turn_channel;
+    if (ch_wvalid[c] === 1'b1 && ch_wlast[c] === 1'b1)
+      turn_events.push_back('{cycle, ch_wtag[c][9:7], TURN_DATA});
+    if (ch_cmd_valid[c] === 1'b1)
+      turn_events.push_back('{cycle, ch_cmd_tag[c][9:7], ch_cmd_write[c] ? TURN_WRITE : TURN_READ});
   endfunction
 
   function automatic void reset_step();
@@ -2339,6 +2362,139 @@ module hc_tb;
       worst_read = lane_latency(read);
   endtask
 
+  // In each round, several ports queue one-piece reads for channel c, and two of them also queue
+  // one-piece writes 20 cycles later. Both lanes of a writing port then wait behind its holding
+  // register for c while the other ports take the channel, for an odd or even number of cycles.
+  // The lanes must take turns (Specification, Units), as with the 3 cycles that the other lane
+  // may add to a request bound (Interface, Latency and throughput). Once a write's last beat has
+  // gone out, or the port's previous write command if that is later, at most two reads of the
+  // port reach c before its command: one already on its way and one that had the turn. While
+  // the port's AR is held back, its read lane has a command at every turn, so no two of its
+  // writes may reach c in a row.
+  localparam int TURN_READS = 32;
+  localparam int TURN_WRITES = 12;
+  localparam int TURN_PASSES = 2;
+
+  task automatic lane_alternate(hc_map map, int port_count, int writer, inout int checked, inout int worst, inout int late);
+    int channel;
+    int when;
+    int round_worst;
+    int ports [$];
+    int held_from [8];
+    int last_read [8];
+    int first_write [8];
+    int data_out [8];
+    int reads_ahead [8];
+    bit previous_write [8];
+    hc_burst reads [$];
+    hc_burst writes [$];
+    channel = random.below(8);
+    for (int p = 0; p < 8; p++)
+      if (p != writer && p != (writer + 1) % 8)
+        ports.push_back(p);
+    while (ports.size() > port_count - 2)
+      ports.delete(random.below(ports.size()));
+    ports.push_front((writer + 1) % 8);
+    ports.push_front(writer);
+
+    // queue the reads, then the writes once the reads fill their lanes
+    // Every command is of one beat, so the controller takes one a cycle and the ingress queue
+    // stays empty. A read that waited in the queue could reach the pins after a later write.
+    turn_events.delete();
+    turn_channel = channel;
+    when = cycle + 2;
+    foreach (ports[i]) begin
+      bit [39:0] page;
+      page = page_on(map, channel, ports[i]);
+      for (int k = 0; k < TURN_READS; k++) begin
+        hc_burst read;
+        read = make_burst(0, ports[i], 40 + k % 4, page + 64 * k, 1);
+        read.issue_cycle = when;
+        send(read);
+        reads.push_back(read);
+      end
+      for (int k = 0; k < TURN_WRITES && i < 2; k++) begin
+        hc_burst write;
+        write = make_burst(1, ports[i], 48 + k % 4, page + 2048 + 64 * k, 1);
+        write.issue_cycle = when + 20;
+        send(write);
+        writes.push_back(write);
+      end
+    end
+    wait_idle(4000);
+    turn_channel = -1;
+    foreach (reads[k])
+      if (reads[k].pieces[0].channel != channel)
+        model.fail("bench", $sformatf("%s went to channel %0d, not %0d", reads[k].text(), reads[k].pieces[0].channel, channel));
+    foreach (writes[k])
+      if (writes[k].pieces[0].channel != channel)
+        model.fail("bench", $sformatf("%s went to channel %0d, not %0d", writes[k].text(), writes[k].pieces[0].channel, channel));
+
+    // find when each port's AR was first held back and when its last read went in
+    foreach (ports[i]) begin
+      held_from[ports[i]] = -1;
+      first_write[ports[i]] = 1 << 30;
+      data_out[ports[i]] = 0;
+      reads_ahead[ports[i]] = 0;
+      previous_write[ports[i]] = 0;
+    end
+    foreach (reads[k]) begin
+      int port;
+      int presented;
+      port = reads[k].port;
+      presented = reads[k].issue_cycle;
+      if (k > 0 && reads[k - 1].port == port && reads[k - 1].accept_cycle >= presented)
+        presented = reads[k - 1].accept_cycle + 1;
+      if (held_from[port] < 0 && reads[k].accept_cycle > presented)
+        held_from[port] = presented;
+      last_read[port] = reads[k].accept_cycle;
+    end
+    foreach (writes[k])
+      if (writes[k].accept_cycle < first_write[writes[k].port])
+        first_write[writes[k].port] = writes[k].accept_cycle;
+    for (int i = 0; i < 2; i++)
+      if (held_from[ports[i]] < 0 || held_from[ports[i]] >= first_write[ports[i]])
+        model.fail("bench", $sformatf("port %0d took its first AW in cycle %0d before it held back an AR", ports[i], first_write[ports[i]]));
+
+    // walk the channel's commands and last write beats in order
+    round_worst = 0;
+    foreach (turn_events[i]) begin
+      hc_turn_event seen;
+      seen = turn_events[i];
+      case (seen.kind)
+        TURN_DATA:
+          data_out[seen.port]++;
+        TURN_READ: begin
+          if (data_out[seen.port] > 0)
+            reads_ahead[seen.port]++;
+          if (reads_ahead[seen.port] > round_worst)
+            round_worst = reads_ahead[seen.port];
+          if (reads_ahead[seen.port] == TURN_PASSES + 1) begin
+            model.fail("lane_alternate", $sformatf("port %0d: %0d reads reached channel %0d by cycle %0d while a write whose data had gone out waited",
+                                                   seen.port, reads_ahead[seen.port], channel, seen.cycle));
+            late++;
+          end
+          previous_write[seen.port] = 0;
+        end
+        TURN_WRITE: begin
+          checked++;
+          data_out[seen.port]--;
+          reads_ahead[seen.port] = 0;
+          if (previous_write[seen.port] && seen.cycle < last_read[seen.port]) begin
+            model.fail("lane_alternate", $sformatf("port %0d: two writes reached channel %0d in a row in cycle %0d while its AR was held back until cycle %0d",
+                                                   seen.port, channel, seen.cycle, last_read[seen.port]));
+            late++;
+          end
+          previous_write[seen.port] = 1;
+        end
+      endcase
+    end
+    if (round_worst > worst)
+      worst = round_worst;
+    $display("[%0d] lanes: ports %0d and %0d wrote to channel %0d among %0d ports, each write behind up to %0d reads of its port after its data",
+             cycle, ports[0], ports[1], channel, ports.size(), round_worst);
+  endtask
+
   task automatic test_lanes();
     hc_map map;
     int worst [3];
@@ -2422,6 +2578,21 @@ module hc_tb;
         lane_same_channel(map, worst_write, worst_read, shared_late);
       $display("[%0d] lanes: on a shared channel writes took up to %0d cycles and reads up to %0d, over %0d in %0d of 40 trials",
                cycle, worst_write, worst_read, SHARED_LIMIT, shared_late);
+    end
+
+    $display("[%0d] lanes: reads of several ports and writes of two of them to one channel, both lanes waiting behind a holding register", cycle);
+    begin
+      int checked;
+      int worst_passes;
+      int turn_late;
+      checked = 0;
+      worst_passes = 0;
+      turn_late = 0;
+      // each pair of ports writes once among all eight and once among an odd number of ports
+      for (int round = 0; round < 8; round++)
+        lane_alternate(map, round < 4 ? 8 : 3 + 2 * (round % 3), 2 * round % 8, checked, worst_passes, turn_late);
+      $display("[%0d] lanes: %0d writes waited behind up to %0d reads of their port after their data, over %0d or out of turn in %0d cases",
+               cycle, checked, worst_passes, TURN_PASSES, turn_late);
     end
   endtask
 

@@ -410,10 +410,12 @@ by hand to a copy of the RTL.
        took 13 and 14 cycles (bound 11).
    * - 90, ``rcmd_ready`` stuck at 1 in the turn's update, so the turn also
        changes while the holding register is busy
-     - Survives. In the bench the read lane's command register is empty
-       whenever the holding register is busy, so the turn changes only on a
-       load, as in the RTL. A case that keeps both lanes' commands for one
-       channel waiting behind a busy holding register is missing.
+     - Caught by ``lane_alternate``, in the simulator and in the bench's own
+       build: port 6 sends two writes in a row while its AR is held back, or
+       up to 28 reads ahead of a write whose data has gone out (bound 2).
+       The same mutant on each other port fails the case too. The earlier
+       cases kept the read lane's command register empty whenever the
+       holding register was busy.
 
 The table below gives the state of each survivor of run 03, and of the one
 that the test clock mux brought into the draw since.

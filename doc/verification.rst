@@ -388,9 +388,11 @@ lets both lanes take an entry in one cycle) passed its bars with 26 of 30 and
 14 of 20. Beside the five above, under new numbers, it left alive three
 mutants of the new contention logic in ``hc_tracker.v`` and two of the holding
 register's turn in ``hc_req_xbar.v``, which the tracker's change moved out of
-reach of the earlier cases. The check has not been run on the current RTL; the
-``lanes`` cases added since were run against each of these mutants, applied
-by hand to a copy of the RTL.
+reach of the earlier cases. On the current RTL, the check in run 20's whole
+sign-off (the bench of commit c3b68d7) passed with 27 of 30 and 16 of 20 and
+left 4 and 90 alive beside the five above. Run alone on commit b5df8f4, whose
+bench adds ``lane_alternate``, the same draw gave 28 of 30 and 17 of 20, as in
+the table above, with the same five survivors.
 
 .. list-table::
    :header-rows: 1
@@ -406,12 +408,14 @@ by hand to a copy of the RTL.
      - Caught by ``lane_last_entry``: both lanes take the same entry, and a B
        carries the read's ID (106) or the run stops at its watchdog (102).
    * - 4, the holding register's turn never changes
-     - Caught by the shared-channel case: a write behind a 13- to 16-beat read
-       took 13 and 14 cycles (bound 11).
+     - Caught by ``lane_alternate`` in the check on commit b5df8f4. The
+       shared-channel case catches it in the simulator (a write behind a 13- to
+       16-beat read took 13 and 14 cycles, bound 11), but it missed it in run
+       20's check, whose build draws other random trials.
    * - 90, ``rcmd_ready`` stuck at 1 in the turn's update, so the turn also
        changes while the holding register is busy
-     - Caught by ``lane_alternate``, in the simulator and in the bench's own
-       build: port 6 sends two writes in a row while its AR is held back, or
+     - Caught by ``lane_alternate`` in the check on commit b5df8f4, in the
+       simulator and in the bench's own build: port 6 sends two writes in a row while its AR is held back, or
        up to 28 reads ahead of a write whose data has gone out (bound 2).
        The same mutant on each other port fails the case too. The earlier
        cases kept the read lane's command register empty whenever the

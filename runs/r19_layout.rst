@@ -1,6 +1,6 @@
-======================================================
+========================================================
 Run 19: the layouts of the tracker's two-lane allocation
-======================================================
+========================================================
 
 Run 19 lays out the RTL of commit d07e0e4, whose tracker lets a port's read and
 write lanes take a new tracker entry in the same cycle, so that a write whose

@@ -21,14 +21,13 @@ So did run 15, the whole sign-off run of commit 63d9576
 (``runs/r15_signoff.rst``), whose merged GDS differs from the view of record
 only in the dates of its headers.
 
-The RTL and the clock tree have changed since (runs 17 and 19,
-``runs/r17_signoff.rst`` and ``runs/r19_layout.rst``), so the views of the
-current layout differ from those of run 13. On layout A of run 19 (commit
-9007c8a) ``make handoff`` passed, with both timing models' checks passing,
-every judged figure within 5 ps of the routed design (on run 17's layout,
-signed off in run 18, within 0.5 ps at SS and 0.3 ps at FF). The views of the
-current layout, layout B, have not been built. The other figures below were
-not taken again on these layouts.
+The RTL and the clock tree have changed since (runs 17 to 20), so the views
+of the current layout differ from those of run 13. On the current layout (run
+20, commit c3b68d7, ``runs/r20_signoff.rst``) ``make handoff`` passed beside
+the whole sign-off, with both timing models' checks passing, every judged
+figure within 5 ps of the routed design (on run 17's layout, signed off in run
+18, within 0.5 ps at SS and 0.3 ps at FF). The other figures below were not
+taken again on these layouts.
 
 Hand-off views
 ==============
@@ -377,11 +376,9 @@ for functional operation. The chain lengths come with the netlist.
 Open items
 ==========
 
-* The current layout (run 19's layout B, ``runs/r19_layout.rst``) misses the
-  skew plan at one register-file clock pin by 0.1 ps, and its whole sign-off
-  has not been run, so it is not signed off; the layout before the tracker's
-  changes passed the whole sign-off (run 18, ``runs/r18_signoff.rst``,
-  SIGNOFF PASS). No
+* The current layout (run 20, ``runs/r20_signoff.rst``) passed every check of
+  the sign-off command outside its timing audit, and the audit had not ended
+  when this was written, so it is not yet signed off. No
   release run has been made since release 1.0's, run 14
   (``runs/r14_release.rst``), which failed on the four checks of the timing
   audit. The README gives the state of each check.

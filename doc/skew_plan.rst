@@ -127,8 +127,8 @@ Insertion headroom
 The 350 ps cap leaves 60 ps above the 290 ps mean. The early groups sit at
 230 and 250 ps, well inside it. The port registers can spread by 40 ps on
 either side of the mean. A core register at the 0 offset may arrive at most
-60 ps after the mean. At the routed mean of 303.8 ps (run 19, layout B) the
-cap leaves 46.2 ps, and the latest sink uses 25.1 of them.
+60 ps after the mean. At the routed mean of 306.3 ps (run 20) the cap leaves
+43.7 ps, and the latest sink uses 23.8 of them.
 
 Hold exposure at FF
 ===================
@@ -231,8 +231,9 @@ clock mux, 300.8 ps in run 17 and 298.8 ps on layout A of run 19. The
 register mean moves from the plan's 290 ps to about 300 ps, within the limits:
 on layout A the latest sink is 320.9 ps against 350 ps, and the port registers
 lie from 263.8 to 319.0 ps against 250 to 330 ps, 11.0 ps inside the window.
-On layout B, whose tree had no room for the root delay buffer, the mean is
-303.8 ps and the latest port register 1.2 ps inside the window. The register files' clocks ran as follows on the layout of run 12,
+On the current layout (run 20), whose tree had no room for the root delay
+buffer, the mean is 306.3 ps and the latest port register 1.3 ps inside the
+window. The register files' clocks ran as follows on the layout of run 12,
 where each register file had a copy of its gate; in run 13 one ICGx8DC, placed
 midway between the two register files of its reorder buffer, drives both clock
 pins, which put 44.6 ps of slew on them at TT (25.0 ps with the copies, limit
@@ -287,8 +288,11 @@ to save a stage.
 Each gate is hung from every tap in turn and keeps the nearest one that
 reaches its target, or the earliest where none does. Delay buffers ahead of
 its branch buffer then add what is left, and the last of them is given the
-threshold voltage, or is taken out, whichever lands the macro pins nearest the
-target. The targets count from the register mean measured once the spine is
+cell, or is taken out, whichever lands the macro pins nearest the target. The
+cells are a BUFx2 of each threshold voltage and an SLVT BUFx4f, BUFx6f or
+BUFx12f. The BUFx2 alone steps about 20 ps, five times the tolerance of 4 ps,
+and the stronger buffers, which drive the branch buffer's input faster, fill
+the step. The targets count from the register mean measured once the spine is
 laid, because the spine loads the mux. Repair and legal placement then move
 the pins by up to 11 ps, so after repair every pin is measured again and its
 delay is trimmed. Every macro pin, the east quarter included, is thus aimed at
@@ -362,16 +366,13 @@ The realized figures come from the routed database with
 15 ps from its plan at SS or a sink exceeds a limit, and reports the same
 figures at FF. For each group it gives the earliest and the latest sink
 against plan, with their pins, and the number of sinks beyond 15 ps. The table
-gives layout A of run 19 (commit 9007c8a, the RTL of d07e0e4), with the spine
-of two legs, the tree built with a skew bound of 25 ps, the late branches split
-on the third to the sixth level and the routed head loop step, which found no
-leaf to change. The whole sign-off of this layout, with its clocks check, has
-not been run. Plans are against the register mean of each corner, 298.8 ps at
-SS and 206.0 ps at FF. Layout B of run 19 (commit 1ef02b7, the current RTL), on
-the same flow, misses the plan at one pin: on a register mean of 303.8 ps its
-reorder read clocks lie from 6.9 ps early to 15.1 ps late, its other register
-files from 6.1 ps early to 12.4 ps late, its head loop from 9.8 ps early to 7.1
-ps late, and its port registers from 268.4 to 328.8 ps.
+gives the current layout, run 20 (commit c3b68d7), with the spine of two legs,
+the tree built with a skew bound of 25 ps, the late branches split on the third
+to the sixth level, the last macro delay buffer chosen among seven cells and the
+routed head loop step, which found no leaf to change. Plans are against the
+register mean of each corner, 306.3 ps at SS and 215.4 ps at FF. The layout of
+the same RTL on the flow before commit c3b68d7 (run 19, layout B) missed the
+plan at one pin, port 5's reorder read clock, 15.1 ps late.
 
 .. list-table::
    :header-rows: 1
@@ -383,40 +384,40 @@ ps late, and its port registers from 268.4 to 328.8 ps.
      - Against plan at SS
      - Against plan at FF
    * - Reorder read clock
-     - 238.8 ps
-     - 237.4 to 250.3 ps
-     - -1.4 to +11.5 ps, met
-     - -3.7 to +28.5 ps
+     - 246.3 ps
+     - 240.6 to 255.4 ps
+     - -5.7 to +9.1 ps, met
+     - -11.0 to +22.9 ps
    * - Reorder write clock
-     - 258.8 ps
-     - 253.5 to 270.1 ps
-     - -5.3 to +11.3 ps, met
-     - -13.5 to +19.1 ps
+     - 266.3 ps
+     - 259.0 to 267.7 ps
+     - -7.3 to +1.4 ps, met
+     - -19.4 to +11.6 ps
    * - Queue read clock
-     - 238.8 ps
-     - 230.1 to 249.0 ps
-     - -8.7 to +10.2 ps, met
-     - -2.4 to +28.0 ps
+     - 246.3 ps
+     - 236.3 to 250.1 ps
+     - -10.0 to +3.8 ps, met
+     - -9.6 to +17.3 ps
    * - Queue write clock
-     - 258.8 ps
-     - 253.9 to 266.4 ps
-     - -4.9 to +7.6 ps, met
-     - -13.7 to +13.1 ps
+     - 266.3 ps
+     - 259.5 to 270.8 ps
+     - -6.8 to +4.5 ps, met
+     - -17.8 to +5.7 ps
    * - Reorder head loop, 1,080 sinks
-     - 298.8 ps
-     - 286.8 to 304.1 ps
-     - -12.0 to +5.3 ps, met
-     - -5.1 to +5.9 ps
+     - 306.3 ps
+     - 296.8 to 315.9 ps
+     - -9.5 to +9.6 ps, met
+     - -5.1 to +11.1 ps
    * - Port registers
      - 250 to 330 ps
-     - 263.8 to 319.0 ps
-     - -35.1 to +20.2 ps of the mean, met
-     - 178.8 to 220.9 ps
+     - 269.1 to 328.7 ps
+     - -37.2 to +22.5 ps of the mean, met
+     - 184.9 to 233.1 ps
    * - All sinks, maximum
      - at most 350 ps
-     - 320.9 ps
+     - 330.1 ps
      - met
-     - 220.9 ps
+     - 234.2 ps
 
 The layout of the command lanes (commit 16fcdfd, runs 17 and 18, whose whole
 sign-off passed with a clk_mc port skew of 23.7 ps at SS against 46.85 ps) had
@@ -429,8 +430,8 @@ lay from 18.5 ps early to 39.0 ps late and its reorder write clocks from 20.6
 ps early to 20.1 ps late.
 
 At FF every delay shrinks by about a third, and the offsets less so, so the
-read clocks still land about 45 ps early on their means there. The spread
-within a group is wider at FF, up to 28.5 ps after the plan scaled to FF,
+read clocks still land about 50 ps early on their means there. The spread
+within a group is wider at FF, up to 22.9 ps after the plan scaled to FF in run 20,
 because the delay buffers that place each macro at SS do not scale like the
 wires they stand in for. The limit applies at SS only, and the sign-off slack
 check at FF covers the paths at those pins. On the spine of one leg the

@@ -190,3 +190,12 @@ sign-off timing.
      - 80 (A, before detailed routing)
      - passed, 141 windows (A)
      - 29,378 (A)
+   * - ``r20_signoff.rst``
+     - c3b68d7
+     - layout of the current RTL with the macro delay buffer choice; whole sign-off, 23 checks outside the timing audit passed, the audit not ended when recorded
+     - +30.4, sign-off
+     - 0
+     - +7.5 ps, 22,474 cells
+     - 22 (before detailed routing)
+     - passed, 141 windows in each of three draws
+     - 30,090

@@ -1,6 +1,6 @@
-=====================================================================
-Run 20: the layout of the tracker's two-lane allocation, signed off
-=====================================================================
+==============================================================================
+Run 20: the layout of the tracker's two-lane allocation and its whole sign-off
+==============================================================================
 
 Run 20 lays out the current RTL (the tracker of commit f8d9189) with one
 change of the clock tree hook, commit c3b68d7, and runs the whole sign-off on
@@ -20,9 +20,9 @@ layout B's tree, port 5's reorder read gate landed 9.8 ps early without a delay
 buffer and 10 ps late with the fastest small one, so the hook kept it late
 (260.8 ps against 251.0 ps after repair), and it routed 15.1 ps after its plan.
 
-Read on the clock tree stage's database, the same delay buffer swapped
-through the buffers of the library put those pins at these times (target
-251.0 ps):
+Read on the clock tree stage's database with placement parasitics, the same
+delay buffer swapped through 18 buffers of the library put those pins at
+these times, among others (target 251.0 ps):
 
 .. code-block:: text
 

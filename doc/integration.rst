@@ -376,10 +376,9 @@ for functional operation. The chain lengths come with the netlist.
 Open items
 ==========
 
-* The current layout (run 20, ``runs/r20_signoff.rst``) passed every check of
-  the sign-off command outside its timing audit, and the audit had not ended
-  when this was written, so it is not yet signed off. No
-  release run has been made since release 1.0's, run 14
+* The current layout passed the whole sign-off (run 20,
+  ``runs/r20_signoff.rst``, SIGNOFF PASS). No release run has been made since
+  release 1.0's, run 14
   (``runs/r14_release.rst``), which failed on the four checks of the timing
   audit. The README gives the state of each check.
 * The timing models carry no arc for the functional mode's exceptions at the

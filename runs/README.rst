@@ -192,7 +192,7 @@ sign-off timing.
      - 29,378 (A)
    * - ``r20_signoff.rst``
      - c3b68d7
-     - layout of the current RTL with the macro delay buffer choice; whole sign-off, 23 checks outside the timing audit passed, the audit not ended when recorded
+     - layout of the current RTL with the macro delay buffer choice; whole sign-off, SIGNOFF PASS (28 passed), every project check passed
      - +30.4, sign-off
      - 0
      - +7.5 ps, 22,474 cells

@@ -9,6 +9,13 @@ it with ``make signoff SIGNOFF_ARGS=--record SIGNOFF_CORES=8``. Layout B of run
 the skew plan by 0.1 ps at one register-file clock pin. The layout of this run,
 layout C, meets the plan at every sink.
 
+Its verdict is SIGNOFF PASS: 28 checks passed, the four that share the timing
+audit among them, with five not applicable, and record wrote the run's figures
+to ``runs/signoff.csv`` without comparing them, as ``--record`` rules. Every
+project check beside the command passed, and ``make signoff`` ended with ``8
+passed, 0 failed`` and exit status 0. The layout of commit c3b68d7 is signed
+off.
+
 Cause and fix
 =============
 
@@ -171,10 +178,61 @@ The command's lines up to the audit, with the notes left out:
    PASS  routing      5 of 5 items passed, 4754 s
 
 The timing audit shared by clocks, sdc, constrained and exceptions started at
-10:42 (func) and 10:49 (shift) and had not ended when this record was written:
-both modes had finished their first pass (6,217 ports in func, 6,251 in shift),
-and the second passes traced about 34 and 39 ports a minute. Record runs after
-them.
+10:42 (func) and 10:49 (shift). Its first passes (6,217 ports in func, 6,251 in
+shift) ended near 13:40, slower than in run 18 because the rebuild, the
+mutation check and the drc draws ran beside them in the first two hours. The
+second passes traced 23 to 57 ports a minute on an otherwise idle machine. The
+verdict came at 16:09:16, 6 hours 5 minutes after the command started; the
+four audit checks ended 21,893 to 21,899 s into the command, and the func audit
+took about 327 minutes of its 480-minute time-out.
+
+.. code-block:: text
+
+   PASS  exceptions   3 of 3 items passed, 21893 s
+   PASS  clocks       13 of 13 items passed, 21895 s
+   PASS  constrained  19 of 19 items passed, 21896 s
+   PASS  sdc          22 of 22 items passed, 21899 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        2 of 2 items passed, 0 s
+           note: the design's goal.claimed (7.0) is not judged; this run gives 7.3
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       24 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS hagfish_chr: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The clocks check's items, from the run's ``report.json`` (pins shortened):
+
+.. code-block:: text
+
+   pass tree/func: 41629 clock pins
+   pass port_skew/func/SS/clk_mc: 0.03863 ns (at most 0.04685),
+        g_port[1]...g_beat[2].word[118] at 0.2704, mean 0.309; 0 of 16448 port registers over
+   pass port_skew/func/SS/pclk: 0.00065124 ns (at most 0.5); 0 of 138 over
+   pass slew/func/TT: 43.616 ps (at most 60), u_req_xbar.g_hold[29].command[5]; 0 of 41605 pins over
+   pass port_skew/func/TT/clk_mc, FF/clk_mc: 0.033545 and 0.031555 ns (at most 0.04685)
+   pass port_skew/func/TT/pclk, FF/pclk: 0.00056088 and 0.00065952 ns (at most 0.5)
+   pass tree/shift: 41629 clock pins
+   pass port_skew/shift/SS, TT, FF/scan_clk: 0.038563, 0.033389, 0.040296 ns (at most 0.5)
+   pass slew/shift/TT: 43.616 ps (at most 60)
+
+The command's port skew counts from the mean of its own set of 16,448 port
+registers, and its widest is now the earliest one, 38.6 ps before that mean,
+8.2 ps inside its limit (run 18: 23.7 ps). sdc, constrained and exceptions
+passed the same items as in run 18, the 21 exceptions each with a reason and a
+path.
+
+The record's figures that changed from run 18's (``runs/signoff.csv``):
+
+.. code-block:: text
+
+   figure                 run 18        run 20
+   bench_beats_per_cycle  7.16          7.3
+   bench_cycles           13692         13673
+   cell_area_um2          29355.6       30089.9
+   hold_slack_ns          0.008135      0.007524
+   setup_slack_ns         0.021111      0.030432
+   power_mw               197.731       200.931
+   synth_cells            140602        141993
+   wire_length_um         1.9849e+06    1.99991e+06
 
 The notes that bound what the checks judged: equiv and rtl compared only with
 scan_en = 0; rtl rests 44 of 131,201 compare points on 20,000 random cycles;
@@ -228,6 +286,9 @@ with 7.30 beats a cycle.
 What was not checked
 ====================
 
+* Nothing failed. record was not judged, as the run wrote the record
+  (``--record``); its figures are committed in ``runs/signoff.csv`` with this
+  record.
 * The scan shift path is compared by neither equivalence check (scan_en = 0
   only); the scan shift simulation of the final netlist stands in for it.
 * drc judged three draws of 141 windows, not the whole die.

@@ -1,8 +1,8 @@
 name,figure,value
-hagfish_chr,bench_beats_per_cycle,7.16
+hagfish_chr,bench_beats_per_cycle,7.3
 hagfish_chr,bench_contention_latency,5
 hagfish_chr,bench_contention_rival_latency,9
-hagfish_chr,bench_cycles,13692
+hagfish_chr,bench_cycles,13673
 hagfish_chr,bench_head_beat_latency,5
 hagfish_chr,bench_oldest_beat_latency,5
 hagfish_chr,bench_pass_limit_latency,6
@@ -10,16 +10,16 @@ hagfish_chr,bench_pass_limit_rival_wait,12
 hagfish_chr,bench_read_latency_w_held,5
 hagfish_chr,bench_return_spread,6
 hagfish_chr,bench_w_before_aw_latency,8
-hagfish_chr,cell_area_um2,29355.6
+hagfish_chr,cell_area_um2,30089.9
 hagfish_chr,core_area_um2,63625.7
 hagfish_chr,die_area_um2,65954.3
 hagfish_chr,excepted_endpoints,266
 hagfish_chr,exceptions,21
-hagfish_chr,hold_slack_ns,0.008135
+hagfish_chr,hold_slack_ns,0.007524
 hagfish_chr,max_delays_ns,0.937
 hagfish_chr,period_ns,0.937
-hagfish_chr,power_mw,197.731
-hagfish_chr,setup_slack_ns,0.021111
-hagfish_chr,synth_cells,140602
+hagfish_chr,power_mw,200.931
+hagfish_chr,setup_slack_ns,0.030432
+hagfish_chr,synth_cells,141993
 hagfish_chr,timed_endpoints,178791
-hagfish_chr,wire_length_um,1.9849e+06
+hagfish_chr,wire_length_um,1.99991e+06

@@ -159,7 +159,13 @@ commas, which run one after another, and each test also runs alone.
        its own ID; then, with the tracker full, two reads and two writes on new
        IDs waiting while held reads are let go one beat at a time, where the
        first read and the first write must take the first two freed entries,
-       one each (4 trials); then a one-piece write completed by its AW and a
+       one each (4 trials); then, with one shared tracker entry free and the
+       reserved entry of the probe's lane busy, a request of the other lane
+       on a new ID waiting at the tracker behind requests of its lane for a
+       frozen, full channel, so that it cannot be stamped, and a one-piece
+       request on a new ID to a quiet channel: a write with its AW at W beat
+       2, 3 or after the last (3 trials) and a read, twice on one port (2
+       trials), each within 8 cycles; then a one-piece write completed by its AW and a
        read of 1 to 16 beats of the same port to the same channel, from 2
        cycles before to 4 after the AW, where both must reach the channel
        within 11 cycles, the bound with the 3 cycles that the other lane's
@@ -218,6 +224,16 @@ commas, which run one after another, and each test also runs alone.
        partial strobes, unsupported bursts and controller errors, then the
        tracker case and more traffic. With an even seed a random map is
        applied first and the bursts are longer.
+
+The tracker cases of ``lanes`` are built for 16 tracked IDs, the block's
+setting. With ``TRACKED_IDS`` at 32 a port's reorder buffer holds at most 31
+read pieces, fewer than the entries that these cases fill with held reads: in
+a run of ``lanes`` with the parameter at 32, ``lane_turn`` and the read trials
+of the case with a request that cannot be stamped failed to reach their
+setting, and that case's write trials reached a different one, which the RTL
+before its last tracker change also passes. The read trials of that case pass
+on the RTL before that change too: there the read waited one cycle for the
+turn (6 cycles against 5), within its bound.
 
 All runs together must finish within 40 seconds, because sign-off repeats
 them for the netlists and the mutants. The design review tables name the

@@ -2319,6 +2319,138 @@ module hc_tb;
     wait_idle(2000);
   endtask
 
+  // Fill channel Z's ingress queue and holding registers from every port but p, as Z takes no command
+  task automatic lane_fill_channel(hc_map map, int port, int channel);
+    int taken;
+    int waiting;
+    controller[channel].freeze = 1;
+    taken = controller[channel].commands_taken;
+    for (int k = 0; k < 24; k++)
+      for (int other = 0; other < 8; other++)
+        if (other != port)
+          send(make_burst(0, other, k % 4, address_on(map, channel, other), 1));
+    wait_cycles(150);
+    waiting = 0;
+    for (int other = 0; other < 8; other++)
+      waiting += master[other].ar_queue.size() + (master[other].ar_current != null);
+    if (controller[channel].commands_taken - taken != controller[channel].command_depth || waiting == 0)
+      model.fail("bench", $sformatf("channel %0d took %0d commands with %0d reads still at the AXI ports, so it is not full",
+                                    channel, controller[channel].commands_taken - taken, waiting));
+  endtask
+
+  // Port p holds one free shared tracker entry, and the reserved entry of one lane is busy.
+  // Requests of the other lane wait for full channel Z and fill that lane's command registers
+  // (and, for writes, the pending write FIFO), and a request of that lane on a new ID waits
+  // behind them at the tracker, so it cannot be stamped. A one-piece request of the first lane
+  // on a new ID to quiet channel B then needs the free entry, and must reach B within the
+  // request bound (Interface, Latency and throughput). The shared entries are held by reads
+  // whose data channel X withholds. For a write probe (stalled_reads 1) the writes' entry is
+  // held by a write whose B the port withholds, and the AW completes its handshake with W beat
+  // aw_beat (after the last one when aw_beat is 4). For a read probe, by a read on X.
+  task automatic lane_stalled_lane(hc_map map, int port, bit stalled_reads, int aw_beat, inout int worst, inout int late, inout int trials);
+    int channels [$];
+    int x_channel;
+    int y_channel;
+    int z_channel;
+    int a_channel;
+    int b_channel;
+    int when;
+    string setting;
+    hc_burst holders [$];
+    hc_burst last_holder;
+    hc_burst spare_holder;
+    hc_burst stalled [$];
+    hc_burst waiter;
+    hc_burst probe;
+    for (int c = 0; c < 8; c++)
+      channels.push_back(c);
+    channels.shuffle();
+    x_channel = channels[0];
+    y_channel = channels[1];
+    z_channel = channels[2];
+    a_channel = channels[3];
+    b_channel = channels[4];
+
+    // reads hold every shared entry, the first on Y, and X and Y withhold their data
+    // The read on Y goes first, because the port returns read data in the order of its slots.
+    controller[x_channel].hold_reads = 1;
+    controller[y_channel].hold_reads = 1;
+    master[port].bready_low_until = 1 << 30;
+    last_holder = make_burst(0, port, model.tracked_ids - 1, page_on(map, y_channel, port), 1);
+    send(last_holder);
+    for (int k = 0; k < model.tracked_ids - 1; k++) begin
+      holders.push_back(make_burst(0, port, k, page_on(map, x_channel, port) + 64 * k, 1));
+      send(holders[k]);
+    end
+    while (holders[model.tracked_ids - 2].accept_cycle < 0)
+      @(posedge clk_mc);
+    wait_cycles(20);
+
+    // the reserved entry of the probe's lane, then free the shared entry of the read on Y
+    if (stalled_reads)
+      spare_holder = make_burst(1, port, 40, page_on(map, x_channel, port) + 2048, 1);
+    else
+      spare_holder = make_burst(0, port, 40, page_on(map, x_channel, port) + 2048, 1);
+    send(spare_holder);
+    while (spare_holder.accept_cycle < 0)
+      @(posedge clk_mc);
+    wait_cycles(30);
+    controller[y_channel].hold_reads = 0;
+    while (!last_holder.done())
+      @(posedge clk_mc);
+    wait_cycles(10);
+
+    // requests of the other lane for full Z on held IDs, then one on a new ID to A: three reads
+    // fill the read lane's registers, and seven writes also fill the pending write FIFO
+    lane_fill_channel(map, port, z_channel);
+    for (int k = 0; k < (stalled_reads ? 3 : 7); k++) begin
+      stalled.push_back(make_burst(!stalled_reads, port, k, page_on(map, z_channel, port) + 64 * k, 1));
+      send(stalled[k]);
+    end
+    wait_cycles(30);
+    waiter = make_burst(!stalled_reads, port, 50, page_on(map, a_channel, port), 1);
+    send(waiter);
+    wait_cycles(30);
+    if (lane_latency(waiter) >= 0)
+      model.fail("bench", $sformatf("%s reached channel %0d while the requests of its lane waited for full channel %0d",
+                                    waiter.text(), a_channel, z_channel));
+
+    // the probe on a new ID to quiet B
+    when = cycle + 3;
+    probe = make_burst(stalled_reads, port, 51, page_on(map, b_channel, port), 4);
+    if (stalled_reads) begin
+      probe.w_early = 1;
+      probe.aw_after_beats = aw_beat;
+      probe.w_issue_cycle = when;
+    end
+    probe.issue_cycle = when;
+    send(probe);
+    lane_wait(probe);
+    if (stalled_reads && (probe.w_cycle[0] != when || probe.accept_cycle != when + aw_beat))
+      model.fail("bench", $sformatf("%s took its AW handshake in cycle %0d with W from %0d, not %0d and %0d", probe.text(),
+                                    probe.accept_cycle, probe.w_cycle[0], when + aw_beat, when));
+    if (stalled_reads)
+      setting = $sformatf("after the handshake that completes it, with the AW at W beat %0d, one free shared tracker entry and a read on a new ID waiting behind two reads for full channel %0d",
+                          aw_beat, z_channel);
+    else
+      setting = $sformatf("after its AR, with one free shared tracker entry and a write on a new ID waiting behind two writes for full channel %0d",
+                          z_channel);
+    lane_check(probe, b_channel, setting, late);
+    if (lane_latency(probe) > worst)
+      worst = lane_latency(probe);
+    $display("[%0d] lanes: port %0d %s to channel %0d took %0d cycles at the last free shared entry, the other lane's new request waiting",
+             cycle, port, stalled_reads ? "write" : "read", b_channel, lane_latency(probe));
+
+    // let everything go and drain
+    controller[z_channel].freeze = 0;
+    controller[x_channel].hold_reads = 0;
+    master[port].bready_low_until = cycle;
+    wait_done(probe, 600, "stalled_lane_probe");
+    wait_done(waiter, 600, "stalled_lane_waiter");
+    wait_idle(4000);
+    trials++;
+  endtask
+
   // Port p's one-piece write to channel c completes with its AW, and a read of p for 1 to 16
   // beats on c comes from 2 cycles before to 4 cycles after it. The two lanes share p's holding
   // register for c, so read commands that go ahead can add up to 3 cycles to the write's bound
@@ -2564,6 +2696,29 @@ module hc_tb;
       for (int trial = 0; trial < 4; trial++)
         lane_turn(map, turn_late);
       $display("[%0d] lanes: the lanes took the freed entries in turn in %0d of 4 trials", cycle, 4 - turn_late);
+    end
+
+    $display("[%0d] lanes: a request on a new ID at the last free shared entry while the other lane's new request cannot be stamped", cycle);
+    begin
+      int worst_write;
+      int worst_read;
+      int stalled_late;
+      int trials;
+      worst_write = 0;
+      worst_read = 0;
+      stalled_late = 0;
+      trials = 0;
+      for (int aw_beat = 2; aw_beat <= 4; aw_beat++)
+        lane_stalled_lane(map, random.below(8), 1, aw_beat, worst_write, stalled_late, trials);
+      // twice on one port, so that the read meets the port's turn both ways
+      begin
+        int port;
+        port = random.below(8);
+        for (int repeat_trial = 0; repeat_trial < 2; repeat_trial++)
+          lane_stalled_lane(map, port, 0, 0, worst_read, stalled_late, trials);
+      end
+      $display("[%0d] lanes: beside a new request that cannot be stamped, writes took up to %0d cycles and reads up to %0d, over %0d in %0d of %0d trials",
+               cycle, worst_write, worst_read, LANE_LIMIT, stalled_late, trials);
     end
 
     $display("[%0d] lanes: a write and a read of one port to one channel, sharing its holding register", cycle);

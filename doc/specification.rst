@@ -89,7 +89,9 @@ Units
        outstanding read and write bursts. The reserved entries count their
        own direction only. Both lanes can take a new entry in the same
        cycle; when only one shared entry is free, the lanes take turns for
-       it and the other lane takes its reserved entry.
+       it and the other lane takes its reserved entry. A new burst holds
+       back the other lane's entry, turn or early data request only in a
+       cycle in which it is stamped.
    * - ``hc_wtable``
      - 8
      - 32 write pieces allocated in order, with the done bit, the worst

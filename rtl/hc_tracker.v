@@ -121,14 +121,17 @@ module hc_tracker #(
 
     // Both lanes may take a new entry in one cycle. Two new bursts of one ID share the read's
     // entry; a write takes the lowest free entry whenever its ID is the read lane's, which
-    // needs no wait for the hit logic. When both want the one free shared entry, the lane
-    // with the turn takes it and the other takes its spare, or waits while its spare is
-    // busy. The turn changes at each such meeting and only then, not while both wait with
-    // no shared entry free, so the lanes take the last entries in turn. A write whose data
-    // request went out a cycle early has the turn, because its grant may already be on its
-    // way.
+    // needs no wait for the hit logic. A new burst counts against the other lane only in a
+    // cycle in which it is stamped if it gets an entry. When both such bursts want the one
+    // free shared entry, the lane with the turn takes it and the other takes its spare, or
+    // waits while its spare is busy. The turn changes at each such meeting and only then,
+    // not while both wait with no shared entry free, so the lanes take the last entries in
+    // turn. A write whose data request went out a cycle early has the turn, because its
+    // grant may already be on its way.
     wire read_new;
     wire write_new;
+    wire read_takes;
+    wire write_takes;
     wire conflict;
     wire same_id;
     wire contended;
@@ -145,7 +148,9 @@ module hc_tracker #(
 
     assign read_new = read_valid & read_first & ~read_hit;
     assign write_new = write_valid & write_first & ~write_hit;
-    assign conflict = read_new & write_new;
+    assign read_takes = read_new & read_space & (read_error | read_go);
+    assign write_takes = write_new & write_table_space & write_pending_space;
+    assign conflict = read_takes & write_takes;
     assign same_id = (read_id == write_id);
     assign contended = conflict & ~same_id & free_seen & ~second_free_seen;
     assign write_turn = write_priority | write_promised;
@@ -160,7 +165,7 @@ module hc_tracker #(
     assign write_entry_ok = ~write_new | write_can_allocate;
 
     // Promise a write entry for the next cycle only if one is left after a read takes one now
-    assign write_room = ~entry_valid[WRITE_SPARE] | second_free_seen | (free_seen & ~read_new);
+    assign write_room = ~entry_valid[WRITE_SPARE] | second_free_seen | (free_seen & ~read_takes);
 
     always @(posedge clk) begin
         if (!rst_n) begin

@@ -348,9 +348,9 @@ channel that go ahead can add up to 3 cycles to a request bound.
 
 When both lanes of a port have commands for one channel, they take turns for
 it however long other ports keep the channel. With the channel's ingress
-queue empty, at most two reads of the port reach the channel after a write's
-last data beat (or after the port's previous write command, if that is later)
-and before the write's command. While the port holds back an AR, no two of its
+queue empty, at most five reads of the port reach the channel after the
+handshake that completes a write's piece (or after the port's previous write
+command, if that is later) and before that piece's command. While the port holds back an AR, no two of its
 writes reach the channel in a row.
 
 .. list-table::

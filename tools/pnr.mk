@@ -35,7 +35,10 @@ PNR_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # mean of 298.5 ps and 25 ps gave 276.8 ps. On that of commit f8d9189, 25 ps gave 293.8 ps,
 # with no room for the buffer, and 30 ps gave 266.3 ps, but its routed tree put head loop
 # sinks 24 ps and port registers 3 ps beyond their limits, where 25 ps came within 0.1 ps.
-PNR_CTS_ARGS = -max_skew 25 -useful_skew 0 -max_slew 60 -clone_clock_gates
+# On that of commit dfb248f, 20 and 25 ps gave a tree 351 to 387 ps long with 11 levels,
+# whose routed port registers came 44 ps after their window; 29 ps and more gave 305 to 340
+# ps, with one east branch 35 ps after the mean; 26 to 28 ps gave 313 to 337 ps.
+PNR_CTS_ARGS = -max_skew 27 -useful_skew 0 -max_slew 60 -clone_clock_gates
 
 # The builder's options are an input of the clock tree stage: a file holds them, written
 # again only when they change, so that its content stamp redoes the stage

@@ -127,8 +127,8 @@ Insertion headroom
 The 350 ps cap leaves 60 ps above the 290 ps mean. The early groups sit at
 230 and 250 ps, well inside it. The port registers can spread by 40 ps on
 either side of the mean. A core register at the 0 offset may arrive at most
-60 ps after the mean. At the routed mean of 306.3 ps (run 20) the cap leaves
-43.7 ps, and the latest sink uses 23.8 of them.
+60 ps after the mean. At the routed mean of 299.1 ps (run 21) the cap leaves
+50.9 ps, and the latest sink uses 19.4 of them.
 
 Hold exposure at FF
 ===================
@@ -231,9 +231,8 @@ clock mux, 300.8 ps in run 17 and 298.8 ps on layout A of run 19. The
 register mean moves from the plan's 290 ps to about 300 ps, within the limits:
 on layout A the latest sink is 320.9 ps against 350 ps, and the port registers
 lie from 263.8 to 319.0 ps against 250 to 330 ps, 11.0 ps inside the window.
-On the current layout (run 20), whose tree had no room for the root delay
-buffer, the mean is 306.3 ps and the latest port register 1.3 ps inside the
-window. The register files' clocks ran as follows on the layout of run 12,
+On the current layout (run 21), whose tree needed no root delay buffer, the
+mean is 299.1 ps and the latest port register 14.3 ps inside the window. The register files' clocks ran as follows on the layout of run 12,
 where each register file had a copy of its gate; in run 13 one ICGx8DC, placed
 midway between the two register files of its reorder buffer, drives both clock
 pins, which put 44.6 ps of slew on them at TT (25.0 ps with the copies, limit
@@ -303,7 +302,7 @@ and its mean as well.
 Balancing the register tree
 ===========================
 
-The tree builder holds the skew of the register tree within 25 ps. The bound
+The tree builder holds the skew of the register tree within 27 ps. The bound
 also shapes the upper levels, and the flow works best with a tree well before
 its aim of 295 ps, so that a delay buffer stands between the test clock mux and
 the root. With a bound of 40 ps, the placement of commit d07e0e4 gave a tree
@@ -314,9 +313,12 @@ after 330 ps and head loop sinks up to 25 ps after the mean. With 25 ps the
 builder gave a mean of 277 ps on that placement, but 294 ps on the placement
 of commit f8d9189, so the mux drives the root there and the spine taps come
 about 8 ps later. On that placement 30 ps gave 266 ps, but its routed tree put
-head loop sinks 24 ps after the mean. The builder's tree thus changes much with
-small changes of the placement, and even 25 ps is more than the head loop and
-the port window allow. The late branches are those
+head loop sinks 24 ps after the mean. On the placement of commit dfb248f, 20
+and 25 ps gave a tree of 11 levels whose registers came to 353 ps after the
+hook, 29 ps and more one with an east branch 35 ps after the mean, and 26 to 28
+ps one tree at 304 ps with the head loop within 9 ps. The builder's tree thus
+changes much with small changes of the placement, and a bound near 25 ps is
+already more than the head loop and the port window allow. The late branches are those
 that reach the east edge of the core, and a stronger buffer does not bring
 them in, because their delay lies in the wires of the upper levels. Once the
 tree is built, the flow reshapes it in three steps, and the log of the clock
@@ -366,13 +368,15 @@ The realized figures come from the routed database with
 15 ps from its plan at SS or a sink exceeds a limit, and reports the same
 figures at FF. For each group it gives the earliest and the latest sink
 against plan, with their pins, and the number of sinks beyond 15 ps. The table
-gives the current layout, run 20 (commit c3b68d7), with the spine of two legs,
-the tree built with a skew bound of 25 ps, the late branches split on the third
-to the sixth level, the last macro delay buffer chosen among seven cells and the
-routed head loop step, which found no leaf to change. Plans are against the
-register mean of each corner, 306.3 ps at SS and 215.4 ps at FF. The layout of
-the same RTL on the flow before commit c3b68d7 (run 19, layout B) missed the
-plan at one pin, port 5's reorder read clock, 15.1 ps late.
+gives the current layout, run 21 (commit bc634e3), with the spine of two legs,
+the tree built with a skew bound of 27 ps, on which the hook found no upper
+branch to split and no head loop leaf to trim, and the last macro delay buffer
+chosen among seven cells. Plans are against the register mean of each corner,
+299.1 ps at SS and 208.6 ps at FF. On the same placement the bound of 25 ps made
+a deeper tree whose port registers came up to 43.5 ps after their window. The
+layout of the RTL before commit dfb248f (run 20, layout C) met the plan with its
+reorder read clocks from 5.7 ps early to 9.1 ps late, its head loop within 9.6
+ps and its port registers from 269.1 to 328.7 ps on a mean of 306.3 ps.
 
 .. list-table::
    :header-rows: 1
@@ -384,40 +388,40 @@ plan at one pin, port 5's reorder read clock, 15.1 ps late.
      - Against plan at SS
      - Against plan at FF
    * - Reorder read clock
-     - 246.3 ps
-     - 240.6 to 255.4 ps
-     - -5.7 to +9.1 ps, met
-     - -11.0 to +22.9 ps
+     - 239.1 ps
+     - 234.2 to 251.4 ps
+     - -4.9 to +12.3 ps, met
+     - -7.4 to +27.8 ps
    * - Reorder write clock
-     - 266.3 ps
-     - 259.0 to 267.7 ps
-     - -7.3 to +1.4 ps, met
-     - -19.4 to +11.6 ps
+     - 259.1 ps
+     - 256.6 to 263.7 ps
+     - -2.5 to +4.6 ps, met
+     - -15.4 to +18.0 ps
    * - Queue read clock
-     - 246.3 ps
-     - 236.3 to 250.1 ps
-     - -10.0 to +3.8 ps, met
-     - -9.6 to +17.3 ps
+     - 239.1 ps
+     - 233.2 to 247.0 ps
+     - -5.9 to +7.9 ps, met
+     - -5.8 to +18.1 ps
    * - Queue write clock
-     - 266.3 ps
-     - 259.5 to 270.8 ps
-     - -6.8 to +4.5 ps, met
-     - -17.8 to +5.7 ps
+     - 259.1 ps
+     - 254.2 to 266.2 ps
+     - -4.9 to +7.1 ps, met
+     - -15.8 to +11.1 ps
    * - Reorder head loop, 1,080 sinks
-     - 306.3 ps
-     - 296.8 to 315.9 ps
-     - -9.5 to +9.6 ps, met
-     - -5.1 to +11.1 ps
+     - 299.1 ps
+     - 287.5 to 304.5 ps
+     - -11.6 to +5.4 ps, met
+     - -6.8 to +8.8 ps
    * - Port registers
      - 250 to 330 ps
-     - 269.1 to 328.7 ps
-     - -37.2 to +22.5 ps of the mean, met
-     - 184.9 to 233.1 ps
+     - 285.8 to 315.7 ps
+     - -13.3 to +16.7 ps of the mean, met
+     - 193.3 to 221.9 ps
    * - All sinks, maximum
      - at most 350 ps
-     - 330.1 ps
+     - 318.5 ps
      - met
-     - 234.2 ps
+     - 228.4 ps
 
 The layout of the command lanes (commit 16fcdfd, runs 17 and 18, whose whole
 sign-off passed with a clk_mc port skew of 23.7 ps at SS against 46.85 ps) had
@@ -431,7 +435,7 @@ ps early to 20.1 ps late.
 
 At FF every delay shrinks by about a third, and the offsets less so, so the
 read clocks still land about 50 ps early on their means there. The spread
-within a group is wider at FF, up to 22.9 ps after the plan scaled to FF in run 20,
+within a group is wider at FF, up to 27.8 ps after the plan scaled to FF in run 21,
 because the delay buffers that place each macro at SS do not scale like the
 wires they stand in for. The limit applies at SS only, and the sign-off slack
 check at FF covers the paths at those pins. On the spine of one leg the

@@ -404,11 +404,13 @@ lets both lanes take an entry in one cycle) passed its bars with 26 of 30 and
 14 of 20. Beside the five above, under new numbers, it left alive three
 mutants of the new contention logic in ``hc_tracker.v`` and two of the holding
 register's turn in ``hc_req_xbar.v``, which the tracker's change moved out of
-reach of the earlier cases. On the current RTL, the check in run 20's whole
-sign-off (the bench of commit c3b68d7) passed with 27 of 30 and 16 of 20 and
-left 4 and 90 alive beside the five above. Run alone on commit b5df8f4, whose
-bench adds ``lane_alternate``, the same draw gave 28 of 30 and 17 of 20, as in
-the table above, with the same five survivors.
+reach of the earlier cases. On the RTL of commit f8d9189, the check in run
+20's whole sign-off (the bench of commit c3b68d7) passed with 27 of 30 and 16
+of 20 and left 4 and 90 alive beside the five above. Run alone on commit
+b5df8f4, whose bench adds ``lane_alternate``, the same draw gave 28 of 30 and
+17 of 20, as in the table above, with the same five survivors. On the current
+RTL (commit dfb248f, run 21) ``make mutants`` gave the same draw and result:
+28 of 30 and 17 of 20, with only those five alive.
 
 .. list-table::
    :header-rows: 1

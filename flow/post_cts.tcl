@@ -299,6 +299,41 @@ foreach port {scan_en test_mode} {
 }
 estimate_parasitics -placement
 
+# Repair the test control trees and keep them
+# Under the case analysis of both modes these nets carry no slew, so setup repair, which
+# sizes every cell for slack and area before routing, rebuilt the scan_en tree of commit
+# bc634e3's layout as chains of small inverters, and sign-off found 44 of their pins over
+# the 320 ps slew limit at SS, the worst at 453 ps. The trees are repaired here with the
+# case analysis lifted, keeping a fifth of each slew limit for the routed wires, and their
+# cells and nets are then kept from every later repair.
+unset_case_analysis [get_ports {scan_en test_mode}]
+estimate_parasitics -placement
+repair_design -slew_margin 20 -cap_margin 10
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+estimate_parasitics -placement
+set kept_cells 0
+set kept_nets 0
+foreach port {scan_en test_mode} {
+  set port_buffer [[lindex [[[$block findBTerm $port] getNet] getITerms] 0] getInst]
+  set pending [list [[$port_buffer findITerm Y] getNet]]
+  while { [llength $pending] } {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    $net setDoNotTouch 1
+    incr kept_nets
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if { [$iterm isOutputSignal] || ![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]] } {
+        continue
+      }
+      $inst setDoNotTouch 1
+      incr kept_cells
+      lappend pending [[$inst findITerm Y] getNet]
+    }
+  }
+}
+puts "post_cts: kept $kept_cells test control cells and $kept_nets nets"
+
 # Lay the macro clock spine
 # The register files' gates take their clock from a spine of their own, fed by the test
 # mux beside the root of the register tree, so that their branches load no net of that

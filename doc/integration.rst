@@ -21,13 +21,13 @@ So did run 15, the whole sign-off run of commit 63d9576
 (``runs/r15_signoff.rst``), whose merged GDS differs from the view of record
 only in the dates of its headers.
 
-The RTL and the clock tree have changed since (runs 17 to 20), so the views
+The RTL and the clock tree have changed since (runs 17 to 21), so the views
 of the current layout differ from those of run 13. On the current layout (run
-20, commit c3b68d7, ``runs/r20_signoff.rst``) ``make handoff`` passed beside
-the whole sign-off, with both timing models' checks passing, every judged
-figure within 5 ps of the routed design (on run 17's layout, signed off in run
-18, within 0.5 ps at SS and 0.3 ps at FF). The other figures below were not
-taken again on these layouts.
+21, commit fb497d5, ``runs/r21_layout.rst``) ``make handoff`` passed beside the
+sign-off command's checks outside its timing audit, with both timing models'
+checks passing, every judged figure within 5 ps of the routed design (on run
+17's layout, signed off in run 18, within 0.5 ps at SS and 0.3 ps at FF). The
+other figures below were not taken again on these layouts.
 
 Hand-off views
 ==============
@@ -376,9 +376,10 @@ for functional operation. The chain lengths come with the netlist.
 Open items
 ==========
 
-* The current layout passed the whole sign-off (run 20,
-  ``runs/r20_signoff.rst``, SIGNOFF PASS). No release run has been made since
-  release 1.0's, run 14
+* The current layout has not had the whole sign-off: run 21 ran every check
+  of the sign-off command outside its timing audit. The layout of the RTL
+  before it passed the whole sign-off (run 20, ``runs/r20_signoff.rst``,
+  SIGNOFF PASS). No release run has been made since release 1.0's, run 14
   (``runs/r14_release.rst``), which failed on the four checks of the timing
   audit. The README gives the state of each check.
 * The timing models carry no arc for the functional mode's exceptions at the

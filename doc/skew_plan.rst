@@ -127,8 +127,8 @@ Insertion headroom
 The 350 ps cap leaves 60 ps above the 290 ps mean. The early groups sit at
 230 and 250 ps, well inside it. The port registers can spread by 40 ps on
 either side of the mean. A core register at the 0 offset may arrive at most
-60 ps after the mean. At the routed mean of 299.1 ps (run 21) the cap leaves
-50.9 ps, and the latest sink uses 19.4 of them.
+60 ps after the mean. At the routed mean of 298.9 ps (run 21) the cap leaves
+51.1 ps, and the latest sink uses 17.7 of them.
 
 Hold exposure at FF
 ===================
@@ -232,7 +232,7 @@ register mean moves from the plan's 290 ps to about 300 ps, within the limits:
 on layout A the latest sink is 320.9 ps against 350 ps, and the port registers
 lie from 263.8 to 319.0 ps against 250 to 330 ps, 11.0 ps inside the window.
 On the current layout (run 21), whose tree needed no root delay buffer, the
-mean is 299.1 ps and the latest port register 14.3 ps inside the window. The register files' clocks ran as follows on the layout of run 12,
+mean is 298.9 ps and the latest port register 14.9 ps inside the window. The register files' clocks ran as follows on the layout of run 12,
 where each register file had a copy of its gate; in run 13 one ICGx8DC, placed
 midway between the two register files of its reorder buffer, drives both clock
 pins, which put 44.6 ps of slew on them at TT (25.0 ps with the copies, limit
@@ -368,11 +368,11 @@ The realized figures come from the routed database with
 15 ps from its plan at SS or a sink exceeds a limit, and reports the same
 figures at FF. For each group it gives the earliest and the latest sink
 against plan, with their pins, and the number of sinks beyond 15 ps. The table
-gives the current layout, run 21 (commit bc634e3), with the spine of two legs,
+gives the current layout, run 21 (commit fb497d5), with the spine of two legs,
 the tree built with a skew bound of 27 ps, on which the hook found no upper
 branch to split and no head loop leaf to trim, and the last macro delay buffer
 chosen among seven cells. Plans are against the register mean of each corner,
-299.1 ps at SS and 208.6 ps at FF. On the same placement the bound of 25 ps made
+298.9 ps at SS and 208.3 ps at FF. On the same placement the bound of 25 ps made
 a deeper tree whose port registers came up to 43.5 ps after their window. The
 layout of the RTL before commit dfb248f (run 20, layout C) met the plan with its
 reorder read clocks from 5.7 ps early to 9.1 ps late, its head loop within 9.6
@@ -388,40 +388,40 @@ ps and its port registers from 269.1 to 328.7 ps on a mean of 306.3 ps.
      - Against plan at SS
      - Against plan at FF
    * - Reorder read clock
-     - 239.1 ps
-     - 234.2 to 251.4 ps
-     - -4.9 to +12.3 ps, met
-     - -7.4 to +27.8 ps
+     - 238.9 ps
+     - 231.4 to 251.6 ps
+     - -7.5 to +12.7 ps, met
+     - -5.9 to +28.2 ps
    * - Reorder write clock
-     - 259.1 ps
-     - 256.6 to 263.7 ps
-     - -2.5 to +4.6 ps, met
-     - -15.4 to +18.0 ps
+     - 258.9 ps
+     - 257.3 to 263.4 ps
+     - -1.6 to +4.5 ps, met
+     - -13.1 to +17.9 ps
    * - Queue read clock
-     - 239.1 ps
-     - 233.2 to 247.0 ps
-     - -5.9 to +7.9 ps, met
-     - -5.8 to +18.1 ps
+     - 238.9 ps
+     - 233.1 to 245.2 ps
+     - -5.8 to +6.3 ps, met
+     - -4.5 to +18.4 ps
    * - Queue write clock
-     - 259.1 ps
-     - 254.2 to 266.2 ps
-     - -4.9 to +7.1 ps, met
-     - -15.8 to +11.1 ps
+     - 258.9 ps
+     - 255.6 to 265.9 ps
+     - -3.3 to +7.0 ps, met
+     - -13.0 to +11.0 ps
    * - Reorder head loop, 1,080 sinks
-     - 299.1 ps
-     - 287.5 to 304.5 ps
-     - -11.6 to +5.4 ps, met
-     - -6.8 to +8.8 ps
+     - 298.9 ps
+     - 287.8 to 304.2 ps
+     - -11.1 to +5.3 ps, met
+     - -6.8 to +8.7 ps
    * - Port registers
      - 250 to 330 ps
-     - 285.8 to 315.7 ps
-     - -13.3 to +16.7 ps of the mean, met
-     - 193.3 to 221.9 ps
+     - 285.7 to 315.1 ps
+     - -13.2 to +16.2 ps of the mean, met
+     - 192.9 to 221.7 ps
    * - All sinks, maximum
      - at most 350 ps
-     - 318.5 ps
+     - 316.6 ps
      - met
-     - 228.4 ps
+     - 227.0 ps
 
 The layout of the command lanes (commit 16fcdfd, runs 17 and 18, whose whole
 sign-off passed with a clk_mc port skew of 23.7 ps at SS against 46.85 ps) had
@@ -435,7 +435,7 @@ ps early to 20.1 ps late.
 
 At FF every delay shrinks by about a third, and the offsets less so, so the
 read clocks still land about 50 ps early on their means there. The spread
-within a group is wider at FF, up to 27.8 ps after the plan scaled to FF in run 21,
+within a group is wider at FF, up to 28.2 ps after the plan scaled to FF in run 21,
 because the delay buffers that place each macro at SS do not scale like the
 wires they stand in for. The limit applies at SS only, and the sign-off slack
 check at FF covers the paths at those pins. On the spine of one leg the

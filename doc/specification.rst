@@ -595,7 +595,7 @@ clk_mc enters at the west edge, and its test clock mux is the root of two
 trees. The register tree is built by the tree builder, and delay buffers at
 its root bring its mean toward 295 ps after the tree. The current layout needs
 none, because its tree came to 289.8 ps, and its routed mean insertion delay
-is 299.1 ps (run 21). A spine along the middle of the core, with a far leg that forks into two taps at
+is 298.9 ps (run 21). A spine along the middle of the core, with a far leg that forks into two taps at
 0.85 of the core width, feeds the register files' clock gates on branches of
 their own, so that every macro clock pin arrives early by the offset of its
 group within 15 ps, as the Useful Skew Plan document gives. After routing, a

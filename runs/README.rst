@@ -199,3 +199,12 @@ sign-off timing.
      - 22 (before detailed routing)
      - passed, 141 windows in each of three draws
      - 30,090
+   * - ``r21_layout.rst``
+     - bc634e3 (layout D), fb497d5 (layout E)
+     - layout of the tracker's stamped-only contention with a skew bound of 27 ps; layout D fails electrical (scan_en slew at SS); layout E: every project check and the sign-off checks outside the timing audit (24 passed, PARTIAL)
+     - +55.9 (D), +20.5 (E), sign-off
+     - 0
+     - +6.9 ps (D), +8.3 ps, 16,163 cells (E)
+     - 40 edges (E, before detailed routing)
+     - passed, 141 windows in each of three draws (E)
+     - 29,349 (D), 29,663 (E)

@@ -376,12 +376,10 @@ for functional operation. The chain lengths come with the netlist.
 Open items
 ==========
 
-* The current layout has not had the whole sign-off: run 21 ran every check
-  of the sign-off command outside its timing audit. The layout of the RTL
-  before it passed the whole sign-off (run 20, ``runs/r20_signoff.rst``,
-  SIGNOFF PASS). No release run has been made since release 1.0's, run 14
-  (``runs/r14_release.rst``), which failed on the four checks of the timing
-  audit. The README gives the state of each check.
+* The current layout passed the whole sign-off (run 22,
+  ``runs/r22_signoff.rst``, SIGNOFF PASS), but no release run has been made
+  since release 1.0's, run 14 (``runs/r14_release.rst``), which failed on the
+  four checks of the timing audit. The README gives the state of each check.
 * The timing models carry no arc for the functional mode's exceptions at the
   reset and scan pins. Those pins must be constrained at the chip by hand.
 * Both SPEF files carry the one RC corner of the ASAP7 rules, with no maximum

@@ -377,6 +377,9 @@ a deeper tree whose port registers came up to 43.5 ps after their window. The
 layout of the RTL before commit dfb248f (run 20, layout C) met the plan with its
 reorder read clocks from 5.7 ps early to 9.1 ps late, its head loop within 9.6
 ps and its port registers from 269.1 to 328.7 ps on a mean of 306.3 ps.
+The sign-off command's clocks check, which counts port skew from the mean of
+its own set of port registers, gave 17.0 ps at SS on the current layout (run
+22), against its limit of 46.85 ps.
 
 .. list-table::
    :header-rows: 1

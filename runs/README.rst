@@ -208,3 +208,12 @@ sign-off timing.
      - 40 edges (E, before detailed routing)
      - passed, 141 windows in each of three draws (E)
      - 29,349 (D), 29,663 (E)
+   * - ``r22_signoff.rst``
+     - 43f34c0 (layout E of fb497d5)
+     - whole sign-off of layout E with --record; SIGNOFF PASS (28 passed), every project check passed
+     - +20.5, sign-off
+     - 0
+     - +8.3 ps, 16,163 cells
+     - 40 edges (before detailed routing)
+     - passed, 141 windows
+     - 29,663
